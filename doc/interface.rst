@@ -1,0 +1,390 @@
+..
+   ==========================================================================
+   interface.rst   Ports, registers and protocols of Rhone-LDPC
+   ==========================================================================
+
+##########################
+Rhone-LDPC interface
+##########################
+
+Rhone-LDPC (level ``rhone_ldpc``) takes soft QPSK or 8PSK symbols from a burst
+demodulator, decodes 1,536-bit LDPC codewords and delivers the information
+bits with a status word. This document gives what is seen at the ports and in
+the registers, fully enough to verify the block from. The arithmetic that
+turns symbols into decoded bits is given in the specification, sections 4 to 6.
+
+1. Ports
+========
+
+Every input is captured by a register and every output is driven by a
+register. All stream ports are synchronous to ``clk``, sampled on its rising
+edge. The table lists the ports in the order in which they are placed.
+
+=================  =====  =====  ========  ================================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ================================================
+``clk``            in     1                Core clock, 155.52 MHz
+``rst_n``          in     1      async     Core reset, active low
+``sym_valid``      in     1      clk       Symbol valid
+``sym_ready``      out    1      clk       Symbol accepted when high with ``sym_valid``
+``sym_first``      in     1      clk       First symbol of a burst; ``sym_desc`` is valid
+``sym_last``       in     1      clk       Last symbol of a burst
+``sym_desc``       in     16     clk       Burst descriptor (section 3)
+``sym_i``          in     10     clk       In-phase sample, two's complement
+``sym_q``          in     10     clk       Quadrature sample, two's complement
+``dec_valid``      out    1      clk       Decoded word valid
+``dec_ready``      in     1      clk       Decoded word taken when high with ``dec_valid``
+``dec_last``       out    1      clk       Marks the status word, the last word of a codeword
+``dec_data``       out    32     clk       Decoded bits or status word (section 5)
+``ring_clk``       in     1                Configuration ring clock, 25 MHz
+``ring_rst_n``     in     1      async     Ring reset, active low
+``ring_sdi``       in     1      ring_clk  Ring serial data in
+``ring_shift``     in     1      ring_clk  Shift the ring by one bit
+``ring_update``    in     1      ring_clk  Transfer the ring to the core (section 6)
+``ring_sdo``       out    1      ring_clk  Ring serial data out
+``tck``            in     1                Test clock, 20 MHz
+``trst_n``         in     1      async     Test reset, active low
+``tms``            in     1      tck       Test mode select
+``tdi``            in     1      tck       Test data in
+``tdo``            out    1      tck       Test data out, driven on the falling edge of ``tck``
+``scan_mode``      in     1      static    Test mode: clock gates on, resets from their ports
+``scan_en``        in     1      clk       Scan shift enable
+``scan_in``        in     16     clk       Scan chain inputs
+``scan_out``       out    16     clk       Scan chain outputs
+=================  =====  =====  ========  ================================================
+
+In functional use ``scan_mode`` and ``scan_en`` are held low. The scan chains
+are stitched after placement, so the RTL drives ``scan_out`` low.
+
+The parameter ``IDCODE`` (32 bits, bit 0 set) is chosen at integration. The
+parameter ``NUM_ENGINES`` (1 or 2, default 2) sets the number of decoding
+engines.
+
+2. Clocks and resets
+====================
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released synchronously to its own clock through two
+register stages. The following table gives each reset's minimum length and
+what a reset of that domain alone does.
+
+=============  ========================  ===================================================================
+Reset          Minimum length            Effect when asserted alone
+=============  ========================  ===================================================================
+``rst_n``      4 cycles of ``clk``       Clears the front end, engines, output buffer and BIST controller.
+                                         Codewords in flight are lost and ``dec_valid`` falls. A BIST run
+                                         in progress is aborted. ``sym_ready`` stays low until the ring has
+                                         resent its configuration (section 6.3). The ring and TAP keep running.
+``ring_rst_n`` 4 cycles of ``ring_clk``  Returns the ring's shift and update registers to their defaults.
+                                         After release the ring sends the defaults to the core, where they
+                                         take effect at the next burst. Traffic continues.
+``trst_n``     4 cycles of ``tck``       Returns the TAP to Test-Logic-Reset with IDCODE selected. A BIST
+                                         run in progress is aborted (section 7.4). Traffic is not affected.
+=============  ========================  ===================================================================
+
+The minimum lengths cover the two-stage release synchronizers and the
+handshakes that each reset must clear. A reset shorter than its minimum is
+outside this specification. The resets can be asserted in any order and
+overlap.
+
+No port accepts a transfer while the logic behind it is in reset:
+``sym_ready`` and ``dec_valid`` are low while ``rst_n`` is asserted and until
+the core is configured. The ring ignores ``ring_shift`` and ``ring_update``
+while ``ring_rst_n`` is asserted, and ``ring_sdo`` is low. The TAP ignores
+``tms`` while ``trst_n`` is asserted.
+
+The first transfer may be presented in the first ``clk`` cycle after
+``rst_n`` rises. It is held off by ``sym_ready`` until the block is ready.
+Likewise the ring accepts a shift in the first ``ring_clk`` cycle after
+``ring_rst_n`` is released internally, which is the second rising edge of
+``ring_clk`` after ``ring_rst_n`` rises; an earlier shift is ignored.
+
+3. Symbol stream
+================
+
+3.1 Handshake
+-------------
+
+A symbol is accepted in a cycle in which ``sym_valid`` and ``sym_ready`` are
+both high. ``sym_ready`` is never high in two consecutive cycles, so at most
+one symbol is accepted every two cycles, which is the full rate of
+77.76 Msymbol/s. Within a burst at full rate, ``sym_ready`` does not fall for
+longer than that, except as listed in section 3.4. The source may hold
+``sym_valid`` high and change its data only after acceptance.
+
+3.2 Descriptor
+--------------
+
+``sym_desc`` is read with the symbol that carries ``sym_first``. Its other
+values are ignored.
+
+=======  ==========  =============================================================
+Bits     Field       Meaning
+=======  ==========  =============================================================
+0        ``mod``     Modulation: 0 QPSK, 1 8PSK
+1        ``code``    Code: 0 rate 1/2, 1 rate 3/4
+5:2      ``count``   Codewords in the burst, minus one (1 to 16 codewords)
+15:6     ``tag``     Burst tag, returned in each status word
+=======  ==========  =============================================================
+
+A codeword takes 768 QPSK symbols or 512 8PSK symbols. A burst of ``count``
++ 1 codewords therefore has 768 or 512 times that number of symbols.
+
+3.3 Framing
+-----------
+
+A burst starts with the symbol that carries ``sym_first`` and is framed by
+its descriptor. The next burst can start in the slot after the last symbol
+of the previous one. The following cases are handled as stated.
+
+=================================================  ==========================================================================
+Case                                               Outcome
+=================================================  ==========================================================================
+``sym_last`` on the burst's last symbol            Normal end
+``sym_last`` early                                 The codeword in progress is completed with zero LLRs (erasures), and its
+                                                   status word has ``short`` set. Codewords not begun are not produced.
+                                                   The last produced codeword has ``burst_end`` set.
+``sym_first`` while a burst is open                As ``sym_last`` early on the previous symbol, followed by a new burst.
+Symbols after the count, before ``sym_last``       Accepted and dropped. The burst's last codeword has ``overrun`` set, and its
+                                                   last word waits in the block until ``sym_last`` (or a new ``sym_first``)
+                                                   is seen.
+Symbol with no burst open (no ``sym_first`` yet)   Accepted and dropped, with no status word
+``sym_last`` and ``sym_first`` on one symbol       A burst of one symbol: short
+=================================================  ==========================================================================
+
+The symbols of a codeword carry its bits in order. Symbol ``s`` of a
+codeword carries bits ``b*s`` to ``b*s + b - 1``, where ``b`` is 2 for QPSK and
+3 for 8PSK, as given in the specification, section 4.1.
+
+3.4 When sym_ready is low
+-------------------------
+
+``sym_ready`` is low while ``rst_n`` is asserted, until the core has received
+its configuration after a core reset, while a BIST run is pending or in
+progress, in the cycle after each acceptance, and in these cases:
+
+- A codeword's first symbol waits until an engine has a free codeword buffer
+  for it. Codewords are given to the engines in turn (engine 0, 1, 0, 1 and so
+  on), so the wait ends when that engine's buffer is free.
+- After a burst of fewer than 64 symbols ends, ``sym_ready`` stays low until
+  that burst's flush has ended, which takes 64 slots of two cycles.
+
+With two engines at eight iterations and ``dec_ready`` high, a sustained
+stream of 8PSK codewords is never throttled.
+
+4. Front-end latency
+====================
+
+Each symbol's LLRs leave the front end when the symbol 64 places later in
+the stream has been accepted, or during the burst's flush, which processes
+the burst's last 64 symbols at one every two cycles after the burst ends.
+Within a full-rate burst, a symbol's LLRs leave the LLR unit at most 144
+cycles after the symbol is accepted, whatever the window half-width ``W``.
+Consecutive bursts share the flush: the flush of one burst runs while the
+first 64 symbols of the next are accepted.
+
+5. Decoded stream
+=================
+
+5.1 Handshake and order
+-----------------------
+
+A word is transferred in a cycle in which ``dec_valid`` and ``dec_ready`` are
+both high. Once ``dec_valid`` is high it stays high, with ``dec_data`` and
+``dec_last`` unchanged, until the word is taken. Codewords leave in the order
+in which their first symbols were accepted, whatever order the engines
+finish in.
+
+Each codeword gives its information bits, 24 words for rate 1/2 (768 bits)
+and 36 words for rate 3/4 (1,152 bits), then one status word with
+``dec_last`` high. Bit ``r`` of information word ``c`` is information bit
+``32*c + r``. The last 16 information bits are the codeword's CRC.
+
+The output buffer holds up to two codewords for each engine. When it is full,
+engines wait, then the input waits through ``sym_ready``.
+
+5.2 Status word
+---------------
+
+=======  ================  ===================================================================
+Bits     Field             Meaning
+=======  ================  ===================================================================
+0        ``crc_ok``        The CRC-16 over the decoded information bits is zero
+1        ``converged``     Early termination stopped the decoding (section 6 of the specification)
+5:2      ``iterations``    Iterations run, 1 to 15
+6        ``code``          The descriptor's ``code``
+7        ``mod``           The descriptor's ``mod``
+8        ``short``         The codeword was completed with erasures (section 3.3)
+9        ``overrun``       Symbols after the burst's count were dropped
+10       ``burst_end``     Last codeword of its burst
+14:11    ``index``         Codeword index within its burst, 0 to 15
+24:15    ``tag``           The descriptor's ``tag``
+31:25    ``erasures``      Symbols of the codeword marked as erased, saturated at 127
+=======  ================  ===================================================================
+
+Erasures count padded symbols as well as impulse-flagged ones.
+
+6. Configuration ring
+=====================
+
+6.1 Register map
+----------------
+
+The ring is a 23-bit shift register clocked by ``ring_clk``. Bit 0 is nearest
+``ring_sdo``. The fields and their defaults, which apply after
+``ring_rst_n``, are given in the following table.
+
+=======  =================  =======  =============================================================
+Bits     Field              Default  Meaning
+=======  =================  =======  =============================================================
+5:0      ``window``         63       Variance window half-width ``W`` minus one (``W`` = 1 to 64)
+9:6      ``iter_limit``     8        Iterations per codeword, 1 to 15; 0 is taken as 1
+10       ``early_term``     0        Early termination enable
+16:11    ``impulse_k``      16       Impulse threshold, multiple of the variance in units of 1/4; 0 disables
+18:17    ``erase_shift``    0        Erased LLRs: 0 sets them to zero, 1 to 3 shifts them right by that many bits
+20:19    ``llr_shift``      1        Extra right shift of the LLR scaling (specification, section 5.4)
+22:21    ``offset``         1        Min-sum offset, 0 to 3
+=======  =================  =======  =============================================================
+
+6.2 Operation
+-------------
+
+The ring acts on the rising edge of ``ring_clk`` as follows.
+
+===============  ================  ============================================================================
+``ring_shift``   ``ring_update``   Action
+===============  ================  ============================================================================
+0                0                 Hold
+1                0                 Shift toward ``ring_sdo``: bit 22 takes ``ring_sdi``, bit ``i`` takes bit ``i+1``
+0                1                 Update: the update register takes the shift register, and a transfer to the
+                                   core starts
+1                1                 Capture: the shift register takes the update register, for read-back
+===============  ================  ============================================================================
+
+``ring_sdo`` is the registered bit 0 of the shift register, so it shows bit 0
+one cycle after each change. Shifting 23 bits in writes the whole register,
+and a capture followed by 23 shifts reads the update register back.
+
+6.3 Transfer to the core
+------------------------
+
+A transfer copies the update register into the core through a request and
+acknowledge handshake, and takes about 4 ``ring_clk`` cycles and 4 ``clk``
+cycles. The core keeps the received value pending and applies it to the
+first burst whose first symbol is accepted after the transfer ends. A
+codeword always keeps the configuration of its burst.
+
+An update while a transfer is in progress is held and sent when that
+transfer ends, so the core always ends with the last value updated. The
+ring also starts a transfer after its own reset, and whenever the core asks
+for one, which it does when ``rst_n`` ends. Until that transfer has arrived,
+``sym_ready`` stays low, so a core reset never leaves the core on values that
+the ring does not show.
+
+7. Test access port
+===================
+
+7.1 Controller and instructions
+-------------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. ``tdo`` changes on the falling edge of ``tck`` and is low
+outside the Shift-IR and Shift-DR states. There is no boundary register.
+
+===========  ===============  ==========  ===================================================
+Code         Instruction      DR length   Data register
+===========  ===============  ==========  ===================================================
+``0001``     ``IDCODE``       32          Device identification, the parameter ``IDCODE``
+``0100``     ``BIST_START``   1           Writing 1 requests a BIST run at Update-DR
+``0101``     ``BIST_STATUS``  26          BIST status, captured at Capture-DR
+``1111``     ``BYPASS``       1           Bypass register, captures 0
+other                         1           As ``BYPASS``
+===========  ===============  ==========  ===================================================
+
+Test-Logic-Reset selects ``IDCODE``. Data registers shift toward ``tdo``, bit 0
+first.
+
+7.2 BIST status register
+------------------------
+
+========  =============  ===============================================================
+Bits      Field          Meaning
+========  =============  ===============================================================
+0         ``busy``       A run is pending or in progress
+1         ``done``       The last run finished (cleared when a run starts)
+2         ``pass``       The last run found no fault (valid with ``done``)
+25:3      ``fail``       One sticky bit for each macro (section 7.3), valid with ``done``
+========  =============  ===============================================================
+
+7.3 Macro numbering
+-------------------
+
+=======  =========================================
+Bit      Macro
+=======  =========================================
+0        Symbol history
+1        Variance
+2        Output buffer
+3 to 8   Engine 0 posterior, slices 0 to 5
+9 to 12  Engine 0 edge message, slices 0 to 3
+13 to 18 Engine 1 posterior, slices 0 to 5
+19 to 22 Engine 1 edge message, slices 0 to 3
+=======  =========================================
+
+With one engine, bits 13 to 22 read 0.
+
+7.4 BIST run
+------------
+
+A BIST run tests all macros in parallel with March C- (10 operations a word)
+through their BIST ports, first port A and then port B, once with a solid and
+once with a checkerboard background. It takes 10,240 cycles of ``clk`` for
+the march and a few tens of cycles to enter and leave.
+
+A run starts as follows, and the outcome of each case is given in the
+second table.
+
+1. ``BIST_START`` is updated with 1. The TAP toggles its request, which
+   crosses into the core domain.
+2. ``sym_ready`` falls at once. The codeword that is leaving on the decoded
+   stream, if any, is completed up to its status word. Every other symbol,
+   LLR and codeword in the block is discarded.
+3. The datapath is cleared and held clear. The functional memory enables are
+   low in the cycle before and after every change of a macro's BIST enable.
+4. The march runs, and the result is held in the status register.
+5. The BIST enables fall, the datapath leaves its clear state with an empty
+   output buffer, and traffic resumes. The core keeps its configuration.
+
+===========================================  ===============================================================
+Case                                         Outcome
+===========================================  ===============================================================
+``BIST_START`` during a burst                The burst is cut, as in step 2. The source must send it again.
+``BIST_START`` while a run is in progress    Ignored
+``trst_n`` during a run                      The run is aborted: the BIST enables fall with the memory enables
+                                             low around them, the datapath is cleared and traffic resumes.
+                                             ``done`` stays 0.
+``rst_n`` during a run                       The run stops at once with the core reset. After the reset no
+                                             run starts until ``BIST_START`` is updated again.
+A reset of any domain                        Never starts a run
+===========================================  ===============================================================
+
+8. Requests that meet on one resource
+=====================================
+
+The following table gives the outcome wherever two requests can meet.
+
+==================================================  =====================================================================
+Requests                                            Outcome
+==================================================  =====================================================================
+Variance word written and read in one slot (W=64)   The write goes first, and the read takes the written value by bypass
+History written and read in one slot                Never the same address: reads are of older symbols
+Both engines finish and unload together             The output buffer's write port serves one engine's whole codeword at
+                                                    a time, the lower-numbered engine first. Output order stays the
+                                                    arrival order.
+Engine's load and write-back on one port            The load write goes first, and the write-back waits a cycle
+BIST request against traffic                        Section 7.4
+Ring update against a burst                         The value applies from the next burst; the burst in progress and its
+                                                    codewords keep theirs
+Ring update during a transfer                       Held and sent after it (section 6.3)
+``sym_last`` and ``sym_first`` together             A one-symbol burst (section 3.3)
+==================================================  =====================================================================

@@ -1,0 +1,275 @@
+..
+   ==========================================================================
+   specification.rst   Rhone-LDPC design specification
+   ==========================================================================
+
+##############################
+Rhone-LDPC design specification
+##############################
+
+1. Description
+==============
+
+Rhone-LDPC is the erasure-marked LDPC burst decoder of a satellite hub's
+return-link demodulator. It takes soft QPSK or 8PSK symbols at one symbol
+every two cycles of its 155.52 MHz clock, estimates the noise around each
+symbol, forms 6-bit log-likelihood ratios (LLRs) with impulse-hit symbols
+marked as erasures, and decodes 1,536-bit quasi-cyclic LDPC codewords of
+rate 1/2 or 3/4 in two layered offset min-sum engines. Decoded information
+bits and a status word leave on a 32-bit stream. A serial configuration
+ring on its own clock sets the thresholds, window and iteration limit, and
+an IEEE 1149.1 TAP runs the memory BIST.
+
+The ports, registers and protocols are given in the interface document. This
+document gives the arithmetic, the architecture and the physical plan.
+
+2. Units
+========
+
+The block is one flat level, ``rhone_ldpc``. The RTL units are given in the
+following table, one module per file. Kit cells and macros are reached only
+through the wrappers in the last row.
+
+=====================  ==========  ==========================================================================
+Unit                   Clock       Function
+=====================  ==========  ==========================================================================
+``sym_input``          clk         Symbol port registers, one acceptance per two cycles, burst framing,
+                                   configuration applied at each burst start
+``var_tracker``        clk         Error energy, symbol history, leading and trailing window sums, variance
+``llr_unit``           clk         Max-log metrics, inverse-variance scaling, impulse flag, erasures
+``llr_dispatch``       clk         Packs 32 LLRs per posterior word and loads the engines in turn, with each
+                                   codeword's context
+``ldpc_engine``        clk         Schedule, 192-bit rotator, 32 min-sum lanes, hazard check, unload with CRC
+(x ``NUM_ENGINES``)                and status word
+``out_unit``           clk         Output buffer in arrival order, decoded stream
+``cfg_ring``           ring_clk,   Serial configuration register, transfer into the core domain
+                       clk
+``jtag_tap``           tck         TAP controller, instruction register, IDCODE, BYPASS, BIST registers
+``mbist_ctrl``         clk         March C- sequencer, BIST entry and exit, status
+``mbist_collar``       clk         Registers the BIST bus at each macro, compares read data, sticky fail bit
+Wrappers                           ``sram_2p_256x32``, ``sram_2p_256x16``, ``clock_gate``, ``cdc_sync``,
+                                   ``reset_sync``
+=====================  ==========  ==========================================================================
+
+``NUM_ENGINES`` is the sizing parameter, 1 or 2. Two engines are built. One
+engine would halve the sustained 8PSK rate.
+
+3. Memories
+===========
+
+All 23 macros are kit two-port SRAMs, reached through the wrappers. Each
+wrapper captures every ``DOUT`` bit in a register at the pin, so a read takes
+two cycles from the request to the registered data. The macros are listed
+in the following table.
+
+===============  ====================================  =====  ===================================================
+Memory           Macro                                 Count  Word
+===============  ====================================  =====  ===================================================
+Symbol history   ``RM_IHPSG13_2P_256x32_c2_bm_bist``   1      I (10), Q (10), energy (12), last 256 symbols
+Variance         ``RM_IHPSG13_2P_256x16_c2_bm_bist``   1      Variance (16), from window end to LLR read
+Posterior        ``RM_IHPSG13_2P_256x32_c2_bm_bist``   6x2    32 lanes of 6 bits across six macros, two
+                                                              codeword buffers of 48 words
+Edge message     ``RM_IHPSG13_2P_256x32_c2_bm_bist``   4x2    32 lanes of 4 bits across four macros, one word per
+                                                              nonzero circulant
+Output           ``RM_IHPSG13_2P_256x32_c2_bm_bist``   1      Two codeword slots of 64 words for each engine
+===============  ====================================  =====  ===================================================
+
+The 256x32 macro measures 702.83 by 136.97 um (0.0963 mm2) and the 256x16
+measures 419.95 by 136.97 um (0.0575 mm2), so the 23 macros take 2.18 mm2.
+All signal pins lie on one long edge on Metal2, and Metal1 to Metal4 are
+blocked over the macro. The supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are
+Metal4 bars across the short dimension, and ``VDDARRAY!`` joins ``VDD``.
+``A_DLY`` and ``B_DLY`` are tied high. A port neither reads nor writes in the
+cycle before or after its BIST enable changes.
+
+At the slow corner the macro's clock to ``DOUT`` is 5.25 to 5.45 ns, which
+leaves about 0.4 ns of the 6.43 ns period after 0.2 ns of uncertainty and
+the 5% derate. The ``DOUT`` registers therefore sit at the pins with no logic
+in front of them, and the macros' clock pins take an earlier tap of the
+clock tree than the flops (section 7).
+
+The variance memory holds a 16-bit variance and no impulse flag. The flag is
+formed in the LLR unit from the energy that the history returns with the
+sample. This takes the fourth history read per slot out of the tracker,
+which the plan's variant would have needed while two bursts overlap.
+
+4. Modulation and codes
+=======================
+
+4.1 Constellations and bit labels
+---------------------------------
+
+Samples are 10-bit two's complement. The constellation points, in sample
+units, are given in the following table. Point ``k`` carries the label
+``g = k XOR (k >> 1)``, and bit ``j`` of the label is codeword bit
+``b*s + j`` of the codeword's symbol ``s`` (``b`` = 2 for QPSK, 3 for 8PSK).
+
+======  =================================================================================
+Mod     Points ``(cx, cy)`` for ``k`` = 0, 1, 2, ...
+======  =================================================================================
+QPSK    (181, 181), (-181, 181), (-181, -181), (181, -181)
+8PSK    (256, 0), (181, 181), (0, 256), (-181, 181), (-256, 0), (-181, -181), (0, -256),
+        (181, -181)
+======  =================================================================================
+
+For a received sample ``(I, Q)`` the correlation with point ``k`` is
+``d[k] = cx[k]*I + cy[k]*Q``, an exact integer.
+
+4.2 Codes
+---------
+
+Each code is defined by a base matrix of ``Mb`` block rows and 48 block
+columns, with circulants of size Z = 32. An entry is either empty or a shift
+``s`` from 0 to 31. A nonzero entry in block row ``l`` and block column ``c``
+connects row ``r`` of the layer (``r`` = 0 to 31) to codeword bit
+``32*c + ((r + s) mod 32)``.
+
+=========  ====  ====================  ==========================  ===========
+Code       Mb    Information columns   Information bits ``K``      Parity
+=========  ====  ====================  ==========================  ===========
+Rate 1/2   24    0 to 23               768                         Dual-diagonal, columns 24 to 47
+Rate 3/4   12    0 to 35               1,152                       Dual-diagonal, columns 36 to 47
+=========  ====  ====================  ==========================  ===========
+
+Each matrix has at most 192 nonzero circulants. The matrices, their layer
+order and the order of the circulants within each layer are part of the
+code and are defined by the reference model, which generates the engine's
+schedule from them. Consecutive layers in the layer order share no column.
+
+4.3 CRC
+-------
+
+The last 16 information bits are a CRC-16 with the polynomial
+x^16 + x^12 + x^5 + 1. The register starts at 0xFFFF, takes the bits in
+increasing index (not reflected), and has no final inversion. The encoder
+places the register's value after bits 0 to ``K - 17`` in bits ``K - 16`` to
+``K - 1``, most significant bit first. The decoder runs the same register
+over all ``K`` decoded bits, and ``crc_ok`` is set when it ends at zero.
+
+5. Front end
+============
+
+5.1 Error energy
+----------------
+
+Each symbol's nearest point is the ``k`` with the largest ``d[k]``, the lowest
+``k`` on a tie. With ``dI = I - cx[k]`` and ``dQ = Q - cy[k]`` of that point,
+the error energy is::
+
+    e = min(4095, (dI*dI + dQ*dQ) >> 6)
+
+5.2 Window sum
+--------------
+
+A burst of ``L`` symbols has indices 0 to ``L - 1``, where ``L`` counts the
+symbols taken into the burst (padding and dropped symbols are not counted).
+For symbol ``n`` and half-width ``W``::
+
+    lo   = max(0, n - W)
+    hi   = min(L - 1, n + W)
+    S(n) = e[lo] + ... + e[hi]
+    c(n) = hi - lo + 1
+
+``W`` is the burst's configured ``window + 1``.
+
+5.3 Variance
+------------
+
+The variance has four fractional bits::
+
+    RECIP[c] = floor(65536 / c + 1/2)          for c = 1 to 129
+    var(n)   = min(65535, (S(n) * RECIP[c(n)]) >> 12)
+
+It is stored in the variance memory as a 16-bit word. The impulse flag is
+formed in the LLR unit from the energy that the history returns with the
+sample, so the tracker needs no fourth history read (section 5.6).
+
+5.4 LLRs
+--------
+
+For each label bit ``j`` the max-log metric is::
+
+    m[j] = max(d[k] for k with bit j of g(k) = 0) - max(d[k] for k with bit j of g(k) = 1)
+
+A positive LLR favours bit value 0. The inverse variance uses a 6-bit
+mantissa::
+
+    v = max(var, 1)
+    p = position of the leading one of v (0 to 15)
+    f = ((v << (15 - p)) >> 9) & 63
+    R = floor(2^20 / (64 + f))
+    t = m[j] * R
+    L = floor(t / 2^(p + 15 + llr_shift))
+    llr[j] = min(31, max(-31, L))
+
+5.5 Impulse flag and erasures
+-----------------------------
+
+A symbol is flagged when ``impulse_k`` is not zero and
+``64 * e(n) > impulse_k * var(n)``. A flagged symbol's LLRs are set to zero
+when ``erase_shift`` is 0, and otherwise keep their sign with their magnitude
+shifted right by ``erase_shift``. Padded symbols (section 3.3 of the
+interface) have zero LLRs. Both kinds count as erasures in the status word.
+
+5.6 Schedule
+------------
+
+The front end works in slots of two cycles, one symbol slot each. When
+symbol ``m`` of a burst is accepted its energy enters the burst's window sum,
+and the energy of symbol ``m - 2W - 1`` (if it belongs to the burst) is read
+back and leaves it. That completes the window of ``n = m - W``, whose variance
+is written to the variance memory. When symbol ``m`` arrives, the LLR unit
+reads sample and energy of ``m - 64`` from the history and its variance from
+the variance memory. After a burst's last symbol, 64 flush slots follow at
+one every two cycles. In flush slot ``j`` (1 to 64) the burst behaves as if
+symbol ``L - 1 + j`` had arrived, but no energy enters.
+
+The burst that is flushing and the burst that is starting have a window sum
+each. The history therefore takes one write and three reads in each slot
+(the starting burst's leaving energy, the flushing burst's leaving energy,
+and the LLR read), and the variance memory at most two writes and one read.
+At ``W`` = 64 the variance of ``n`` is written and read in the same slot, and
+the read takes the written value by bypass.
+
+6. Decoding
+===========
+
+6.1 Layered offset min-sum
+--------------------------
+
+Posteriors ``P`` are 6-bit values from -31 to 31, and edge messages ``R`` are
+a sign and a 3-bit magnitude (-7 to 7). ``sat`` limits a value to -31..31,
+and ``sgn(x)`` is 1 for a negative ``x`` and 0 otherwise.
+
+Decoding starts with ``P`` equal to the codeword's LLRs and every ``R`` zero.
+Each iteration takes the layers in the code's layer order. For each row of a
+layer, with the layer's circulants in their order ``j`` = 0 to ``d - 1``::
+
+    Q[j]   = sat(P[v(j)] - R_old[j])
+    min1   = min |Q[j]|,  pos = the first j that reaches it
+    min2   = min |Q[j]| over j != pos
+    sg     = XOR of sgn(Q[j])
+    mag[j] = min(7, max(0, (j == pos ? min2 : min1) - offset))
+    R[j]   = (sg XOR sgn(Q[j])) ? -mag[j] : mag[j]
+    P[v(j)] = sat(Q[j] + R[j])
+
+6.2 Stopping rule
+-----------------
+
+An iteration is clean when, for every row of every layer, the XOR of
+``sgn(P)`` over the row's updated posteriors is zero and no updated
+posterior's sign differs from the sign that was read for it. With
+``early_term`` set, decoding stops after the first clean iteration, and
+``converged`` is set. Otherwise it runs ``iter_limit`` iterations. The hard
+decision of bit ``v`` is ``sgn(P[v])``.
+
+6.3 Rotation
+------------
+
+A posterior word is stored in the rotation of its last use: after a use with
+shift ``s``, lane ``r`` of the stored word holds bit ``(r + s) mod 32`` of the
+block column. The rotator turns a word by ``t``, giving lane ``r`` the stored
+lane ``(r + t) mod 32``. The schedule gives for each circulant the turn in the
+first iteration (from natural order at a column's first use) and in later
+iterations (the difference from the previous use), and the unload turns each
+word's 32 sign bits back by ``32 - s_last`` of the column's last use.
