@@ -273,3 +273,208 @@ lane ``(r + t) mod 32``. The schedule gives for each circulant the turn in the
 first iteration (from natural order at a column's first use) and in later
 iterations (the difference from the previous use), and the unload turns each
 word's 32 sign bits back by ``32 - s_last`` of the column's last use.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The block has three clocks, asynchronous to each other in operation, as the
+following table gives.
+
+============  ==========================================  ====================================
+Clock         Period                                      Domain
+============  ==========================================  ====================================
+``clk``       6.43 ns (155.52 MHz); 40 ns in scan shift   Datapath, memories, BIST controller
+``ring_clk``  40 ns (25 MHz)                              Configuration ring
+``tck``       50 ns (20 MHz)                              TAP
+============  ==========================================  ====================================
+
+``clk`` enters on the west edge and runs east along the middle band with a
+branch up each macro channel. The macros' clock pins take a tap about
+0.75 ns ahead of the flops. That covers the macros' ``DIN`` hold of up to
+1.03 ns at the slow corner and 0.40 ns at the fast one without a hold buffer
+on every input, and it lengthens the read path by the same amount.
+
+7.2 Crossings
+-------------
+
+Configuration moves from ``ring_clk`` to ``clk`` only through a request and
+acknowledge handshake with two-stage synchronizers, and the data is held
+stable from request to acknowledge. The BIST request crosses from ``tck`` as
+a toggle, and the status returns through a synchronized ``done`` that
+qualifies status bits held stable in the ``clk`` domain. The resets are
+released through ``reset_sync`` in their own domains. No other signal
+crosses.
+
+7.3 Modes
+---------
+
+Every mode's constraints define all three clocks under these names. The
+modes differ in the case analysis given in the following table.
+
+=========  ============================  =====================================================
+Mode       ``clk``                       Held by case analysis
+=========  ============================  =====================================================
+func       6.43 ns                       ``scan_mode`` = 0, ``scan_en`` = 0
+shift      40 ns, in phase with ring_clk ``scan_mode`` = 1, ``scan_en`` = 1
+capture    6.43 ns                       ``scan_mode`` = 1, ``scan_en`` = 0
+bist       6.43 ns                       ``scan_mode`` = 0, ``scan_en`` = 0, BIST enables = 1
+=========  ============================  =====================================================
+
+7.4 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the port registers. Drivers
+are ``sg13g2_buf_4``. The following table gives the budgets and loads.
+
+===================  =========  =============  =============  =======
+Interface            Clock      Input delay    Output delay   Load
+===================  =========  =============  =============  =======
+Symbol stream        clk        2.9 ns         2.9 ns         20 fF
+Decoded stream       clk        3.2 ns         3.2 ns         40 fF
+Ring                 ring_clk   40%            40%            20 fF
+TAP                  tck        40%            40%            20 fF
+Scan                 clk        40%            40%            20 fF
+===================  =========  =============  =============  =======
+
+A 2.9 ns input delay leaves 3.33 ns for the pin to its register after 0.2 ns
+of uncertainty. The port registers are placed at the pins, so the wire and
+the input buffer take well under 1 ns.
+
+8. Test
+=======
+
+Every flip-flop outside the TAP is on one of 16 scan chains, stitched in
+placement order after detailed placement, with lengths within 8 flops of
+each other. Each chain keeps to one region and follows the lanes' Q FIFOs
+where they lie on its way, so the scan connection reuses the functional
+net. The scan ports sit along the south edge at the channel mouths nearest
+their chains. The TAP's flops stay off the chains because they control the
+test. The ``ring_clk`` flops form one segment, with a lockup latch
+(``sg13g2_dllrq_1``, clocked by the launching clock) at each crossing
+between ``clk`` and ``ring_clk`` flops. Clock gates are ``sg13g2_slgcp_1``,
+forced on by ``scan_mode``. In ``scan_mode`` the asynchronous resets come from
+their ports, past the synchronizers.
+
+The BIST controller runs March C- (10 operations a word) at speed through
+the macros' BIST ports, on all 23 macros in parallel, one port at a time,
+with a solid and a checkerboard background::
+
+    4 passes x 256 words x 10 operations = 10,240 cycles
+
+which is well inside the 50,000 cycles allowed. The controller drives a
+narrow broadcast bus of enable, port, operation, address and background.
+Each collar registers the bus beside its macro, fans it out to the BIST
+pins and compares the registered read data, keeping a sticky fail bit.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The core is sized from the synthesized cell area at 62% starting
+utilization (cells and macros over the core), with the west edge long at
+5:4. With about 1.6 mm2 of cells and 2.18 mm2 of macros::
+
+    core   = (1.6 + 2.18) / 0.62 = 6.1 mm2
+    width  = sqrt(6.1 * 4 / 5) = 2.21 mm
+    height = 2.21 * 5 / 4      = 2.76 mm
+
+The outline is fixed at RTL freeze from the synthesized area.
+
+9.2 Regions
+-----------
+
+Metal5 runs east-west, so signals cross a macro only east-west and only on
+Metal5. The engines' macros therefore stand upright, engine 0's ten along
+the north edge and engine 1's ten along the south edge, each row in five
+facing pairs whose pin edges share a channel of about 100 um::
+
+    row width = 5 x (2 x 136.97 + 100) = 1,870 um
+    row depth = 702.83 um
+
+Between the rows lies a logic band of about 1.35 mm. The read registers and
+BIST collars sit in the channels at the pins. The regions are given in the
+following table.
+
+====================  ====================================================================
+Region                Contents
+====================  ====================================================================
+North row             Engine 0's macros, with the north-west corner for dispatch
+South row             Engine 1's macros, with the south-west corner for the ring, TAP and
+                      BIST controller beside their pins
+Middle band, west     History and variance macros, lying flat with their pins toward the
+                      symbol input, tracker and LLR unit; the output macro facing the
+                      output unit beside the decoded-stream pins
+Middle band, east     Engine 0's rotator and lanes in the north half, engine 1's in the
+                      south half, each below its own macros
+====================  ====================================================================
+
+A posterior pair's channel carries about 171 wires north-south at its mouth
+and 744 macro pins line its two sides, which 100 um holds and the plan's
+earlier 60 um did not.
+
+9.3 Pins
+--------
+
+The symbol and decoded streams, ``clk`` and ``rst_n`` lie on the west edge in
+the order of the interface's port table. The ring, TAP and scan ports lie on
+the south edge. Signals use Metal1 to Metal5.
+
+9.4 Power grid
+--------------
+
+The grid uses followpins on Metal1, straps on Metal5, TopMetal1
+(north-south) and TopMetal2 (east-west). Each rail is fed by three TopMetal2
+taps on the north edge and three on the south edge. Upright macros turn
+their Metal4 supply bars east-west, parallel to Metal5, so each macro grid
+places full-width Metal5 straps over a subset of those bars, found by
+query, and leaves most of Metal5 over the macros to signals. ``VDDARRAY!``
+joins ``VDD``. TopMetal2 lines wider than 5 um that run side by side for
+over 50 um are kept 5 um apart.
+
+The static drop limit is 2% per rail at 1.25 times the eight-iteration
+decoding power, the heaviest draw. Static drop scales with current, so the
+limit at the workload's own power is 2 / 1.25 = 1.6%, or 19 mV of 1.2 V.
+
+10. Budgets
+===========
+
+The following table gives the main budgets and where each is measured.
+
+=============================================  ===================  ==============================
+Budget                                         Value                Measured by
+=============================================  ===================  ==============================
+Cells                                          about 100,000        Synthesis report
+Sustained 8PSK codeword, eight iterations      1,024 cycles         Testbench figure
+                                                                    ``codeword_cycles``
+BIST of all macros                             50,000 cycles        Testbench figure ``bist_cycles``
+Front-end latency                              144 cycles           Front-end unit test
+Static IR drop per rail, workload power        1.6%                 Sign-off
+Starting utilization                           62%                  Floorplan check
+Chain lengths                                  within 8 flops       Scan check
+Scan nets                                      under 3% of wire     Scan check
+Hold buffers                                   under 2% of area     Hold check
+Signal layers                                  Metal1 to Metal5     Floorplan check
+=============================================  ===================  ==============================
+
+Two engines share one 8PSK codeword every 1,024 cycles, so each has 2,048
+cycles per codeword. The engine's budget, for both codes at eight
+iterations, is given in the following table.
+
+====================================================  ===================
+Item                                                  Cycles per codeword
+====================================================  ===================
+Eight iterations of at most 192 circulants            1,536
+Layer stalls, at most 24 per iteration                192
+Loading the next codeword (48 writes on the port)     48
+Unloading hard decisions (at most 48 reads)           48
+Pipeline fill and drain                               40
+Total, against 2,048                                  1,864
+====================================================  ===================
+
+The front end's latency is 64 symbols of look-ahead at two cycles each, or
+128 cycles, plus at most 16 cycles of pipeline including one SRAM read.
