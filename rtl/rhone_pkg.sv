@@ -58,7 +58,7 @@ package rhone_pkg;
     logic       ren;
     logic [7:0] addr;
     logic       polarity;
-    logic       checker;
+    logic       checkerboard;
     logic       compare;
     logic       clear_fail;
   } bist_bus_t;
