@@ -19,48 +19,77 @@ now in the specification and the test or run that covers it. A cover marked
 
 The findings are given in the following table.
 
-=====  ===================================================  ========  ====================================================  ==========================
-Item   Failing case                                         Severity  Fix                                                   Cover
-=====  ===================================================  ========  ====================================================  ==========================
-R1     One-codeword 8PSK bursts with no gap: one window     high      A leading and a trailing window sum in the            open
-       sum flushes 64 symbols before the next burst, so               tracker, and the descriptor carried with each
-       each codeword takes 1,152 cycles, and the next                 codeword
-       descriptor overwrites the last one's
-R2     Column 0 used in layer 0 (shift 5) and layer 6       high      First-iteration turns and steady-state differences   open
-       (shift 20): a ROM of differences alone turns the               in the schedule, last-use turns for the unload
-       first use by 17 instead of 5
-R3     BIST started during a burst: enables rise with       high      Start by toggle, controller alone drives the          open
-       memories busy, March data overwrites codewords and             enables, input stopped and datapath drained and
-       reaches the output; ``trst_n`` drops enables                   cleared, memory enables low around every enable
-       mid-element; ``rst_n`` reruns BIST from a stale level          change, datapath cleared at exit
-R4     Two codewords announced, ``sym_last`` at symbol      high      Framing by the descriptor, early end padded with      open
-       700: the second codeword holds 564 LLRs and steals             erasures and flagged, extra symbols dropped and
-       symbols of the next burst                                      flagged, ``sym_ready`` low after a burst shorter
-                                                                      than the window until its flush ends
-R5     W = 16: a 129-symbol window whatever W is, and a     high      Window of n completed when n+W arrives, variance      open
-       correct W-wide window needs three reads from a                 held until n+64, both history ports used; the
-       port that gives two                                            impulse flag formed at LLR time so that three
-                                                                      reads per slot suffice with two bursts open
-R6     60 um channels: one posterior pair needs about 171   high      Channels of about 100 um, engine macros alone in      open
-       north-south wires at its mouth and 744 pins line it            the rows, history, variance and output macros flat
-                                                                      at the west end of the band
-R7     W = 16 and limit 4 programmed, then ``rst_n``        medium    The core asks the ring to resend after ``rst_n``,     open
-       alone: the core returns to defaults while                      and ``sym_ready`` stays low until it arrives
-       ``ring_sdo`` reads back the programmed values
-R8     A column passes layer L1, then L2 flips its sign:    medium    Stop only after an iteration with every check         open
-       every check passed during the iteration, so the                satisfied and no posterior sign change
-       engine stops on a word that violates L1
-R9     Engine 1 stops early while engine 0 finishes, and    medium    The output write port serves one engine's whole       open
-       both unload through one write port with one CRC                codeword at a time, CRC per codeword in the engine,
-       register                                                       output in arrival order
-R10    Rate 1/2 with adjacent layers sharing a column:      medium    Layer order part of each code (no column shared by    open
-       8 x 24 x 10 + 136 = 2,056 cycles, over 2,048                   consecutive layers); stalls computed from the
-                                                                      engine's real latency
-R11    About 12,000 flops at 12 to 15 um a hop plus runs    medium    Chains kept to one region, following the Q FIFOs,     open
-       to the south edge give 5 to 6% of 4.3 m of wire                scan ports spread along the south edge, stitching
-                                                                      after detailed placement
-R12    ``VDDARRAY!`` left out of the grid on all 23         medium    ``VDDARRAY!`` joins ``VDD``; Metal5 straps across     open
-       macros: the grid and LVS checks fail                           the macro's full width over both bars
-R13    ``DIN`` hold up to 1.03 ns at the slow corner with   medium    Macro clock pins on a tap about 0.75 ns early         open
-       flops and macros on one balanced tree
-=====  ===================================================  ========  ====================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - One-codeword 8PSK bursts with no gap: one window sum flushes 64 symbols before the next burst, so each codeword takes 1,152 cycles, and the next descriptor overwrites the last one's
+     - high
+     - A leading and a trailing window sum in the tracker, and the descriptor carried with each codeword
+     - open
+   * - R2
+     - Column 0 used in layer 0 (shift 5) and layer 6 (shift 20): a ROM of differences alone turns the first use by 17 instead of 5
+     - high
+     - First-iteration turns and steady-state differences   o in the schedule, last-use turns for the unload
+     - pen
+   * - R3
+     - BIST started during a burst: enables rise with memories busy, March data overwrites codewords and reaches the output; ``trst_n`` drops enables mid-element; ``rst_n`` reruns BIST from a stale level
+     - high
+     - Start by toggle, controller alone drives the enables, input stopped and datapath drained and cleared, memory enables low around every enable change, datapath cleared at exit
+     - open
+   * - R4
+     - Two codewords announced, ``sym_last`` at symbol 700: the second codeword holds 564 LLRs and steals symbols of the next burst
+     - high
+     - Framing by the descriptor, early end padded with erasures and flagged, extra symbols dropped and flagged, ``sym_ready`` low after a burst shorter than the window until its flush ends
+     - open
+   * - R5
+     - W = 16: a 129-symbol window whatever W is, and a correct W-wide window needs three reads from a port that gives two
+     - high
+     - Window of n completed when n+W arrives, variance held until n+64, both history ports used; the impulse flag formed at LLR time so that three reads per slot suffice with two bursts open
+     - open
+   * - R6
+     - 60 um channels: one posterior pair needs about 171 north-south wires at its mouth and 744 pins line it
+     - high
+     - Channels of about 100 um, engine macros alone in the rows, history, variance and output macros flat at the west end of the band
+     - open
+   * - R7
+     - W = 16 and limit 4 programmed, then ``rst_n`` alone: the core returns to defaults while ``ring_sdo`` reads back the programmed values
+     - medium
+     - The core asks the ring to resend after ``rst_n``, and ``sym_ready`` stays low until it arrives
+     - open
+   * - R8
+     - A column passes layer L1, then L2 flips its sign: every check passed during the iteration, so the engine stops on a word that violates L1
+     - medium
+     - Stop only after an iteration with every check satisfied and no posterior sign change
+     - open
+   * - R9
+     - Engine 1 stops early while engine 0 finishes, and both unload through one write port with one CRC register
+     - medium
+     - The output write port serves one engine's whole codeword at a time, CRC per codeword in the engine, output in arrival order
+     - open
+   * - R10
+     - Rate 1/2 with adjacent layers sharing a column: 8 x 24 x 10 + 136 = 2,056 cycles, over 2,048
+     - medium
+     - Layer order part of each code (no column shared by consecutive layers); stalls computed from the engine's real latency
+     - open
+   * - R11
+     - About 12,000 flops at 12 to 15 um a hop plus runs to the south edge give 5 to 6% of 4.3 m of wire
+     - medium
+     - Chains kept to one region, following the Q FIFOs, scan ports spread along the south edge, stitching after detailed placement
+     - open
+   * - R12
+     - ``VDDARRAY!`` left out of the grid on all 23 macros: the grid and LVS checks fail
+     - medium
+     - ``VDDARRAY!`` joins ``VDD``; Metal5 straps across the macro's full width over both bars
+     - open
+   * - R13
+     - ``DIN`` hold up to 1.03 ns at the slow corner with flops and macros on one balanced tree
+     - medium
+     - Macro clock pins on a tap about 0.75 ns early
+     - open

@@ -68,19 +68,19 @@ asynchronously and released synchronously to its own clock through two
 register stages. The following table gives each reset's minimum length and
 what a reset of that domain alone does.
 
-=============  ========================  ===================================================================
-Reset          Minimum length            Effect when asserted alone
-=============  ========================  ===================================================================
-``rst_n``      4 cycles of ``clk``       Clears the front end, engines, output buffer and BIST controller.
-                                         Codewords in flight are lost and ``dec_valid`` falls. A BIST run
-                                         in progress is aborted. ``sym_ready`` stays low until the ring has
-                                         resent its configuration (section 6.3). The ring and TAP keep running.
-``ring_rst_n`` 4 cycles of ``ring_clk``  Returns the ring's shift and update registers to their defaults.
-                                         After release the ring sends the defaults to the core, where they
-                                         take effect at the next burst. Traffic continues.
-``trst_n``     4 cycles of ``tck``       Returns the TAP to Test-Logic-Reset with IDCODE selected. A BIST
-                                         run in progress is aborted (section 7.4). Traffic is not affected.
-=============  ========================  ===================================================================
+==============  ========================  ===================================================================
+Reset           Minimum length            Effect when asserted alone
+==============  ========================  ===================================================================
+``rst_n``       4 cycles of ``clk``       Clears the front end, engines, output buffer and BIST controller.
+                                          Codewords in flight are lost and ``dec_valid`` falls. A BIST run
+                                          in progress is aborted. ``sym_ready`` stays low until the ring has
+                                          resent its configuration (section 6.3). The ring and TAP keep running.
+``ring_rst_n``  4 cycles of ``ring_clk``  Returns the ring's shift and update registers to their defaults.
+                                          After release the ring sends the defaults to the core, where they
+                                          take effect at the next burst. Traffic continues.
+``trst_n``      4 cycles of ``tck``       Returns the TAP to Test-Logic-Reset with IDCODE selected. A BIST
+                                          run in progress is aborted (section 7.4). Traffic is not affected.
+==============  ========================  ===================================================================
 
 The minimum lengths cover the two-stage release synchronizers and the
 handshakes that each reset must clear. A reset shorter than its minimum is
@@ -150,6 +150,9 @@ Symbols after the count, before ``sym_last``       Accepted and dropped. The bur
                                                    is seen.
 Symbol with no burst open (no ``sym_first`` yet)   Accepted and dropped, with no status word
 ``sym_last`` and ``sym_first`` on one symbol       A burst of one symbol: short
+``sym_last`` early on a codeword's last symbol     The codewords begun are complete and not short. The last has
+                                                   ``burst_end`` set.
+``sym_first`` just after the count                 A normal end without ``sym_last``, with ``overrun`` clear
 =================================================  ==========================================================================
 
 The symbols of a codeword carry its bits in order. Symbol ``s`` of a
@@ -240,9 +243,9 @@ Bits     Field              Default  Meaning
 5:0      ``window``         63       Variance window half-width ``W`` minus one (``W`` = 1 to 64)
 9:6      ``iter_limit``     8        Iterations per codeword, 1 to 15; 0 is taken as 1
 10       ``early_term``     0        Early termination enable
-16:11    ``impulse_k``      16       Impulse threshold, multiple of the variance in units of 1/4; 0 disables
+16:11    ``impulse_k``      36       Impulse threshold, multiple of the variance in units of 1/4; 0 disables
 18:17    ``erase_shift``    0        Erased LLRs: 0 sets them to zero, 1 to 3 shifts them right by that many bits
-20:19    ``llr_shift``      1        Extra right shift of the LLR scaling (specification, section 5.4)
+20:19    ``llr_shift``      0        Extra right shift of the LLR scaling (specification, section 5.4)
 22:21    ``offset``         1        Min-sum offset, 0 to 3
 =======  =================  =======  =============================================================
 
@@ -319,17 +322,17 @@ Bits      Field          Meaning
 7.3 Macro numbering
 -------------------
 
-=======  =========================================
-Bit      Macro
-=======  =========================================
-0        Symbol history
-1        Variance
-2        Output buffer
-3 to 8   Engine 0 posterior, slices 0 to 5
-9 to 12  Engine 0 edge message, slices 0 to 3
-13 to 18 Engine 1 posterior, slices 0 to 5
-19 to 22 Engine 1 edge message, slices 0 to 3
-=======  =========================================
+========  =========================================
+Bit       Macro
+========  =========================================
+0         Symbol history
+1         Variance
+2         Output buffer
+3 to 8    Engine 0 posterior, slices 0 to 5
+9 to 12   Engine 0 edge message, slices 0 to 3
+13 to 18  Engine 1 posterior, slices 0 to 5
+19 to 22  Engine 1 edge message, slices 0 to 3
+========  =========================================
 
 With one engine, bits 13 to 22 read 0.
 

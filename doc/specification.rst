@@ -3,9 +3,9 @@
    specification.rst   Rhone-LDPC design specification
    ==========================================================================
 
-##############################
+###############################
 Rhone-LDPC design specification
-##############################
+###############################
 
 1. Description
 ==============
@@ -318,7 +318,7 @@ modes differ in the case analysis given in the following table.
 Mode       ``clk``                       Held by case analysis
 =========  ============================  =====================================================
 func       6.43 ns                       ``scan_mode`` = 0, ``scan_en`` = 0
-shift      40 ns, in phase with ring_clk ``scan_mode`` = 1, ``scan_en`` = 1
+shift      40 ns, with ring_clk's phase  ``scan_mode`` = 1, ``scan_en`` = 1
 capture    6.43 ns                       ``scan_mode`` = 1, ``scan_en`` = 0
 bist       6.43 ns                       ``scan_mode`` = 0, ``scan_en`` = 0, BIST enables = 1
 =========  ============================  =====================================================

@@ -110,14 +110,7 @@ def place_information(design, rng):
                 if a != b:
                     overlap[a, b] += 1
 
-    def cost_of_load(values):
-        return sum((v - t) ** 2 for v, t in zip(values, target))
-
-    def overlap_cost():
-        return int((overlap ** 2).sum()) // 2
-
     weight = 0.05
-    cost = cost_of_load(load) + weight * overlap_cost()
     temperature = 2.0
     for step in range(200000):
         if step % 2:
@@ -155,7 +148,6 @@ def place_information(design, rng):
                 overlap[old, other] -= 1
                 overlap[other, old] -= 1
             columns[col] = sorted(rest + [new])
-            cost += delta
         temperature = max(0.02, temperature * 0.99997)
     if load != target:
         return None
@@ -213,7 +205,7 @@ def assign_shifts(design, column_rows, rng):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check(name, design, code, rng):
+def check(name, code, rng):
     layers = code.layers
     n = len(layers)
     for p in range(n):
@@ -250,7 +242,7 @@ def design_code(name, design, rng):
         if rows is None:
             continue
         code = ldpc.Code(name, design["block_rows"], design["info_columns"], design["order"], rows)
-        girth = check(name, design, code, rng)
+        girth = check(name, code, rng)
         return code, girth, attempt
     raise SystemExit(f"{name}: no code found")
 

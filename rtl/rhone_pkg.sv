@@ -26,9 +26,9 @@ package rhone_pkg;
 
   localparam cfg_t CFG_DEFAULT = '{
     offset:      2'd1,
-    llr_shift:   2'd1,
+    llr_shift:   2'd0,
     erase_shift: 2'd0,
-    impulse_k:   6'd16,
+    impulse_k:   6'd36,
     early_term:  1'b0,
     iter_limit:  4'd8,
     window:      6'd63
