@@ -22,7 +22,9 @@ module reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the port
-  assign sync_rst_n = scan_mode ? async_rst_n : stable;
+  // Scan takes the reset straight from the port. The second stage is cleared
+  // by the same port, so an OR of the two needs no multiplexer and cannot
+  // pulse while scan_mode is steady.
+  assign sync_rst_n = stable | (scan_mode & async_rst_n);
 
 endmodule

@@ -101,7 +101,8 @@ module sram_2p_256x16 (
   // ==========================================================================
 
   // No access of either kind in the cycle before, of, or after a change of
-  // BIST_EN at the pins. A core reset drops the enable at once and is exempt.
+  // BIST_EN at the pins. A core reset drops the enable at once and is exempt,
+  // because it also clears the history below.
   logic a_access;
   logic b_access;
   logic en_d1;
@@ -136,9 +137,7 @@ module sram_2p_256x16 (
   assign guard_violation = (en_d1 != en_d2) & (a_access | a_access_d1 | a_access_d2 | b_access | b_access_d1 | b_access_d2);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!guard_violation) else $error("access next to a BIST enable change");
-    end
+    assert (guard_violation !== 1'b1) else $error("access next to a BIST enable change");
   end
 
 endmodule

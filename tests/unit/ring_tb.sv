@@ -1,0 +1,350 @@
+// ============================================================================
+// ring_tb.sv   Configuration ring unit testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ring_tb;
+
+  import rhone_pkg::*;
+
+  logic ring_clk = 1'b0;
+  logic clk      = 1'b0;
+  logic ring_rst_n;
+  logic rst_n;
+  logic core_rst_n;
+  logic scan_mode;
+  logic ring_sdi;
+  logic ring_shift;
+  logic ring_update;
+  logic ring_sdo;
+  cfg_t cfg_pending;
+  logic cfg_seen;
+
+  // Reference of the ring registers, stepped on every rising edge
+  cfg_t model_shift;
+  cfg_t model_update;
+  logic model_sdo;
+  logic model_reset;
+  cfg_t last_updated;
+  bit   updated [cfg_t];
+
+  int   errors = 0;
+
+  always #20 ring_clk = ~ring_clk;
+  always #3.215 clk = ~clk;
+
+  reset_sync u_core_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (core_rst_n)
+  );
+
+  cfg_ring u_ring (
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .ring_sdi    (ring_sdi),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_sdo    (ring_sdo),
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .cfg_pending (cfg_pending),
+    .cfg_seen    (cfg_seen)
+  );
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      $error("%s", message);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  // Internal release is the second rising edge after ring_rst_n rises, so the
+  // model counts two edges before it acts.
+  int release_count;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      model_shift   <= CFG_DEFAULT;
+      model_update  <= CFG_DEFAULT;
+      model_sdo     <= 1'b0;
+      release_count <= 0;
+    end else if (release_count < 2) begin
+      release_count <= release_count + 1;
+    end else begin
+      model_sdo <= model_shift[0];
+      case ({ring_shift, ring_update})
+        2'b10:   model_shift  <= {ring_sdi, model_shift[CFG_BITS-1:1]};
+        2'b01:   model_update <= model_shift;
+        2'b11:   model_shift  <= model_update;
+        default: ;
+      endcase
+    end
+  end
+
+  assign model_reset = !ring_rst_n || release_count < 2;
+
+  always @(negedge ring_clk) begin
+    if (ring_sdo !== model_sdo) begin
+      $error("ring_sdo %b, expected %b", ring_sdo, model_sdo);
+      errors++;
+    end
+  end
+
+  // The core only ever holds the default or a value that was updated, never a
+  // mixture of two
+  always @(posedge clk) begin
+    if (core_rst_n && cfg_seen) begin
+      if ($isunknown(cfg_pending)) begin
+        $error("cfg_pending unknown");
+        errors++;
+      end else if (cfg_pending != CFG_DEFAULT && !updated.exists(cfg_pending)) begin
+        $error("cfg_pending %h was never updated", cfg_pending);
+        errors++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && $isunknown(cfg_seen)) begin
+      $error("cfg_seen unknown");
+      errors++;
+    end
+  end
+
+  // ==========================================================================
+  // Ring driver
+  // ==========================================================================
+
+  task automatic ring_step(input logic shift_value, input logic update_value, input logic sdi_value);
+    @(negedge ring_clk);
+    ring_shift  = shift_value;
+    ring_update = update_value;
+    ring_sdi    = sdi_value;
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles) begin
+      ring_step(1'b0, 1'b0, 1'b0);
+    end
+  endtask
+
+  task automatic ring_write(input cfg_t value);
+    for (int bit_index = 0; bit_index < CFG_BITS; bit_index++) begin
+      ring_step(1'b1, 1'b0, value[bit_index]);
+    end
+    updated[value] = 1'b1;
+    last_updated   = value;
+    ring_step(1'b0, 1'b1, 1'b0);
+    ring_step(1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic ring_read(output cfg_t value);
+    ring_step(1'b1, 1'b1, 1'b0);
+    ring_step(1'b0, 1'b0, 1'b0);
+    for (int bit_index = 0; bit_index < CFG_BITS; bit_index++) begin
+      ring_step(1'b1, 1'b0, 1'b0);
+      @(posedge ring_clk);
+      #1;
+      value[bit_index] = ring_sdo;
+    end
+    ring_step(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // Wait for the core to hold a value, counting core cycles
+  task automatic wait_core(input cfg_t value, input int limit, output int cycles);
+    cycles = 0;
+    while (!(cfg_seen && cfg_pending == value) && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(cfg_seen && cfg_pending == value, $sformatf("core holds %h, expected %h", cfg_pending, value));
+  endtask
+
+  function automatic cfg_t random_cfg();
+    return cfg_t'($urandom);
+  endfunction
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  cfg_t value;
+  cfg_t read_back;
+  int   cycles;
+  int   offset;
+
+  initial begin
+    scan_mode        = 1'b0;
+    ring_rst_n       = 1'b0;
+    rst_n            = 1'b0;
+    ring_sdi         = 1'b0;
+    ring_shift       = 1'b0;
+    ring_update      = 1'b0;
+    last_updated     = CFG_DEFAULT;
+
+    // Shifts during reset are ignored and ring_sdo stays low
+    repeat (3) begin
+      ring_step(1'b1, 1'b0, 1'b1);
+      #1;
+      check(ring_sdo === 1'b0, "ring_sdo low in reset");
+    end
+    ring_idle(2);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    rst_n      = 1'b1;
+
+    // Defaults reach the core after both resets
+    wait_core(CFG_DEFAULT, 400, cycles);
+    ring_read(read_back);
+    check(read_back == CFG_DEFAULT, "defaults read back");
+
+    // Write, transfer and read back
+    for (int trial = 0; trial < 8; trial++) begin
+      value = random_cfg();
+      ring_write(value);
+      wait_core(value, 200, cycles);
+      $display("transfer %0d: %0d core cycles after the update", trial, cycles);
+      ring_read(read_back);
+      check(read_back == value, $sformatf("read back %h, expected %h", read_back, value));
+    end
+
+    // A shift in the second edge after reset release is ignored, the third is taken
+    ring_write(23'h12345);
+    wait_core(23'h12345, 200, cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_idle(4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_shift = 1'b1;
+    ring_sdi   = 1'b0;
+    ring_step(1'b1, 1'b0, 1'b0);
+    ring_step(1'b1, 1'b0, 1'b1);
+    ring_idle(1);
+    check(u_ring.shift_reg == {1'b1, CFG_DEFAULT[CFG_BITS-1:1]}, "only the shift after release is taken");
+    wait_core(CFG_DEFAULT, 200, cycles);
+
+    // An update during a transfer is held and sent after it
+    for (int gap = 0; gap < 6; gap++) begin
+      value = random_cfg();
+      ring_write(value);
+      ring_idle(gap);
+      ring_step(1'b1, 1'b0, 1'b1);
+      last_updated          = {1'b1, value[CFG_BITS-1:1]};
+      updated[last_updated] = 1'b1;
+      ring_step(1'b0, 1'b1, 1'b0);
+      ring_idle(1);
+      wait_core(last_updated, 200, cycles);
+      repeat (60) @(posedge clk);
+      check(cfg_pending == last_updated, "core ends with the last value updated");
+    end
+
+    // Core reset alone: the ring resends, and the core holds its value again
+    value = random_cfg();
+    ring_write(value);
+    wait_core(value, 200, cycles);
+    for (offset = 0; offset < 24; offset++) begin
+      repeat (offset) @(posedge clk);
+      #0.5;
+      rst_n = 1'b0;
+      #0.1;
+      check(!cfg_seen, "cfg_seen low in core reset");
+      repeat (4) @(posedge clk);
+      #0.5;
+      rst_n = 1'b1;
+      wait_core(value, 200, cycles);
+    end
+
+    // Core reset in each cycle of a transfer
+    for (offset = 0; offset < 40; offset++) begin
+      value = random_cfg();
+      ring_write(value);
+      repeat (offset) @(posedge clk);
+      #0.5;
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk);
+      #0.5;
+      rst_n = 1'b1;
+      wait_core(value, 300, cycles);
+    end
+
+    // Ring reset in each cycle of a transfer: the core ends on the defaults
+    for (offset = 0; offset < 40; offset++) begin
+      value = random_cfg();
+      ring_write(value);
+      repeat (offset) @(posedge clk);
+      #0.5;
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #0.5;
+      ring_rst_n = 1'b1;
+      ring_idle(3);
+      last_updated = CFG_DEFAULT;
+      wait_core(CFG_DEFAULT, 300, cycles);
+    end
+
+    // Both resets together, released in either order
+    value = random_cfg();
+    ring_write(value);
+    for (offset = 0; offset < 12; offset++) begin
+      #0.7;
+      rst_n      = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      if (offset[0]) begin
+        rst_n = 1'b1;
+        repeat (offset) @(posedge clk);
+        ring_rst_n = 1'b1;
+      end else begin
+        ring_rst_n = 1'b1;
+        repeat (offset) @(posedge clk);
+        rst_n = 1'b1;
+      end
+      ring_idle(3);
+      last_updated = CFG_DEFAULT;
+      wait_core(CFG_DEFAULT, 400, cycles);
+    end
+
+    // In scan mode the reset comes straight from the port
+    scan_mode = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    #1;
+    check(!u_ring.ring_sync_rst_n, "scan reset asserts from the port");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #1;
+    check(u_ring.ring_sync_rst_n, "scan reset releases from the port");
+    scan_mode = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    #1;
+    ring_rst_n = 1'b1;
+    #1;
+    check(!u_ring.ring_sync_rst_n, "functional reset releases through the synchronizer");
+    repeat (2) @(posedge ring_clk);
+    #1;
+    check(u_ring.ring_sync_rst_n, "functional reset released after two edges");
+
+    if (errors == 0) begin
+      $display("PASS ring_tb");
+    end else begin
+      $fatal(1, "FAIL ring_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
