@@ -120,9 +120,9 @@ printf "%s\n" +define+FUNCTIONAL rtl/rhone_pkg.sv rtl/ldpc_code_pkg.sv rtl/mbist
   "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   tests/unit/engine_tb.sv > "$FILES"
 sed "s|^rtl/ldpc_code_pkg.sv$|$HAZARD/ldpc_code_pkg.sv|" "$FILES" > "$HAZARD/files.f"
-SIMULATOR="poppy sim --threads $THREADS --top engine_tb -f $FILES"
+SIMULATOR="tools/four_state_sim.sh --threads $THREADS --top engine_tb -f $FILES"
 run four_state_clear  pass +case=zero +interrupt=reset +ready=40 +load_gap=3
-SIMULATOR="poppy sim --threads $THREADS --top engine_tb -f $HAZARD/files.f"
+SIMULATOR="tools/four_state_sim.sh --threads $THREADS --top engine_tb -f $HAZARD/files.f"
 run four_state_hazard pass +case=hazard "+in=$HAZARD/eng_hazard.in" "+out=$HAZARD/eng_hazard.out" +expect_hazard=1
 SIMULATOR=$BUILD/engine_tb
 
