@@ -37,6 +37,7 @@ module cfg_ring (
 
   // Core side
   logic       request_core;
+  logic [1:0] settle_count;
   logic       request_seen;
   logic       resend;
 
@@ -125,11 +126,19 @@ module cfg_ring (
     .q     (request_core)
   );
 
+  // After a core reset the synchronizer first shows the ring's current
+  // request level, which is an old transfer. It is taken as the reference
+  // until the synchronizer has settled, so that only a transfer sent after
+  // the reset is accepted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settle_count <= 2'd0;
       request_seen <= 1'b0;
       cfg_pending  <= CFG_DEFAULT;
       cfg_seen     <= 1'b0;
+    end else if (settle_count != 2'd3) begin
+      settle_count <= settle_count + 2'd1;
+      request_seen <= request_core;
     end else if (request_core != request_seen) begin
       request_seen <= request_core;
       cfg_pending  <= transfer_data;
