@@ -8,6 +8,7 @@ module ldpc_engine #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 clear,
+  input  logic                 test_enable,
 
   output logic                 cw_avail,
   input  logic                 cw_reserve,
@@ -141,10 +142,22 @@ module ldpc_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_done) begin
-      buffer_context[load_pointer] <= ld_ctx;
+  for (genvar k = 0; k < 2; k++) begin : g_context
+    logic            context_clk;
+    rhone_pkg::ctx_t saved_context;
+
+    clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (load_done && (load_pointer == 1'(k))),
+      .test_enable (test_enable),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      saved_context <= ld_ctx;
     end
+
+    assign buffer_context[k] = saved_context;
   end
 
   assign busy = (buffer_state[0] != BUFFER_FREE) || (buffer_state[1] != BUFFER_FREE) || unload_active || ob_valid;
@@ -167,11 +180,18 @@ module ldpc_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_take) begin
-      load_address <= {load_pointer, ld_col};
-      load_word    <= ld_data;
-    end
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_take),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_address <= {load_pointer, ld_col};
+    load_word    <= ld_data;
   end
 
   // ==========================================================================
@@ -505,6 +525,32 @@ module ldpc_engine #(
   logic [127:0]           lane_edge;
   logic [31:0]            lane_read_sign;
 
+  // Gates shared by all 32 lanes
+  logic push_clk;
+  logic layer_clk;
+  logic pop_clk;
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (q_push),
+    .test_enable (test_enable),
+    .gated_clk   (push_clk)
+  );
+
+  clock_gate u_layer_gate (
+    .clk         (clk),
+    .enable      (layer_push),
+    .test_enable (test_enable),
+    .gated_clk   (layer_clk)
+  );
+
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (pop_clk)
+  );
+
   for (genvar r = 0; r < 32; r++) begin : g_lane
     ldpc_lane #(
       .Q_DEPTH     (Q_DEPTH),
@@ -512,18 +558,17 @@ module ldpc_engine #(
       .POS_BITS    (POS_BITS)
     ) u_lane (
       .clk           (clk),
+      .push_clk      (push_clk),
+      .layer_clk     (layer_clk),
+      .pop_clk       (pop_clk),
       .post_in       (rotated[6*r +: 6]),
       .edge_in       (edge_a_rdata[4*r +: 4]),
       .edge_zero     (stage_zero[4]),
-      .search_valid  (stage_valid[6]),
       .search_first  (stage_tag[6].first),
       .search_index  (stage_tag[6].position),
       .offset        (decode_offset),
-      .q_push        (q_push),
       .q_head        (q_head),
-      .layer_push    (layer_push),
       .layer_head    (layer_head),
-      .write_pop     (pop),
       .write_index   (write_position),
       .post_out      (lane_post[6*r +: 6]),
       .edge_out      (lane_edge[4*r +: 4]),
@@ -575,12 +620,10 @@ module ldpc_engine #(
   end
 
   // Write-back addresses and layer ends travel beside the lanes' Q values
-  always_ff @(posedge clk) begin
-    if (q_push) begin
-      control_stage[0] <= {stage_tag[6].last, stage_tag[6].column};
-      for (int i = 1; i < Q_DEPTH; i++) begin
-        control_stage[i] <= control_stage[i-1];
-      end
+  always_ff @(posedge push_clk) begin
+    control_stage[0] <= {stage_tag[6].last, stage_tag[6].column};
+    for (int i = 1; i < Q_DEPTH; i++) begin
+      control_stage[i] <= control_stage[i-1];
     end
   end
 
@@ -638,13 +681,11 @@ module ldpc_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      w0_column        <= head_column;
-      w0_index         <= write_index;
-      w0_layer_end     <= head_layer_end;
-      w0_iteration_end <= write_iteration_end;
-    end
+  always_ff @(posedge pop_clk) begin
+    w0_column        <= head_column;
+    w0_index         <= write_index;
+    w0_layer_end     <= head_layer_end;
+    w0_iteration_end <= write_iteration_end;
   end
 
   // Port B: the load write goes first and the write-back waits
@@ -665,22 +706,39 @@ module ldpc_engine #(
   end
 
   logic [31:0] wb_read_sign;
+  logic        port_b_clk;
+  logic        write_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_port_b_gate (
+    .clk         (clk),
+    .enable      (load_write || write_move),
+    .test_enable (test_enable),
+    .gated_clk   (port_b_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_move),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge port_b_clk) begin
     if (load_write) begin
       post_b_addr <= load_address;
       post_b_din  <= load_word;
-    end else if (write_move) begin
+    end else begin
       post_b_addr <= {decode_buffer, w0_column};
       post_b_din  <= lane_post;
     end
-    if (write_move) begin
-      edge_b_addr      <= w0_index;
-      edge_b_din       <= lane_edge;
-      wb_read_sign     <= lane_read_sign;
-      wb_layer_end     <= w0_layer_end;
-      wb_iteration_end <= w0_iteration_end;
-    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    edge_b_addr      <= w0_index;
+    edge_b_din       <= lane_edge;
+    wb_read_sign     <= lane_read_sign;
+    wb_layer_end     <= w0_layer_end;
+    wb_iteration_end <= w0_iteration_end;
   end
 
   // ==========================================================================
@@ -756,6 +814,7 @@ module ldpc_engine #(
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (clear),
+    .test_enable    (test_enable),
     .start          (unload_start),
     .start_buffer   (unload_pointer),
     .code_r34       (unload_context.code_r34),

@@ -9,27 +9,28 @@ module ldpc_lane #(
 ) (
   input  logic                   clk,
 
+  // Gated clocks of the push, layer push and pop groups
+  input  logic                   push_clk,
+  input  logic                   layer_clk,
+  input  logic                   pop_clk,
+
   // Subtract stage, with the edge message a cycle ahead of the posterior
   input  logic [5:0]             post_in,
   input  logic [3:0]             edge_in,
   input  logic                   edge_zero,
 
   // Minimum search
-  input  logic                   search_valid,
   input  logic                   search_first,
   input  logic [POS_BITS-1:0]    search_index,
   input  logic [1:0]             offset,
 
-  // Q FIFO shift and head select
-  input  logic                   q_push,
+  // Q FIFO head select
   input  logic [Q_DEPTH-1:0]     q_head,
 
-  // Layer result queue shift and head select
-  input  logic                   layer_push,
+  // Layer result queue head select
   input  logic [LAYER_DEPTH-1:0] layer_head,
 
   // Write-back
-  input  logic                   write_pop,
   input  logic [POS_BITS-1:0]    write_index,
   output logic [5:0]             post_out,
   output logic [3:0]             edge_out,
@@ -157,15 +158,13 @@ module ldpc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_valid) begin
-      min1         <= min1_next;
-      min2         <= min2_next;
-      mag1         <= mag1_next;
-      mag2         <= mag2_next;
-      position     <= position_next;
-      sign_product <= sign_product_next;
-    end
+  always_ff @(posedge push_clk) begin
+    min1         <= min1_next;
+    min2         <= min2_next;
+    mag1         <= mag1_next;
+    mag2         <= mag2_next;
+    position     <= position_next;
+    sign_product <= sign_product_next;
   end
 
   // ==========================================================================
@@ -177,12 +176,10 @@ module ldpc_lane #(
   logic [6:0] q_stage [Q_DEPTH];
   logic [6:0] q_oldest;
 
-  always_ff @(posedge clk) begin
-    if (q_push) begin
-      q_stage[0] <= {sub_read_sign, sub_q};
-      for (int i = 1; i < Q_DEPTH; i++) begin
-        q_stage[i] <= q_stage[i-1];
-      end
+  always_ff @(posedge push_clk) begin
+    q_stage[0] <= {sub_read_sign, sub_q};
+    for (int i = 1; i < Q_DEPTH; i++) begin
+      q_stage[i] <= q_stage[i-1];
     end
   end
 
@@ -200,12 +197,10 @@ module ldpc_lane #(
   logic [RESULT_BITS-1:0] layer_stage [LAYER_DEPTH];
   logic [RESULT_BITS-1:0] layer_oldest;
 
-  always_ff @(posedge clk) begin
-    if (layer_push) begin
-      layer_stage[0] <= {sign_product_next, position_next, mag2_next, mag1_next};
-      for (int i = 1; i < LAYER_DEPTH; i++) begin
-        layer_stage[i] <= layer_stage[i-1];
-      end
+  always_ff @(posedge layer_clk) begin
+    layer_stage[0] <= {sign_product_next, position_next, mag2_next, mag1_next};
+    for (int i = 1; i < LAYER_DEPTH; i++) begin
+      layer_stage[i] <= layer_stage[i-1];
     end
   end
 
@@ -238,13 +233,11 @@ module ldpc_lane #(
   logic [2:0] stage_mag;
   logic       stage_sign;
 
-  always_ff @(posedge clk) begin
-    if (write_pop) begin
-      stage_q    <= head_q;
-      stage_mag  <= (write_index == head_position) ? head_mag2 : head_mag1;
-      stage_sign <= head_sign_product ^ head_q[5];
-      read_sign  <= head_read_sign;
-    end
+  always_ff @(posedge pop_clk) begin
+    stage_q    <= head_q;
+    stage_mag  <= (write_index == head_position) ? head_mag2 : head_mag1;
+    stage_sign <= head_sign_product ^ head_q[5];
+    read_sign  <= head_read_sign;
   end
 
   logic signed [6:0] sum;

@@ -8,6 +8,7 @@ module ldpc_unload #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         test_enable,
 
   // Codeword to unload
   input  logic         start,
@@ -43,15 +44,21 @@ module ldpc_unload #(
   logic [3:0]  iteration_count;
   logic        converged_flag;
   logic [5:0]  word_total;
+  logic        start_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      buffer          <= start_buffer;
-      code            <= code_r34;
-      fields          <= context_fields;
-      iteration_count <= iterations;
-      converged_flag  <= converged;
-    end
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    buffer          <= start_buffer;
+    code            <= code_r34;
+    fields          <= context_fields;
+    iteration_count <= iterations;
+    converged_flag  <= converged;
   end
 
   assign word_total = code ? 6'(ldpc_code_pkg::INFO_WORDS_R34) : 6'(ldpc_code_pkg::INFO_WORDS_R12);
@@ -223,16 +230,27 @@ module ldpc_unload #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < OUT_DEPTH; i++) begin
-      if (load[i]) begin
-        if (insert[i] || i == OUT_DEPTH - 1) begin
-          stage[i] <= push_entry;
-        end else begin
-          stage[i] <= stage[(i + 1) % OUT_DEPTH];
-        end
+  // One gate for each entry
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_stage
+    logic        stage_clk;
+    logic [32:0] entry;
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (load[i]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      if (insert[i] || i == OUT_DEPTH - 1) begin
+        entry <= push_entry;
+      end else begin
+        entry <= stage[(i + 1) % OUT_DEPTH];
       end
     end
+
+    assign stage[i] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,7 @@ module llr_dispatch #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clear,
+  input  logic                   test_enable,
 
   // LLR stream
   input  logic                   llr_valid,
@@ -290,21 +291,24 @@ module llr_dispatch #(
   end
 
   // Lanes restart at zero with each word, so a partial word is padded
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic lanes_clk;
+
+  clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (clear | spill_pending | llr_valid),
+    .test_enable (test_enable),
+    .gated_clk   (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk or negedge rst_n) begin
     if (!rst_n) begin
       lanes <= '0;
-    end else if (clear) begin
+    end else if (clear | spill_pending | cw_done | (pad & !spill)) begin
       lanes <= '0;
-    end else if (spill_pending) begin
-      lanes <= '0;
-    end else if (llr_valid) begin
-      if (cw_done | (pad & !spill)) begin
-        lanes <= '0;
-      end else if (word_done) begin
-        lanes <= spill_word;
-      end else begin
-        lanes <= current_word;
-      end
+    end else if (word_done) begin
+      lanes <= spill_word;
+    end else begin
+      lanes <= current_word;
     end
   end
 
@@ -318,10 +322,23 @@ module llr_dispatch #(
   logic [2:0]        fifo_count;
   logic              pop;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[fifo_write] <= push_word;
+  // One gate for each entry
+  for (genvar k = 0; k < WORDS; k++) begin : g_fifo
+    logic  entry_clk;
+    word_t entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (fifo_write == 2'(k))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_word;
     end
+
+    assign fifo[k] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -416,25 +433,32 @@ module llr_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      ld_data <= next_word.data;
-      ld_col  <= next_word.column;
-      ld_last <= next_word.last;
-      ld_ctx  <= '{
-        erasures:   next_record.erasures,
-        tag:        next_record.tag,
-        index:      next_record.index,
-        burst_end:  next_record.burst_end,
-        overrun:    next_record.overrun,
-        short_cw:   next_record.short_cw,
-        mod_8psk:   next_record.mod_8psk,
-        code_r34:   next_record.code_r34,
-        offset:     next_record.offset,
-        early_term: next_record.early_term,
-        iter_limit: next_record.iter_limit
-      };
-    end
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    ld_data <= next_word.data;
+    ld_col  <= next_word.column;
+    ld_last <= next_word.last;
+    ld_ctx  <= '{
+      erasures:   next_record.erasures,
+      tag:        next_record.tag,
+      index:      next_record.index,
+      burst_end:  next_record.burst_end,
+      overrun:    next_record.overrun,
+      short_cw:   next_record.short_cw,
+      mod_8psk:   next_record.mod_8psk,
+      code_r34:   next_record.code_r34,
+      offset:     next_record.offset,
+      early_term: next_record.early_term,
+      iter_limit: next_record.iter_limit
+    };
   end
 
   always_comb begin

@@ -299,6 +299,7 @@ module rhone_ldpc #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .clear           (clear),
+    .test_enable     (scan_mode),
     .llr_valid       (llr_valid),
     .llr0            (llr0),
     .llr1            (llr1),
@@ -344,24 +345,25 @@ module rhone_ldpc #(
     ldpc_engine #(
       .ENGINE_ID (engine)
     ) u_engine (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .clear      (clear),
-      .cw_avail   (cw_avail[engine]),
-      .cw_reserve (cw_reserve[engine]),
-      .ld_valid   (ld_valid[engine]),
-      .ld_ready   (ld_ready[engine]),
-      .ld_data    (ld_data),
-      .ld_col     (ld_col),
-      .ld_last    (ld_last),
-      .ld_ctx     (ld_ctx),
-      .ob_valid   (ob_valid[engine]),
-      .ob_ready   (ob_ready[engine]),
-      .ob_data    (ob_data[engine]),
-      .ob_last    (ob_last[engine]),
-      .busy       (engine_busy[engine]),
-      .bist_bus   (bist_bus),
-      .bist_fail  (engine_bist_fail[engine])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .clear       (clear),
+      .test_enable (scan_mode),
+      .cw_avail    (cw_avail[engine]),
+      .cw_reserve  (cw_reserve[engine]),
+      .ld_valid    (ld_valid[engine]),
+      .ld_ready    (ld_ready[engine]),
+      .ld_data     (ld_data),
+      .ld_col      (ld_col),
+      .ld_last     (ld_last),
+      .ld_ctx      (ld_ctx),
+      .ob_valid    (ob_valid[engine]),
+      .ob_ready    (ob_ready[engine]),
+      .ob_data     (ob_data[engine]),
+      .ob_last     (ob_last[engine]),
+      .busy        (engine_busy[engine]),
+      .bist_bus    (bist_bus),
+      .bist_fail   (engine_bist_fail[engine])
     );
   end
 

@@ -17,8 +17,10 @@ import gen_cases
 import rhone_model
 
 SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SOURCES = [
     ROOT / "rtl/rhone_pkg.sv",
+    ROOT / "rtl/clock_gate.sv",
     ROOT / "rtl/mbist_collar.sv",
     ROOT / "rtl/sram_2p_256x32.sv",
     ROOT / "rtl/sram_2p_256x16.sv",
@@ -32,6 +34,8 @@ SOURCES = [
     SRAM / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
     SRAM / "RM_IHPSG13_2P_256x16_c2_bm_bist.v",
     SRAM / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    CELLS / "sg13g2_stdcell.v",
+    CELLS / "sg13g2_udp.v",
     ROOT / "tests/unit/frontend_tb.sv",
 ]
 WINDOW_CASES = ("fe_w1", "fe_w16", "fe_w64")

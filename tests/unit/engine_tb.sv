@@ -37,24 +37,25 @@ module engine_tb;
   ldpc_engine #(
     .ENGINE_ID (0)
   ) dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (clear),
-    .cw_avail   (cw_avail),
-    .cw_reserve (cw_reserve),
-    .ld_valid   (ld_valid),
-    .ld_ready   (ld_ready),
-    .ld_data    (ld_data),
-    .ld_col     (ld_col),
-    .ld_last    (ld_last),
-    .ld_ctx     (ld_ctx),
-    .ob_valid   (ob_valid),
-    .ob_ready   (ob_ready),
-    .ob_data    (ob_data),
-    .ob_last    (ob_last),
-    .busy       (busy),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .test_enable (1'b0),
+    .cw_avail    (cw_avail),
+    .cw_reserve  (cw_reserve),
+    .ld_valid    (ld_valid),
+    .ld_ready    (ld_ready),
+    .ld_data     (ld_data),
+    .ld_col      (ld_col),
+    .ld_last     (ld_last),
+    .ld_ctx      (ld_ctx),
+    .ob_valid    (ob_valid),
+    .ob_ready    (ob_ready),
+    .ob_data     (ob_data),
+    .ob_last     (ob_last),
+    .busy        (busy),
+    .bist_bus    (bist_bus),
+    .bist_fail   (bist_fail)
   );
 
   int cycle = 0;

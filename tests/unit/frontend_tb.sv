@@ -311,6 +311,7 @@ module frontend_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (clear),
+    .test_enable     (1'b0),
     .llr_valid       (llr_valid),
     .llr0            (llr0),
     .llr1            (llr1),

@@ -8,6 +8,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/engine/sim}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 THREADS=${THREADS:-3}
 
 cd "$ROOT" || exit 1
@@ -22,6 +23,7 @@ build() {
     -DFUNCTIONAL --top-module engine_tb --Mdir "$folder" -o engine_tb \
     rtl/rhone_pkg.sv \
     "$package" \
+    rtl/clock_gate.sv \
     rtl/mbist_collar.sv \
     rtl/sram_2p_256x32.sv \
     rtl/ldpc_rotator.sv \
@@ -30,6 +32,8 @@ build() {
     rtl/ldpc_engine.sv \
     "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$CELLS/sg13g2_stdcell.v" \
+    "$CELLS/sg13g2_udp.v" \
     tests/unit/engine_tb.sv > "$folder/build.log" 2>&1
   if [ $? -ne 0 ]; then
     tail -20 "$folder/build.log"
@@ -115,9 +119,10 @@ SIMULATOR=$BUILD/engine_tb
 
 # Four-state runs
 FILES=$BUILD/files.f
-printf "%s\n" +define+FUNCTIONAL rtl/rhone_pkg.sv rtl/ldpc_code_pkg.sv rtl/mbist_collar.sv \
+printf "%s\n" +define+FUNCTIONAL rtl/rhone_pkg.sv rtl/ldpc_code_pkg.sv rtl/clock_gate.sv rtl/mbist_collar.sv \
   rtl/sram_2p_256x32.sv rtl/ldpc_rotator.sv rtl/ldpc_lane.sv rtl/ldpc_unload.sv rtl/ldpc_engine.sv \
   "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$CELLS/sg13g2_stdcell.v" "$CELLS/sg13g2_udp.v" \
   tests/unit/engine_tb.sv > "$FILES"
 sed "s|^rtl/ldpc_code_pkg.sv$|$HAZARD/ldpc_code_pkg.sv|" "$FILES" > "$HAZARD/files.f"
 SIMULATOR="tools/four_state_sim.sh --threads $THREADS --top engine_tb -f $FILES"
