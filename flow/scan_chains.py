@@ -1,0 +1,441 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# scan_chains.py   Scan chain regions, order, lockups and ports
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import math
+import sys
+import tomllib
+from collections import Counter, defaultdict
+from pathlib import Path
+
+VERTICAL_PITCH = 0.48
+
+
+def fail(message):
+    sys.exit(f"scan_chains: {message}")
+
+
+class Register:
+    def __init__(self, words):
+        self.name = words[1]
+        self.x = float(words[2])
+        self.y = float(words[3])
+        self.domain = words[4]
+        self.first_stage = words[5] == "1"
+        coordinates = [float(value) for value in words[6:]]
+        # The register and the sinks of its output, where a scan connection
+        # can branch off the net that is already there
+        self.reach = [(self.x, self.y)] + list(zip(coordinates[0::2], coordinates[1::2]))
+
+
+class Place:
+    def __init__(self, x, y):
+        self.x = x
+        self.y = y
+        self.name = "port"
+        self.reach = [(x, y)]
+
+
+class Node:
+    """Registers that stay together in a chain, in their order."""
+
+    def __init__(self, registers):
+        self.registers = registers
+
+    @property
+    def head(self):
+        return self.registers[0]
+
+    @property
+    def tail(self):
+        return self.registers[-1]
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def point(register):
+    return (register.x, register.y)
+
+
+def link_cost(a, b):
+    """Wire that a scan connection from node a to node b adds."""
+    target = point(b.head)
+    return min(distance(place, target) for place in a.tail.reach)
+
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+def split(items, count):
+    """Cuts items (register or node, weight, x, y) into count regions of equal weight."""
+    if count == 1:
+        return [items]
+    xs = [item[2] for item in items]
+    ys = [item[3] for item in items]
+    axis = 2 if max(xs) - min(xs) >= max(ys) - min(ys) else 3
+    items = sorted(items, key=lambda item: (item[axis], item[5 - axis]))
+    left_count = count // 2
+    target = sum(item[1] for item in items) * left_count / count
+    running = 0
+    best = (math.inf, 0)
+    for index, item in enumerate(items):
+        running += item[1]
+        best = min(best, (abs(running - target), index + 1))
+    cut = best[1]
+    left, right = items[:cut], items[cut:]
+
+    # A segment counts as many registers as it holds, so the cut can land a
+    # few registers off. Single registers next to the cut move across to
+    # even it out.
+    excess = sum(item[1] for item in left) - target
+    while excess >= 1:
+        index = max(i for i, item in enumerate(left) if item[1] == 1)
+        right.insert(0, left.pop(index))
+        excess -= 1
+    while excess <= -1:
+        index = min(i for i, item in enumerate(right) if item[1] == 1)
+        left.append(right.pop(index))
+        excess += 1
+    return split(left, left_count) + split(right, count - left_count)
+
+
+# ---------------------------------------------------------------------------
+# Order within a region
+# ---------------------------------------------------------------------------
+
+BUCKET = 20.0
+
+
+def bucket(place):
+    return (int(place[0] // BUCKET), int(place[1] // BUCKET))
+
+
+class Tour:
+    """A chain as a linked list of nodes between two fixed ends."""
+
+    def __init__(self, nodes, port):
+        self.start = Node([Place(*port)])
+        self.end = Node([Place(*port)])
+        self.nodes = nodes
+        self.heads = defaultdict(list)       # bucket -> nodes whose head lies there
+        self.reaches = defaultdict(list)     # bucket -> nodes whose tail reaches there
+        for node in nodes:
+            self.heads[bucket(point(node.head))].append(node)
+            for place in node.tail.reach:
+                self.reaches[bucket(place)].append(node)
+        self.next = {}
+        self.previous = {}
+
+    def near_heads(self, node, radius):
+        found = set()
+        for place in node.tail.reach:
+            bx, by = bucket(place)
+            for dx in range(-radius, radius + 1):
+                for dy in range(-radius, radius + 1):
+                    found.update(id(n) for n in self.heads.get((bx + dx, by + dy), ()))
+        return found
+
+    def build(self):
+        """Nearest-neighbour order: each step takes the cheapest register left."""
+        by_id = {id(node): node for node in self.nodes}
+        left = set(by_id)
+        current = self.start
+        order = []
+        while left:
+            best = None
+            radius = 1
+            while best is None:
+                candidates = self.near_heads(current, radius) & left
+                if candidates:
+                    best = min(candidates, key=lambda i: (link_cost(current, by_id[i]), by_id[i].head.name))
+                elif radius > 64:
+                    best = min(left, key=lambda i: (link_cost(current, by_id[i]), by_id[i].head.name))
+                else:
+                    radius *= 2
+            left.discard(best)
+            current = by_id[best]
+            order.append(current)
+        chain = [self.start] + order + [self.end]
+        for a, b in zip(chain, chain[1:]):
+            self.next[id(a)] = b
+            self.previous[id(b)] = a
+
+    def relocate(self, passes=8):
+        """Moves each run of one to three nodes to the link where it adds least."""
+        by_id = {id(node): node for node in self.nodes}
+        for _ in range(passes):
+            gained = 0.0
+            for first in self.nodes:
+                for length in (1, 2, 3):
+                    run = [first]
+                    while len(run) < length and self.next[id(run[-1])] is not self.end:
+                        run.append(self.next[id(run[-1])])
+                    if len(run) < length:
+                        break
+                    last = run[-1]
+                    before, after = self.previous[id(first)], self.next[id(last)]
+                    saving = link_cost(before, first) + link_cost(last, after) - link_cost(before, after)
+                    if saving <= 1e-6:
+                        continue
+                    inside = {id(n) for n in run}
+                    # Links (x, y) where x reaches near the run's head or y
+                    # lies near what the run's tail reaches
+                    candidates = set()
+                    bx, by = bucket(point(first.head))
+                    for dx in (-1, 0, 1):
+                        for dy in (-1, 0, 1):
+                            candidates.update(id(n) for n in self.reaches.get((bx + dx, by + dy), ()))
+                    for identity in self.near_heads(last, 1):
+                        previous = self.previous.get(identity)
+                        if previous is not None:
+                            candidates.add(id(previous))
+                    best = (saving - 1e-6, None)
+                    for identity in candidates:
+                        if identity in inside or identity == id(before):
+                            continue
+                        x = by_id.get(identity, None)
+                        if x is None:
+                            continue
+                        y = self.next[identity]
+                        cost = link_cost(x, first) + link_cost(last, y) - link_cost(x, y)
+                        if cost < best[0]:
+                            best = (cost, x)
+                    if best[1] is None:
+                        continue
+                    x = best[1]
+                    y = self.next[id(x)]
+                    self.next[id(before)] = after
+                    self.previous[id(after)] = before
+                    self.next[id(x)] = first
+                    self.previous[id(first)] = x
+                    self.next[id(last)] = y
+                    self.previous[id(y)] = last
+                    gained += saving - best[0]
+                    break
+            if gained < 1.0:
+                break
+
+    def reverse(self, passes=4, reach=100):
+        """Two-opt: reverses a stretch when its two new end links save more than
+        the stretch's own links lose by running backwards."""
+        sequence = [self.start] + self.order() + [self.end]
+        for _ in range(passes):
+            position = {id(node): index for index, node in enumerate(sequence)}
+            gained = 0.0
+            for i in range(len(sequence) - 2):
+                a, b = sequence[i], sequence[i + 1]
+                for identity in self.near_heads(a, 1):
+                    j = position[identity]
+                    if not i + 1 < j <= i + reach or j >= len(sequence) - 1:
+                        continue
+                    stretch = sequence[i + 1:j + 1]
+                    if any(len(node.registers) > 1 for node in stretch):
+                        continue
+                    c, d = sequence[j], sequence[j + 1]
+                    old = link_cost(a, b) + link_cost(c, d)
+                    new = link_cost(a, c) + link_cost(b, d)
+                    if new >= old:
+                        continue
+                    for k in range(len(stretch) - 1):
+                        old += link_cost(stretch[k], stretch[k + 1])
+                        new += link_cost(stretch[k + 1], stretch[k])
+                    if new < old - 1e-6:
+                        sequence[i + 1:j + 1] = stretch[::-1]
+                        for index in range(i + 1, j + 1):
+                            position[id(sequence[index])] = index
+                        gained += old - new
+                        b = sequence[i + 1]
+            if gained < 1.0:
+                break
+        for a, b in zip(sequence, sequence[1:]):
+            self.next[id(a)] = b
+            self.previous[id(b)] = a
+
+    def order(self):
+        result = []
+        node = self.next[id(self.start)]
+        while node is not self.end:
+            result.append(node)
+            node = self.next[id(node)]
+        return result
+
+
+def tour(nodes, port):
+    chain = Tour(nodes, port)
+    chain.build()
+    for _ in range(3):
+        chain.reverse()
+        chain.relocate()
+    return chain.order()
+
+
+# ---------------------------------------------------------------------------
+# Chains
+# ---------------------------------------------------------------------------
+
+def build_chain(region, port, main_domain):
+    nodes = [Node([item[0]]) if isinstance(item[0], Register) else item[0] for item in region]
+    order = tour(nodes, port)
+
+    # The scan ports are timed by the core clock, so another clock's segment
+    # never starts or ends a chain.
+    def core_single(node):
+        return len(node.registers) == 1 and node.head.domain == main_domain
+
+    if len(order) > 2 and order[0].head.domain != main_domain:
+        order.insert(1, order.pop(0))
+    if len(order) > 2 and order[-1].tail.domain != main_domain:
+        last = order.pop()
+        order.insert(len(order) - 1, last)
+
+    # A chain must not end on a synchronizer's first stage.
+    if order and order[-1].tail.first_stage:
+        for index in range(len(order) - 2, -1, -1):
+            if core_single(order[index]) and not order[index].head.first_stage:
+                order.append(order.pop(index))
+                break
+        else:
+            fail("every register near a chain's end is a synchronizer's first stage")
+    return [register for node in order for register in node.registers]
+
+
+def scan_wire(chain, port_in, port_out):
+    """Wire the chain adds, and the links that cost next to nothing."""
+    wire = distance(port_in, point(chain[0])) + distance(point(chain[-1]), port_out)
+    shared = 0
+    for previous, register in zip(chain, chain[1:]):
+        cost = link_cost(Node([previous]), Node([register]))
+        wire += cost
+        if cost < 5.0:
+            shared += 1
+    return wire, shared
+
+
+def mouths(plan):
+    """Places on the south edge where chains leave: the channel mouths and the corner."""
+    core = plan["core"]
+    south = sorted((m for m in plan["macros"]
+                    if m["shape"] == "upright" and abs(m["box"][1] - core[1]) < 1e-3),
+                   key=lambda m: m["box"][0])
+    places = [(core[0] + plan["engine_row_x"]) / 2]
+    places += [(a["box"][2] + b["box"][0]) / 2 for a, b in zip(south[0::2], south[1::2])]
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--registers", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    settings = tomllib.loads(Path(args.settings).read_text())
+    scan = settings["scan"]
+    plan = json.loads(Path(args.plan).read_text())
+    registers = [Register(line.split()) for line in Path(args.registers).read_text().splitlines()
+                 if line.startswith("register ")]
+    if not registers:
+        fail("no scan registers")
+
+    # The core clock's registers are chained freely. Each other clock's
+    # registers form one segment, with a lockup latch where the chain enters
+    # and leaves it.
+    domains = Counter(r.domain for r in registers)
+    main_domain = domains.most_common(1)[0][0]
+    for domain in domains:
+        if not domain.endswith(":rise"):
+            fail(f"registers on the falling edge of {domain} are not handled")
+    items = []
+    for domain in domains:
+        members = [r for r in registers if r.domain == domain]
+        if domain == main_domain:
+            items += [(r, 1, r.x, r.y) for r in members]
+        else:
+            start = min(members, key=lambda r: (r.x + r.y, r.name))
+            ordered = tour([Node([r]) for r in members], point(start))
+            segment = Node([r for node in ordered for r in node.registers])
+            x = sum(r.x for r in members) / len(members)
+            y = sum(r.y for r in members) / len(members)
+            items.append((segment, len(members), x, y))
+
+    regions = split(items, scan["chains"])
+    places = mouths(plan)
+    pin_layer = settings["pins"]["south_layer"]
+    pitch = settings["pins"]["south_pitch"]
+    chains = []
+    for region in regions:
+        weight = sum(item[1] for item in region)
+        x = sum(item[2] * item[1] for item in region) / weight
+        mouth = min(places, key=lambda place: abs(place - x))
+        chains.append({"region": region, "mouth": mouth, "x": x})
+    chains.sort(key=lambda chain: (chain["mouth"], chain["x"]))
+
+    # Two pins a chain, side by side at its mouth
+    by_mouth = defaultdict(list)
+    for index, chain in enumerate(chains):
+        by_mouth[chain["mouth"]].append(index)
+    for mouth, indices in by_mouth.items():
+        first = mouth - (2 * len(indices) - 1) * pitch / 2
+        for slot, index in enumerate(indices):
+            chains[index]["pin_in"] = round(round((first + 2 * slot * pitch) / VERTICAL_PITCH)
+                                            * VERTICAL_PITCH, 3)
+            chains[index]["pin_out"] = round(round((first + (2 * slot + 1) * pitch) / VERTICAL_PITCH)
+                                             * VERTICAL_PITCH, 3)
+
+    lines = ["# Written by flow/scan_chains.py", "",
+             f"set scan_lockup {scan['lockup']}",
+             f"set scan_port_layer {pin_layer}", "", "set scan_chains {"]
+    report = []
+    port_plan = []
+    total_wire = 0.0
+    lengths = []
+    for index, chain in enumerate(chains):
+        port_in = (chain["pin_in"], plan["die"][1])
+        port_out = (chain["pin_out"], plan["die"][1])
+        ordered = build_chain(chain["region"], port_in, main_domain)
+        members = []
+        lockups = 0
+        for position, register in enumerate(ordered):
+            if position and register.domain != ordered[position - 1].domain:
+                members.append("{lockup -}")
+                lockups += 1
+            members.append(f"{{register {{{register.name}}}}}")
+        lines.append(f"    {{scan_in[{index}] scan_out[{index}] {{" + " ".join(members) + "}}")
+        port_plan += [f"scan_in[{index}] {chain['pin_in']}", f"scan_out[{index}] {chain['pin_out']}"]
+        wire, shared = scan_wire(ordered, port_in, port_out)
+        total_wire += wire
+        lengths.append(len(ordered))
+        xs = [r.x for r in ordered]
+        ys = [r.y for r in ordered]
+        report.append(f"{index:>5}  {len(ordered):>9}  {lockups:>7}  {shared:>12}  {wire / 1000:>9.2f}  "
+                      f"{min(xs):>7.0f} {min(ys):>7.0f} {max(xs):>7.0f} {max(ys):>7.0f}  "
+                      f"{chain['pin_in']:>8.2f}")
+    lines.append("}")
+    lines.append("")
+    lines.append("set scan_port_plan {")
+    lines += [f"    {entry}" for entry in port_plan]
+    lines.append("}")
+    Path(args.tcl).write_text("\n".join(lines) + "\n")
+
+    spread = max(lengths) - min(lengths)
+    header = ["chain  registers  lockups  shared_links   wire_mm  region_um (x0 y0 x1 y1)"
+              "           port_x_um"]
+    summary = [f"chains {len(chains)}, registers {sum(lengths)}, lengths {min(lengths)} to "
+               f"{max(lengths)} (spread {spread}, limit {scan['max_spread']})",
+               f"scan wire estimate {total_wire / 1000:.2f} mm"]
+    Path(args.report).write_text("\n".join(summary + [""] + header + report) + "\n")
+    print("scan: " + "; ".join(summary))
+    if spread > scan["max_spread"]:
+        fail(f"chain lengths spread by {spread}, more than {scan['max_spread']}")
+
+
+if __name__ == "__main__":
+    main()
