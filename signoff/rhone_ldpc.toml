@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# rhone_ldpc.toml   Sign-off configuration of rhone_ldpc
+# ---------------------------------------------------------------------------
+
+include = "signoff/rhone_ldpc.limits.toml"
+design  = "design.json"
+
+# The layout's files; a check of the netlist alone can name another DEF
+[vars]
+layout = "build/flow/final"
+
+[files]
+synth = "build/synth/rhone_ldpc.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/rhone_ldpc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc", "constraints/rhone_ldpc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc", "constraints/rhone_ldpc.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc", "constraints/rhone_ldpc.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Three TopMetal2 taps per rail on each of the north and south edges, where
+# the floorplan places them (checked by scripts/check_power_sources.py)
+[power]
+sources.VDD = [["TopMetal2", 395.36, 23.84], ["TopMetal2", 1166.64, 23.84], ["TopMetal2", 1937.92, 23.84],
+               ["TopMetal2", 395.36, 2873.84], ["TopMetal2", 1166.64, 2873.84], ["TopMetal2", 1937.92, 2873.84]]
+sources.VSS = [["TopMetal2", 395.36, 48.84], ["TopMetal2", 1166.64, 48.84], ["TopMetal2", 1937.92, 48.84],
+               ["TopMetal2", 395.36, 2898.84], ["TopMetal2", 1166.64, 2898.84], ["TopMetal2", 1937.92, 2898.84]]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# In scan mode each reset synchronizer passes its port straight through, so
+# the raw resets reach every register of their domain.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n", "trst_n"]
+modes  = ["shift", "capture"]
+reason = "in scan mode the tester drives the resets, which bypass their synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n", "trst_n"]
+modes  = ["func", "bist"]
+reason = "outside pins, asserted asynchronously and released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request"]
+to     = ["u_ring.u_core_sync.meta"]
+reason = "the ring's transfer request, a toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.transfer_data*"]
+reason = "the configuration word, held for the whole transfer and loaded when the synchronized request arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request_seen", "u_ring.cfg_seen"]
+to     = ["u_ring.u_ring_sync.meta*"]
+reason = "the core's acknowledge, a toggle, and its resend request, a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.start_toggle"]
+to     = ["u_bist.u_start_sync.meta"]
+reason = "the TAP's BIST start, a toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.start_ack", "u_bist.status_busy", "u_bist.status_done"]
+to     = ["u_tap.u_status_sync.meta*"]
+reason = "acknowledge toggle, busy and done levels of the BIST controller"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.status_pass", "u_bist.status_fail*"]
+reason = "pass and fail change only while done is low, and the TAP captures them only while its synchronized done is high"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and ring_clk registers, clocked by the launching clock"
