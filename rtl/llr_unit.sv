@@ -7,7 +7,7 @@ module llr_unit (
   input  logic        rst_n,
   input  logic        clear,
 
-  // Sample from the history, variance four cycles later
+  // Sample from the history, variance five cycles later
   input  logic        sample_valid,
   input  logic [31:0] sample,
   input  logic        sample_mod,
@@ -31,9 +31,8 @@ module llr_unit (
   output logic        llr_idle
 );
 
-  localparam int METRIC_STAGES = 4;
-  localparam int SAMPLE_WAIT   = 3;
-  localparam int STAGES        = 10;
+  localparam int METRIC_STAGES = 5;
+  localparam int STAGES        = 11;
 
   // ==========================================================================
   // Reciprocal table, floor(2^20 / (64 + f))
@@ -88,32 +87,30 @@ module llr_unit (
   // Max-log metrics
   // ==========================================================================
 
-  // The metrics need three cycles and the variance path five, so the sample
-  // waits here first.
-  logic [SAMPLE_WAIT:1][19:0] sample_pipe;
+  // The metrics take seven cycles, as the variance path does, so the sample
+  // goes to the correlator as it is read.
 
-  always_ff @(posedge clk) begin
-    sample_pipe <= {sample_pipe[SAMPLE_WAIT-1:1], sample[31:12]};
-  end
-
-  // Correlations
+  // Correlations, three cycles
   logic [7:0][19:0] corr;
 
   fe_correlator u_correlator (
     .clk      (clk),
-    .sample_i (sample_pipe[SAMPLE_WAIT][19:10]),
-    .sample_q (sample_pipe[SAMPLE_WAIT][9:0]),
+    .sample_i (sample[31:22]),
+    .sample_q (sample[21:12]),
     .corr     (corr)
   );
 
   // Label groups: group[j][0] holds the points whose label bit j is 0.
   // QPSK uses the odd 8PSK points, each twice, so both cases have four.
   logic [2:0][1:0][3:0][19:0] group;
+  logic [2:0][1:0][1:0][19:0] pair_max;
   logic [2:0][1:0][19:0]      group_max;
+  logic [2:0][10:0]           metric_low;
+  logic [2:0][9:0]            metric_high;
   logic [2:0][19:0]           metric;
   logic                       group_mod;
 
-  assign group_mod = mod_pipe[SAMPLE_WAIT+1];
+  assign group_mod = mod_pipe[3];
 
   always_comb begin
     if (group_mod) begin
@@ -133,24 +130,44 @@ module llr_unit (
     end
   end
 
-  // Maxima of the groups
+  // Maxima of the groups, by pairs
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
       for (int g = 0; g < 2; g++) begin
-        logic [19:0] upper;
-        logic [19:0] lower;
-
-        upper = (signed'(group[j][g][0]) >= signed'(group[j][g][1])) ? group[j][g][0] : group[j][g][1];
-        lower = (signed'(group[j][g][2]) >= signed'(group[j][g][3])) ? group[j][g][2] : group[j][g][3];
-        group_max[j][g] <= (signed'(upper) >= signed'(lower)) ? upper : lower;
+        for (int h = 0; h < 2; h++) begin
+          if (signed'(group[j][g][2*h]) >= signed'(group[j][g][2*h+1])) begin
+            pair_max[j][g][h] <= group[j][g][2*h];
+          end else begin
+            pair_max[j][g][h] <= group[j][g][2*h+1];
+          end
+        end
       end
     end
   end
 
-  // Metric of each bit, positive for 0
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
-      metric[j] <= group_max[j][0] - group_max[j][1];
+      for (int g = 0; g < 2; g++) begin
+        if (signed'(pair_max[j][g][0]) >= signed'(pair_max[j][g][1])) begin
+          group_max[j][g] <= pair_max[j][g][0];
+        end else begin
+          group_max[j][g] <= pair_max[j][g][1];
+        end
+      end
+    end
+  end
+
+  // Metric of each bit, positive for 0, low 10 bits first
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      metric_low[j]  <= {1'b0, group_max[j][0][9:0]} - {1'b0, group_max[j][1][9:0]};
+      metric_high[j] <= group_max[j][0][19:10] - group_max[j][1][19:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      metric[j] <= {metric_high[j] - 10'(metric_low[j][10]), metric_low[j][9:0]};
     end
   end
 

@@ -25,21 +25,23 @@ module mbist_collar #(
   output logic                  bist_fail
 );
 
+  localparam int GROUPS = WIDTH / 8;
+
   rhone_pkg::bist_bus_t bus_q;
 
-  logic             check_d1;
-  logic             port_b_d1;
-  logic             polarity_d1;
-  logic             checkerboard_d1;
-  logic             addr0_d1;
-  logic             check_d2;
-  logic             port_b_d2;
-  logic             polarity_d2;
-  logic             checkerboard_d2;
-  logic             addr0_d2;
-  logic [WIDTH-1:0] expected;
-  logic [WIDTH-1:0] observed;
-  logic             mismatch;
+  logic              check_d1;
+  logic              port_b_d1;
+  logic              polarity_d1;
+  logic              checkerboard_d1;
+  logic              addr0_d1;
+  logic              check_d2;
+  logic              port_b_d2;
+  logic              polarity_d2;
+  logic              checkerboard_d2;
+  logic              addr0_d2;
+  logic [WIDTH-1:0]  expected;
+  logic [WIDTH-1:0]  observed;
+  logic [GROUPS-1:0] mismatch;
 
   // Bus register at the macro
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,15 +103,19 @@ module mbist_collar #(
   assign observed = port_b_d2 ? b_rdata : a_rdata;
 
   // Compare and sticky fail
+  // Each byte is compared into its own register, and the sticky bit takes
+  // their OR, so the read data reaches a register through a short tree.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mismatch  <= 1'b0;
+      mismatch  <= '0;
       bist_fail <= 1'b0;
     end else begin
-      mismatch <= check_d2 & (observed != expected);
+      for (int group = 0; group < GROUPS; group++) begin
+        mismatch[group] <= check_d2 & (observed[8*group +: 8] != expected[8*group +: 8]);
+      end
       if (bus_q.clear_fail) begin
         bist_fail <= 1'b0;
-      end else if (mismatch) begin
+      end else if (mismatch != '0) begin
         bist_fail <= 1'b1;
       end
     end

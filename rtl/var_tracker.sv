@@ -55,8 +55,8 @@ module var_tracker (
 
   // Cycles from the slot cycle to each event (slot cycle = 0)
   localparam int SAMPLE_DELAY   = 3;
-  localparam int ENERGY_DELAY   = 4;
-  localparam int VARIANCE_DELAY = 7;
+  localparam int ENERGY_DELAY   = 5;
+  localparam int VARIANCE_DELAY = 8;
 
   // ==========================================================================
   // Reciprocal of the window count
@@ -98,54 +98,74 @@ module var_tracker (
   logic [1:0]              end_other;
   logic [1:0]              flushing;
   logic [1:0]              step;
-  logic [1:0][13:0]        index;
+  logic [1:0]              later;
   logic [1:0][6:0]         width;
-  logic [1:0][13:0]        burst_length;
-  logic [1:0][7:0]         start_address;
+  logic [1:0][13:0]        leave_limit;
+  logic [1:0][13:0]        emit_limit;
+  logic [1:0][13:0]        last_index;
+  logic [1:0][6:0]         upper_next;
+  logic [1:0][13:0]        next_index;
   logic [1:0]              leave;
   logic [1:0]              emit;
   logic [1:0]              emit_llr;
   logic [1:0]              first;
   logic [1:0]              last;
-  logic [1:0][7:0]         count;
+  logic [1:0][7:0]         count_high;
+  logic [1:0][7:0]         count_low;
   logic [1:0][7:0]         leave_address;
   logic [1:0][7:0]         emit_address;
   logic [1:0][7:0]         llr_address;
 
+  // Every test below reads registers only. A step that starts a burst is at
+  // index 0, where none of the flags is set and no address is used, so the
+  // tests take the position as the index and the start is masked after.
+  // The limits of a flushing burst, and the upper half of the next
+  // position, are formed a cycle after the registers they come from change,
+  // which is before the next slot.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      upper_next[c]  <= position[c][13:7] + 7'd1;
+      leave_limit[c] <= length[c] + 14'({half_width[c], 1'b0});
+      emit_limit[c]  <= length[c] + 14'(half_width[c]);
+      last_index[c]  <= length[c] + 14'd63;
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       logic [13:0] twice;
-      logic [13:0] low;
-      logic [13:0] high;
 
-      start[c]         = slot & cmd_start & (cmd_context == 1'(c));
-      symbol[c]        = slot & cmd_symbol & (cmd_context == 1'(c));
-      end_other[c]     = slot & cmd_end_other & (cmd_end_context == 1'(c));
-      flushing[c]      = slot & ((mode[c] == CONTEXT_FLUSH) | end_other[c]);
-      step[c]          = symbol[c] | flushing[c];
-      index[c]         = start[c] ? '0 : position[c];
-      width[c]         = start[c] ? 7'(cmd_window) + 7'd1 : half_width[c];
-      burst_length[c]  = end_other[c] ? position[c] : length[c];
-      start_address[c] = start[c] ? write_pointer : base[c];
-      twice            = 14'(width[c]) << 1;
+      start[c]      = slot & cmd_start & (cmd_context == 1'(c));
+      symbol[c]     = slot & cmd_symbol & (cmd_context == 1'(c));
+      end_other[c]  = slot & cmd_end_other & (cmd_end_context == 1'(c));
+      flushing[c]   = slot & ((mode[c] == CONTEXT_FLUSH) | end_other[c]);
+      step[c]       = symbol[c] | flushing[c];
+      later[c]      = step[c] & !start[c];
+      width[c]      = start[c] ? 7'(cmd_window) + 7'd1 : half_width[c];
+      twice         = 14'({half_width[c], 1'b0});
+      next_index[c] = start[c] ? 14'd1 : {(&position[c][6:0]) ? upper_next[c] : position[c][13:7], position[c][6:0] + 7'd1};
 
-      // Energy of index - 2W - 1 leaves the sum
-      leave[c] = step[c] & (index[c] > twice) & (!flushing[c] | (index[c] <= burst_length[c] + twice));
+      // Energy of index - 2W - 1 leaves the sum. A burst ended by the next
+      // one has its length at the position, which passes every limit.
+      leave[c] = later[c] & (position[c] > twice)
+                 & (!flushing[c] | end_other[c] | (position[c] <= leave_limit[c]));
 
       // Window of index - W is complete
-      emit[c]  = step[c] & (index[c] >= 14'(width[c])) & (!flushing[c] | (index[c] < burst_length[c] + 14'(width[c])));
-      low      = (index[c] > twice) ? index[c] - twice : '0;
-      high     = flushing[c] ? burst_length[c] - 14'd1 : index[c];
-      count[c] = 8'(high - low + 14'd1);
+      emit[c] = later[c] & (position[c] >= 14'(half_width[c]))
+                & (!flushing[c] | end_other[c] | (position[c] < emit_limit[c]));
+
+      // Ends of the window, whose count fits in 8 bits
+      count_low[c]  = (position[c] > twice) ? position[c][7:0] - twice[7:0] : 8'd0;
+      count_high[c] = !flushing[c] ? position[c][7:0] : end_other[c] ? position[c][7:0] - 8'd1 : length[c][7:0] - 8'd1;
 
       // LLRs of index - 64
-      emit_llr[c] = step[c] & (index[c] >= 14'd64);
-      first[c]    = index[c] == 14'd64;
-      last[c]     = flushing[c] & (index[c] == burst_length[c] + 14'd63);
+      emit_llr[c] = later[c] & (position[c] >= 14'd64);
+      first[c]    = !start[c] & (position[c] == 14'd64);
+      last[c]     = flushing[c] & !end_other[c] & !start[c] & (position[c] == last_index[c]);
 
-      leave_address[c] = start_address[c] + 8'(index[c] - twice - 14'd1);
-      emit_address[c]  = start_address[c] + 8'(index[c] - 14'(width[c]));
-      llr_address[c]   = start_address[c] + 8'(index[c] - 14'd64);
+      leave_address[c] = base[c] + position[c][7:0] - twice[7:0] - 8'd1;
+      emit_address[c]  = base[c] + position[c][7:0] - 8'(half_width[c]);
+      llr_address[c]   = base[c] + position[c][7:0] - 8'd64;
     end
   end
 
@@ -173,7 +193,7 @@ module var_tracker (
       end
       for (int c = 0; c < 2; c++) begin
         if (step[c]) begin
-          position[c] <= index[c] + 14'd1;
+          position[c] <= next_index[c];
         end
         if (start[c]) begin
           mode[c]       <= CONTEXT_OPEN;
@@ -182,7 +202,7 @@ module var_tracker (
         end
         if (symbol[c] & cmd_end_symbol) begin
           mode[c]   <= CONTEXT_FLUSH;
-          length[c] <= index[c] + 14'd1;
+          length[c] <= next_index[c];
         end
         if (end_other[c]) begin
           mode[c]   <= CONTEXT_FLUSH;
@@ -238,14 +258,16 @@ module var_tracker (
   logic [SAMPLE_DELAY:1]         last_pipe;
   logic [1:0]                    leave_d1;
   logic [1:0][7:0]               leave_address_d1;
-  logic [ENERGY_DELAY:1]         write_pipe;
-  logic [ENERGY_DELAY:1][7:0]    write_address_pipe;
+  logic [ENERGY_DELAY+1:1]       write_pipe;
+  logic [ENERGY_DELAY+1:1][7:0]  write_address_pipe;
   logic [ENERGY_DELAY:1][1:0]    restart_pipe;
   logic [ENERGY_DELAY:1][1:0]    add_pipe;
   logic [ENERGY_DELAY:1][1:0]    sub_pipe;
   logic [ENERGY_DELAY:1][1:0]    emit_pipe;
   logic [ENERGY_DELAY:1][1:0][7:0] emit_address_pipe;
-  logic [ENERGY_DELAY-1:1][1:0][7:0] count_pipe;
+  logic [1:0][7:0]               count_high_d1;
+  logic [1:0][7:0]               count_low_d1;
+  logic [ENERGY_DELAY-1:2][1:0][7:0] count_pipe;
   logic [1:0][16:0]              recip_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,7 +290,7 @@ module var_tracker (
     end else begin
       llr_pipe     <= {llr_pipe[VARIANCE_DELAY-1:1], llr_step};
       leave_d1     <= leave;
-      write_pipe   <= {write_pipe[ENERGY_DELAY-1:1], slot & cmd_symbol};
+      write_pipe   <= {write_pipe[ENERGY_DELAY:1], slot & cmd_symbol};
       restart_pipe <= {restart_pipe[ENERGY_DELAY-1:1], start};
       add_pipe     <= {add_pipe[ENERGY_DELAY-1:1], symbol};
       sub_pipe     <= {sub_pipe[ENERGY_DELAY-1:1], leave};
@@ -286,11 +308,16 @@ module var_tracker (
     first_pipe         <= {first_pipe[SAMPLE_DELAY-1:1], first[llr_context]};
     last_pipe          <= {last_pipe[SAMPLE_DELAY-1:1], last[llr_context]};
     leave_address_d1   <= leave_address;
-    write_address_pipe <= {write_address_pipe[ENERGY_DELAY-1:1], write_pointer};
+    write_address_pipe <= {write_address_pipe[ENERGY_DELAY:1], write_pointer};
     emit_address_pipe  <= {emit_address_pipe[ENERGY_DELAY-1:1], emit_address};
-    count_pipe         <= {count_pipe[ENERGY_DELAY-2:1], count};
+    count_high_d1      <= count_high;
+    count_low_d1       <= count_low;
+    for (int s = 3; s < ENERGY_DELAY; s++) begin
+      count_pipe[s] <= count_pipe[s-1];
+    end
     for (int c = 0; c < 2; c++) begin
-      recip_q[c] <= RECIP[count_pipe[ENERGY_DELAY-1][c]];
+      count_pipe[2][c] <= count_high_d1[c] - count_low_d1[c] + 8'd1;
+      recip_q[c]       <= RECIP[count_pipe[ENERGY_DELAY-1][c]];
     end
   end
 
@@ -318,7 +345,8 @@ module var_tracker (
 
   // Port A reads the LLR sample in decode cycles and the leaving energy of
   // context 0 in slot cycles. Port B writes in decode cycles and reads the
-  // leaving energy of context 1 in slot cycles.
+  // leaving energy of context 1 in slot cycles. The energy is ready in a
+  // decode cycle, so its word waits a slot in the write data register.
   logic        history_a_men;
   logic        history_a_ren;
   logic [7:0]  history_a_addr;
@@ -346,8 +374,8 @@ module var_tracker (
     end else if (slot) begin
       history_a_men <= llr_step;
       history_a_ren <= llr_step;
-      history_b_men <= write_pipe[ENERGY_DELAY];
-      history_b_wen <= write_pipe[ENERGY_DELAY];
+      history_b_men <= write_pipe[ENERGY_DELAY+1];
+      history_b_wen <= write_pipe[ENERGY_DELAY+1];
       history_b_ren <= 1'b0;
     end else begin
       history_a_men <= leave_d1[0];
@@ -361,11 +389,11 @@ module var_tracker (
   always_ff @(posedge clk) begin
     if (slot) begin
       history_a_addr <= llr_step_address;
-      history_b_addr <= write_address_pipe[ENERGY_DELAY];
-      history_b_din  <= {energy_i, energy_q, energy};
+      history_b_addr <= write_address_pipe[ENERGY_DELAY+1];
     end else begin
       history_a_addr <= leave_address_d1[0];
       history_b_addr <= leave_address_d1[1];
+      history_b_din  <= {energy_i, energy_q, energy};
     end
   end
 
@@ -402,33 +430,32 @@ module var_tracker (
   // ==========================================================================
 
   logic [1:0]       var_new;
-  logic [1:0]       var_valid;
   logic [1:0][7:0]  var_address;
   logic [1:0][15:0] var_value;
-  logic [1:0]       prev_valid;
-  logic [1:0][7:0]  prev_address;
   logic [1:0][15:0] prev_value;
+  logic [1:0]       var_match;
+  logic [1:0]       prev_match;
 
   for (genvar c = 0; c < 2; c++) begin : g_window
     fe_window u_window (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .clear        (clear),
-      .restart      (restart_pipe[ENERGY_DELAY][c]),
-      .add_enable   (add_pipe[ENERGY_DELAY][c]),
-      .add_energy   (energy),
-      .sub_enable   (sub_pipe[ENERGY_DELAY][c]),
-      .sub_energy   ((c == 0) ? history_a_rdata[11:0] : history_b_rdata[11:0]),
-      .emit         (emit_pipe[ENERGY_DELAY][c]),
-      .emit_address (emit_address_pipe[ENERGY_DELAY][c]),
-      .recip        (recip_q[c]),
-      .var_new      (var_new[c]),
-      .var_valid    (var_valid[c]),
-      .var_address  (var_address[c]),
-      .var_value    (var_value[c]),
-      .prev_valid   (prev_valid[c]),
-      .prev_address (prev_address[c]),
-      .prev_value   (prev_value[c])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .clear         (clear),
+      .restart       (restart_pipe[ENERGY_DELAY-1][c]),
+      .sub_enable    (sub_pipe[ENERGY_DELAY-1][c]),
+      .sub_energy    ((c == 0) ? history_a_rdata[11:0] : history_b_rdata[11:0]),
+      .add_enable    (add_pipe[ENERGY_DELAY][c]),
+      .add_energy    (energy),
+      .emit          (emit_pipe[ENERGY_DELAY][c]),
+      .emit_address  (emit_address_pipe[ENERGY_DELAY][c]),
+      .recip         (recip_q[c]),
+      .var_new       (var_new[c]),
+      .var_address   (var_address[c]),
+      .var_value     (var_value[c]),
+      .prev_value    (prev_value[c]),
+      .query_address (llr_address_pipe[VARIANCE_DELAY-1]),
+      .var_match     (var_match[c]),
+      .prev_match    (prev_match[c])
     );
   end
 
@@ -436,7 +463,7 @@ module var_tracker (
   // Variance memory
   // ==========================================================================
 
-  // Port A reads in decode cycles, and both ports write in slot cycles. A
+  // Port A reads in slot cycles, and both ports write in decode cycles. A
   // variance written less than two slots before its read comes from the
   // window registers instead.
   logic        variance_a_men;
@@ -465,28 +492,28 @@ module var_tracker (
       variance_b_men <= 1'b0;
       variance_b_wen <= 1'b0;
     end else if (slot) begin
-      variance_a_men <= llr_pipe[ENERGY_DELAY];
-      variance_a_wen <= 1'b0;
-      variance_a_ren <= llr_pipe[ENERGY_DELAY];
-      variance_b_men <= 1'b0;
-      variance_b_wen <= 1'b0;
-    end else begin
       variance_a_men <= var_new[0];
       variance_a_wen <= var_new[0];
       variance_a_ren <= 1'b0;
       variance_b_men <= var_new[1];
       variance_b_wen <= var_new[1];
+    end else begin
+      variance_a_men <= llr_pipe[ENERGY_DELAY];
+      variance_a_wen <= 1'b0;
+      variance_a_ren <= llr_pipe[ENERGY_DELAY];
+      variance_b_men <= 1'b0;
+      variance_b_wen <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot) begin
-      variance_a_addr <= llr_address_pipe[ENERGY_DELAY];
-    end else begin
       variance_a_addr <= var_address[0];
       variance_a_din  <= var_value[0];
       variance_b_addr <= var_address[1];
       variance_b_din  <= var_value[1];
+    end else begin
+      variance_a_addr <= llr_address_pipe[ENERGY_DELAY];
     end
   end
 
@@ -510,16 +537,16 @@ module var_tracker (
   );
 
   // Variance bypass
-  logic        bypass_context;
-  logic [7:0]  bypass_address;
+  // The windows compare their addresses with the LLR's a cycle ahead, so
+  // only registers choose the variance here.
+  logic bypass_context;
 
   assign bypass_context = llr_context_pipe[VARIANCE_DELAY];
-  assign bypass_address = llr_address_pipe[VARIANCE_DELAY];
 
   always_comb begin
-    if (var_valid[bypass_context] & (var_address[bypass_context] == bypass_address)) begin
+    if (var_match[bypass_context]) begin
       llr_variance = var_value[bypass_context];
-    end else if (prev_valid[bypass_context] & (prev_address[bypass_context] == bypass_address)) begin
+    end else if (prev_match[bypass_context]) begin
       llr_variance = prev_value[bypass_context];
     end else begin
       llr_variance = variance_a_rdata;

@@ -593,8 +593,7 @@ module frontend_tb;
 
   always @(posedge clk) begin
     if (rst_n && !clear) begin
-      logic       context_id;
-      logic [7:0] address;
+      logic context_id;
 
       if (u_sym_input.pending) begin
         cover_pending++;
@@ -613,10 +612,9 @@ module frontend_tb;
       end
       if (u_var_tracker.llr_pipe[u_var_tracker.VARIANCE_DELAY]) begin
         context_id = u_var_tracker.bypass_context;
-        address    = u_var_tracker.bypass_address;
-        if (u_var_tracker.var_valid[context_id] && u_var_tracker.var_address[context_id] == address) begin
+        if (u_var_tracker.var_match[context_id]) begin
           cover_var_new++;
-        end else if (u_var_tracker.prev_valid[context_id] && u_var_tracker.prev_address[context_id] == address) begin
+        end else if (u_var_tracker.prev_match[context_id]) begin
           cover_var_prev++;
         end else begin
           cover_var_memory++;
