@@ -93,10 +93,13 @@ equiv: $(EQUIV_DIR)/proved
 model-check:
 	$(PYTHON) model/selftest.py
 
-# Sources, bench and lock, as the landing's check runs them
+# Sources, bench, coverage and mutants, and the lock, as the landing's check
+# runs them
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
+
 .PHONY: signoff-sources
 signoff-sources:
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/signoff_sources
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j 8 --only $(SOURCE_CHECKS) --out $(BUILD)/signoff_sources
 
 # Constraints and taps of every mode on the placed design
 .PHONY: signoff-early
