@@ -1,0 +1,63 @@
+..
+   ==========================================================================
+   runs.rst   Table of the layout and synthesis runs
+   ==========================================================================
+
+###############
+Rhone-LDPC runs
+###############
+
+Each row is one run of the flow, named by the commit that it built. Slack is
+at the slow corner with ideal clocks and the macros' clock pins 0.75 ns
+early, with 5% derates and 0.2 ns of setup uncertainty. Overflow counts the
+global router's gcell edges over their adjusted capacity, and in brackets
+those over their physical tracks. A dash marks a figure that the run did
+not reach. The records named in the last column give cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Placed cell area (mm2)
+     - Record
+   * - synth-1
+     - 029ea76
+     - synthesis
+     - 129,212
+     - -1.40 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - synth_units.rst
+   * - flow-1
+     - working tree after 855ec60
+     - global route
+     - 88,463
+     - +0.342 placed, -1.670 routed
+     - 0 placed, -11.74 routed
+     - +0.069
+     - 456 (0)
+     - --
+     - --
+     - groute_1.rst
+   * - flow-2
+     - cbef1a9
+     - global route
+     - 90,676
+     - +0.699 placed, +0.219 routed
+     - 0
+     - +0.069
+     - 481 (0)
+     - --
+     - 2.49
+     - groute_2.rst
