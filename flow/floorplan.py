@@ -217,6 +217,17 @@ def channels(engines, halo):
     return boxes
 
 
+def density_limits(channel_boxes, settings):
+    """Density limits for global placement in the channels.
+
+    The channels hold only the read registers and BIST collars at the pins,
+    so the rotator and lane logic stays in the band and its wires need not
+    pass the channel mouths twice.
+    """
+    return [{"box": box, "density": settings["engines"]["density"]}
+            for box in channel_boxes]
+
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
@@ -370,8 +381,7 @@ def taps(grid, core):
 # Output
 # ---------------------------------------------------------------------------
 
-def write_tcl(path, die, core, macros, blockages, channel_boxes, pins, straps, grid, scan,
-              sources):
+def write_tcl(path, die, core, macros, blockages, limits, pins, straps, grid, scan, sources):
     lines = ["# Written by flow/floorplan.py from flow/floorplan.toml", ""]
     lines.append(f"set die_area  {{{' '.join(map(str, die))}}}")
     lines.append(f"set core_area {{{' '.join(map(str, core))}}}")
@@ -386,9 +396,9 @@ def write_tcl(path, die, core, macros, blockages, channel_boxes, pins, straps, g
         lines.append(f"    {{{' '.join(map(str, blockage['box']))}}} {blockage['density']}")
     lines.append("}")
     lines.append("")
-    lines.append("set channels {")
-    for box in channel_boxes:
-        lines.append(f"    {{{' '.join(map(str, box))}}}")
+    lines.append("set density_limits {")
+    for limit in limits:
+        lines.append(f"    {{{' '.join(map(str, limit['box']))}}} {limit['density']}")
     lines.append("}")
     lines.append("")
     lines.append("set pin_plan {")
@@ -459,7 +469,8 @@ def main():
     straps = macro_straps(macros, summary, settings["grid"])
     sources = taps(settings["grid"], core)
 
-    write_tcl(args.tcl, die, core, macros, blockages, channel_boxes, pins, straps, settings["grid"],
+    limits = density_limits(channel_boxes, settings)
+    write_tcl(args.tcl, die, core, macros, blockages, limits, pins, straps, settings["grid"],
               settings["scan"], sources)
     plan = {"die": die, "core": core, "cell_area": summary["area"], "macro_area": macro_area,
             "utilization": utilization, "engine_row_x": x_start,

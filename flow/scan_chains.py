@@ -11,6 +11,8 @@ import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
+import numpy
+
 VERTICAL_PITCH = 0.48
 
 
@@ -25,7 +27,8 @@ class Register:
         self.y = float(words[3])
         self.domain = words[4]
         self.first_stage = words[5] == "1"
-        coordinates = [float(value) for value in words[6:]]
+        self.source = words[6] if words[6] != "-" else None
+        coordinates = [float(value) for value in words[7:]]
         # The register and the sinks of its output, where a scan connection
         # can branch off the net that is already there
         self.reach = [(self.x, self.y)] + list(zip(coordinates[0::2], coordinates[1::2]))
@@ -69,16 +72,72 @@ def link_cost(a, b):
 
 
 # ---------------------------------------------------------------------------
+# Shift paths
+# ---------------------------------------------------------------------------
+
+def shift_paths(registers, longest_hop):
+    """Segments that follow the functional shift paths, in shift order.
+
+    A register whose data input is another register's output on the same clock
+    takes its scan input from that same net, which adds no wire. Where one
+    output feeds several registers, the nearest continues the segment.
+
+    A segment is cut where its next register stands farther than longest_hop
+    away. The chain has to come back from a segment's end to the next start,
+    and a far link, such as the one from a lane's subtractor to its Q FIFO,
+    leaves the two ends so far apart that the way back costs more than the
+    shared nets save.
+    """
+    by_name = {register.name: register for register in registers}
+    followers = defaultdict(list)
+    for register in registers:
+        source = by_name.get(register.source)
+        if source is None or source is register or source.domain != register.domain:
+            continue
+        if distance(point(source), point(register)) <= longest_hop:
+            followers[source.name].append(register)
+    successor = {}
+    for name, candidates in followers.items():
+        source = by_name[name]
+        successor[name] = min(candidates, key=lambda r: (distance(point(source), point(r)), r.name))
+    continued = {register.name for register in successor.values()}
+
+    segments = []
+    taken = set()
+
+    def follow(register):
+        segment = []
+        while register is not None and register.name not in taken:
+            taken.add(register.name)
+            segment.append(register)
+            register = successor.get(register.name)
+        return segment
+
+    for register in sorted(registers, key=lambda r: r.name):
+        if register.name not in continued:
+            segments.append(follow(register))
+    # Rings of registers have no head, so each is cut at its first name.
+    for register in sorted(registers, key=lambda r: r.name):
+        if register.name not in taken:
+            segments.append(follow(register))
+    return segments
+
+
+# ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
 
 def split(items, count):
-    """Cuts items (register or node, weight, x, y) into count regions of equal weight."""
+    """Cuts items (register or node, weight, x, y) into count regions of equal weight.
+
+    Every chain starts and ends on the south edge, so the cuts run north-south
+    until two regions are left, and these two are then cut east-west. Each
+    column of two chains then reaches the south edge, and only its northern
+    chain has to go out to its region and back.
+    """
     if count == 1:
         return [items]
-    xs = [item[2] for item in items]
-    ys = [item[3] for item in items]
-    axis = 2 if max(xs) - min(xs) >= max(ys) - min(ys) else 3
+    axis = 2 if count > 2 else 3
     items = sorted(items, key=lambda item: (item[axis], item[5 - axis]))
     left_count = count // 2
     target = sum(item[1] for item in items) * left_count / count
@@ -272,7 +331,40 @@ def tour(nodes, port):
     for _ in range(3):
         chain.reverse()
         chain.relocate()
-    return chain.order()
+    return polish(chain.order(), port)
+
+
+def polish(order, port):
+    """Moves runs of up to eight nodes to the link anywhere in the chain where
+    they add least, with the cost of every link known."""
+    ends = Node([Place(*port)])
+    sequence = [ends] + order + [ends]
+    count = len(sequence)
+    heads = numpy.array([point(node.head) for node in sequence])
+    cost = numpy.empty((count, count))
+    for index, node in enumerate(sequence):
+        reach = numpy.array(node.tail.reach)
+        cost[index] = numpy.abs(reach[:, None, :] - heads[None, :, :]).sum(axis=2).min(axis=0)
+    chain = numpy.arange(count)
+    for _ in range(10):
+        gained = 0.0
+        for length in (1, 2, 3, 5, 8):
+            index = 1
+            while index < len(chain) - 1 - length:
+                first, last = chain[index], chain[index + length - 1]
+                before, after = chain[index - 1], chain[index + length]
+                saving = cost[before, first] + cost[last, after] - cost[before, after]
+                rest = numpy.concatenate((chain[:index], chain[index + length:]))
+                added = cost[rest[:-1], first] + cost[last, rest[1:]] - cost[rest[:-1], rest[1:]]
+                best = int(numpy.argmin(added))
+                if added[best] < saving - 1e-6:
+                    chain = numpy.concatenate((rest[:best + 1], chain[index:index + length],
+                                               rest[best + 1:]))
+                    gained += saving - added[best]
+                index += 1
+        if gained < 1.0:
+            break
+    return [sequence[i] for i in chain[1:-1]]
 
 
 # ---------------------------------------------------------------------------
@@ -353,14 +445,22 @@ def main():
     for domain in domains:
         if not domain.endswith(":rise"):
             fail(f"registers on the falling edge of {domain} are not handled")
+    segments = shift_paths(registers, scan["longest_hop"])
     items = []
     for domain in domains:
-        members = [r for r in registers if r.domain == domain]
+        nodes = [Node(segment) for segment in segments if segment[0].domain == domain]
+        members = [r for node in nodes for r in node.registers]
         if domain == main_domain:
-            items += [(r, 1, r.x, r.y) for r in members]
+            for node in nodes:
+                if len(node.registers) == 1:
+                    items.append((node.head, 1, node.head.x, node.head.y))
+                else:
+                    x = sum(r.x for r in node.registers) / len(node.registers)
+                    y = sum(r.y for r in node.registers) / len(node.registers)
+                    items.append((node, len(node.registers), x, y))
         else:
             start = min(members, key=lambda r: (r.x + r.y, r.name))
-            ordered = tour([Node([r]) for r in members], point(start))
+            ordered = tour(nodes, point(start))
             segment = Node([r for node in ordered for r in node.registers])
             x = sum(r.x for r in members) / len(members)
             y = sum(r.y for r in members) / len(members)
@@ -428,8 +528,10 @@ def main():
     spread = max(lengths) - min(lengths)
     header = ["chain  registers  lockups  shared_links   wire_mm  region_um (x0 y0 x1 y1)"
               "           port_x_um"]
+    joined = [segment for segment in segments if len(segment) > 1]
     summary = [f"chains {len(chains)}, registers {sum(lengths)}, lengths {min(lengths)} to "
                f"{max(lengths)} (spread {spread}, limit {scan['max_spread']})",
+               f"shift paths {len(joined)}, holding {sum(len(s) for s in joined)} registers",
                f"scan wire estimate {total_wire / 1000:.2f} mm"]
     Path(args.report).write_text("\n".join(summary + [""] + header + report) + "\n")
     print("scan: " + "; ".join(summary))

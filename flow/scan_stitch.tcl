@@ -74,8 +74,10 @@ foreach inst [$block getInsts] {
     }
 
     # A register fed by a tie cell or by another clock's register is a
-    # synchronizer's first stage.
+    # synchronizer's first stage. One fed straight from the output of a
+    # register on its own clock continues that register's shift path.
     set first_stage 0
+    set shift_source -
     set driver [[$inst findITerm D] getNet]
     if {$driver ne "NULL"} {
         set driver [driver_of $driver]
@@ -88,6 +90,8 @@ foreach inst [$block getInsts] {
         } elseif {[dict exists $domain_of [$source getName]]} {
             if {[dict get $domain_of [$source getName]] ne $domain} {
                 set first_stage 1
+            } elseif {[[$driver getMTerm] getName] eq "Q"} {
+                set shift_source [$source getName]
             }
         } elseif {[regexp {_(s?)df|_dl} $source_master]} {
             set first_stage 1
@@ -110,10 +114,10 @@ foreach inst [$block getInsts] {
         }
     }
     set box [$inst getBBox]
-    puts $registers [format "register %s %.2f %.2f %s %d %s" $name \
+    puts $registers [format "register %s %.2f %.2f %s %d %s %s" $name \
         [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
-        $domain $first_stage [join $reach " "]]
+        $domain $first_stage $shift_source [join $reach " "]]
 }
 close $registers
 

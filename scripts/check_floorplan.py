@@ -12,18 +12,20 @@ netlist, and fails (exit 1) on any of these: a starting utilization off the
 floorplan's figure by more than its tolerance, an engine macro that is not
 upright in its row and pair, a history, variance or output macro that is not
 flat, macros that overlap, leave the core or miss the manufacturing grid, a
-macro without its keep-out, a port on the wrong edge, west ports out of the
-interface's order, a signal pin or wire above Metal5, and scan chains that
-are missing, unbalanced beyond the plan's spread, cross clocks without a
-lockup latch, end on a synchronizer's first stage or spread over more than
-one region. With the router's wire length report it also measures the wire
+macro without its keep-out, a channel filled beyond its density limit, a
+port on the wrong edge, west ports out of the interface's order, a signal
+pin or wire above Metal5, and scan chains that are missing, unbalanced
+beyond the plan's spread, cross clocks without a lockup latch, end on a
+synchronizer's first stage or spread over more than one region. With the router's wire length report it also measures the wire
 that the chains add (whole scan-only nets, and a branch from the nearest pin
 on nets they share) and fails when that exceeds the plan's share, unless
 signoff/pending lists the key scan_wire_share. A missing file or an unread
 section fails too.
 
 Seen to fail: on a copy of 5_scan.def with one engine macro turned from W
-to N, the check reports the macro as not upright and exits 1.
+to N, the check reports the macro as not upright and exits 1; on a layout
+placed without the channels' density limits, it reports all ten channels
+54% to 70% full and exits 1.
 """
 
 import argparse
@@ -249,6 +251,7 @@ def check_macros(layout, masters, settings, core):
             continue
         box = macro_box(component, master, dbu)
         boxes[name] = (box, component)
+        component["name"] = name
         kind, engine = role_of(name, settings["match"])
         if kind is None:
             fail(f"macro {name} has no role")
@@ -285,6 +288,7 @@ def check_macros(layout, masters, settings, core):
 
     # Pairs: every upright macro faces another across one channel
     upright = [(box, c) for box, c in boxes.values() if c["orient"] in UPRIGHT]
+    channels = []
     for box, component in upright:
         side = pin_side(component)
         partner = None
@@ -297,9 +301,39 @@ def check_macros(layout, masters, settings, core):
         if partner is None:
             fail(f"an upright macro at x = {box[0]:.2f} um faces no macro across a "
                  f"{engines['channel']} um channel")
+        elif side == "east":
+            channels.append([box[2] + halo["pin_side"], box[1],
+                             boxes[partner["name"]][0][0] - halo["pin_side"], box[3]])
+    check_channels(layout, masters, channels, engines["density"])
     engine_count = sum(1 for name in boxes if role_of(name, settings["match"])[0] == "engine")
     print(f"macros: {len(boxes)}, {engine_count} upright in pairs, keep-outs "
           f"{len(layout['blockages'])}")
+
+
+def check_channels(layout, masters, channels, density):
+    """Cell density in each channel, which global placement holds to the plan's limit."""
+    dbu = layout["dbu"]
+    used = [0.0] * len(channels)
+    for component in layout["components"].values():
+        master = masters.get(component["master"])
+        if master is None or master["block"] or component["master"].startswith("sg13g2_fill"):
+            continue
+        x = component["x"] / dbu + master["width"] / 2
+        y = component["y"] / dbu + master["height"] / 2
+        for index, box in enumerate(channels):
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                used[index] += master["width"] * master["height"]
+                break
+    shares = [area / ((box[2] - box[0]) * (box[3] - box[1])) for area, box in zip(used, channels)]
+    if not shares:
+        fail("no channel found between the macro pairs")
+        return
+    print(f"channels: {len(channels)}, cell density {100 * min(shares):.0f}% to "
+          f"{100 * max(shares):.0f}% (limit {density}%)")
+    for box, share in zip(channels, shares):
+        if share > density / 100:
+            fail(f"the channel at x = {box[0]:.2f} um, y = {box[1]:.2f} um is {100 * share:.0f}% "
+                 f"full, over its limit of {density}%")
 
 
 def interface_order(path):
