@@ -19,6 +19,10 @@ EQUIV_THREADS ?= 4
 
 PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# Tree bound and repair setting of the layout tool's own, read by the
+# clock-tree, routing and ECO stages
+ROUTER_HOOK := tools/router_hook.tcl
+
 # The tools and the kit are part of the machine, not installed by the project
 .PHONY: check-tools
 check-tools:
