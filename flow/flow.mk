@@ -48,7 +48,7 @@ $(FLOW_BUILD)/2_place.def: $(STAMPS)/flow_place.hash
 	$(call flow_run,place.tcl,2_place.log)
 
 $(STAMPS)/flow_repair.hash: $(FLOW_BUILD)/2_place.def FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/repair.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$< $(FLOW_COMMON) flow/repair.tcl flow/port_buffers.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/3_repair.def: $(STAMPS)/flow_repair.hash
 	$(call flow_run,repair.tcl,3_repair.log)
@@ -98,3 +98,6 @@ flow-pictures: $(FLOW_ROUTED_DEF)
 	    > $(FLOW_BUILD)/picture.log 2>&1 || { tail -30 $(FLOW_BUILD)/picture.log; exit 1; }
 	$(PYTHON) flow/congestion_map.py --report $(FLOW_BUILD)/6_congestion.rpt \
 	    --plan $(FLOW_BUILD)/floorplan_plan.json --png $(FLOW_BUILD)/congestion.png
+
+# Clock tree to GDS
+include flow/backend.mk

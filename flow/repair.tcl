@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/load.tcl
 
 estimate_parasitics -placement
 buffer_ports
+
+source $::env(FLOW_DIR)/port_buffers.tcl
 repair_design -max_utilization $repair_max_util
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
