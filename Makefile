@@ -93,6 +93,11 @@ equiv: $(EQUIV_DIR)/proved
 model-check:
 	$(PYTHON) model/selftest.py
 
+# Front-end LLRs, variances, memory ports and latency against the model
+.PHONY: frontend-check
+frontend-check:
+	$(PYTHON) tests/frontend_latency.py --threads 3 --build $(BUILD)/frontend_check
+
 # Sources, bench, coverage and mutants, and the lock, as the landing's check
 # runs them
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
@@ -122,7 +127,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # Test
 # ----------------------------------------------------------------------------
 # Every step runs, even after one fails, and the summary line counts them
-TEST_STEPS = check-tools signoff-sources model-check synth $(FLOW_TEST_TARGETS) \
+TEST_STEPS = check-tools signoff-sources model-check frontend-check synth $(FLOW_TEST_TARGETS) \
              check-power-sources equiv signoff-early
 
 .PHONY: test

@@ -225,11 +225,30 @@ one every two cycles. In flush slot ``j`` (1 to 64) the burst behaves as if
 symbol ``L - 1 + j`` had arrived, but no energy enters.
 
 The burst that is flushing and the burst that is starting have a window sum
-each. The history therefore takes one write and three reads in each slot
-(the starting burst's leaving energy, the flushing burst's leaving energy,
-and the LLR read), and the variance memory at most two writes and one read.
+each, and each keeps its own ``W``. The history therefore takes one write
+and three reads in each slot (the starting burst's leaving energy, the
+flushing burst's leaving energy, and the LLR read), and the variance memory
+at most two writes and one read. A burst's LLR reads begin only after those
+of the burst before it have ended, so one LLR read per slot is enough. The
+two sums serve bursts in turn, and the first burst after a reset or a clear
+takes sum 0.
+
+Each macro port serves one requester in the cycle in which ``sym_ready`` can
+be high and another in the cycle between, as the following table gives. No
+port is asked for two accesses in one cycle, whatever the two bursts' ``W``.
+
+========  ====  ==============================  ==============================
+Memory    Port  Cycle between acceptances       Acceptance cycle
+========  ====  ==============================  ==============================
+History   A     LLR sample read                 Leaving energy of sum 0
+History   B     Symbol write                    Leaving energy of sum 1
+Variance  A     Variance write of sum 0         LLR variance read
+Variance  B     Variance write of sum 1         Unused
+========  ====  ==============================  ==============================
+
 At ``W`` = 64 the variance of ``n`` is written and read in the same slot, and
-the read takes the written value by bypass.
+at ``W`` = 63 one slot apart. In both cases the memory write lands after the
+read, so the read takes the value from the window sum's output registers.
 
 6. Decoding
 ===========

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# frontend_latency.py   Front-end LLR, word and latency check
+# frontend_latency.py   Front-end LLR, variance, word and latency check
 # ============================================================================
 
 import argparse
@@ -58,12 +58,20 @@ def read_hex(path):
     raise ValueError(f"{path}: no terminator line")
 
 
-def read_config(path):
+def read_configs(path):
+    """Configuration word of each burst; bursts past the last line keep it."""
+    words = []
     for line in Path(path).read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("//"):
-            return int(line, 16)
-    raise ValueError(f"{path}: no configuration line")
+            words.append(int(line, 16))
+    if not words:
+        raise ValueError(f"{path}: no configuration line")
+    return words
+
+
+def config_of(configs):
+    return lambda k: configs[min(k, len(configs) - 1)]
 
 
 def symbols_of(words):
@@ -73,16 +81,18 @@ def symbols_of(words):
                                desc=(w >> 20) & 0xFFFF, gap=(w >> 40) & 0xFF) for w in words]
 
 
-def model_llr_lines(symbols, config):
-    """LLR lines of every taken symbol, for a case without its own LLR file."""
-    lines = []
-    for burst in rhone_model.frame(symbols, lambda k: config):
+def model_lines(symbols, configs):
+    """LLR lines and {energy, variance} lines of every taken symbol."""
+    llr_lines = []
+    variance_lines = []
+    for burst in rhone_model.frame(symbols, config_of(configs)):
         front = frontend.process_burst(burst.mod_8psk, burst.i, burst.q, burst.config)
         for n in range(len(burst.i)):
             llr = front["llrs"][n]
-            lines.append((int(front["flags"][n]) << 18) | ((int(llr[2]) & 63) << 12)
-                         | ((int(llr[1]) & 63) << 6) | (int(llr[0]) & 63))
-    return lines
+            llr_lines.append((int(front["flags"][n]) << 18) | ((int(llr[2]) & 63) << 12)
+                             | ((int(llr[1]) & 63) << 6) | (int(llr[0]) & 63))
+            variance_lines.append((int(front["energy"][n]) << 16) | int(front["variance"][n]))
+    return llr_lines, variance_lines
 
 
 def write_hex(path, values, digits):
@@ -131,6 +141,85 @@ def back_to_back_stream(stream):
         stream.burst(k & 1, (k >> 1) & 1, 1, 50)
 
 
+# ----------------------------------------------------------------------------
+# Window changed between gapless bursts
+# ----------------------------------------------------------------------------
+# Each burst is (W, mod, code, codewords, stop, last, impulses). A burst under
+# 64 symbols holds the input for its flush, so that case is not at full rate.
+
+WINDOW_CHANGES = (
+    ("wc_w32_w8_long", [(32, 1, 0, 1, None, True, 3), (8, 0, 1, 1, None, True, 2)]),
+    ("wc_w32_w8_short", [(32, 1, 0, 1, 64, True, 1), (8, 0, 0, 1, 12, True, 0)]),
+    ("wc_w32_w8_cut", [(32, 0, 0, 2, 900, False, 2), (8, 1, 1, 1, None, True, 2)]),
+    ("wc_w64_w1_long", [(64, 0, 1, 1, None, True, 3), (1, 1, 0, 1, None, True, 2)]),
+    ("wc_w64_w1_short", [(64, 1, 1, 1, 100, True, 1), (1, 0, 0, 1, 2, True, 0)]),
+    ("wc_w16_w1_long", [(16, 1, 0, 1, None, True, 2), (1, 0, 1, 2, None, True, 3)]),
+    ("wc_w16_w1_short", [(16, 0, 0, 1, 30, True, 1), (1, 1, 0, 1, 2, True, 0)]),
+    ("wc_w1_w64_long", [(1, 0, 0, 1, None, True, 2), (64, 1, 1, 1, None, True, 3)]),
+    ("wc_w1_w64_short", [(1, 1, 0, 1, 64, True, 1), (64, 0, 1, 1, 100, True, 1)]),
+    ("wc_w8_w32_long", [(8, 1, 1, 1, None, True, 2), (32, 0, 0, 1, None, True, 2)]),
+    ("wc_w8_w32_short", [(8, 0, 1, 1, 70, True, 1), (32, 1, 0, 1, 40, True, 1)]),
+    ("wc_w32_w8_w64", [(32, 1, 0, 1, None, True, 2), (8, 0, 0, 1, 200, True, 2), (64, 1, 1, 1, None, True, 2)]),
+    ("wc_w64_w63_w62", [(64, 1, 0, 1, None, True, 2), (63, 1, 1, 1, 300, True, 1), (62, 0, 1, 1, None, True, 2)]),
+)
+
+
+def window_change_cases(folder):
+    """Gapless bursts with a different W each, written to the build folder."""
+    folder.mkdir(parents=True, exist_ok=True)
+    cases = []
+    for number, (name, bursts) in enumerate(WINDOW_CHANGES):
+        seed = 601 + number
+        stream = gen_cases.Stream(seed)
+        configs = []
+        for half_width, mod, code, codewords, stop, last, impulses in bursts:
+            stream.burst(mod, code, codewords, 55, stop=stop, last=last, impulses=impulses)
+            configs.append(frontend.pack_config(window=half_width - 1, erase_shift=len(configs) % 2))
+        gen_cases.write_symbols(folder / f"{name}.sym", name, seed, stream.symbols)
+        gen_cases.write(folder / f"{name}.cfg", [gen_cases.banner(name, seed)] + [f"{c:06X}" for c in configs])
+        cases.append(folder / f"{name}.sym")
+    return cases
+
+
+def expected_accesses(symbols, configs):
+    """History reads and writes, variance reads and writes of a whole case,
+    by the schedule of the specification."""
+    history_reads = 0
+    taken = 0
+    for burst in rhone_model.frame(symbols, config_of(configs)):
+        length = len(burst.i)
+        width = burst.config["window"] + 1
+        taken += length
+        history_reads += length + max(0, min(length + 2 * width, length + 63) - 2 * width)
+    return history_reads, taken, taken, taken
+
+
+def full_history_slots(symbols, configs):
+    """Slots in which the history takes one write and three reads, by the
+    schedule of the specification, for a stream accepted at full rate."""
+    bursts = rhone_model.frame(symbols, config_of(configs))
+    starts = [k for k, symbol in enumerate(symbols) if symbol.first]
+    if len(starts) != len(bursts) or any(len(b.i) < 64 for b in bursts[:-1]):
+        return None
+    count = 0
+    for t in range(len(symbols) + 64):
+        reads = 0
+        llr = False
+        for start, burst in zip(starts, bursts):
+            m = t - start
+            length = len(burst.i)
+            width = burst.config["window"] + 1
+            if not 0 <= m <= length + 63:
+                continue
+            if 0 <= m - 2 * width - 1 <= length - 1:
+                reads += 1
+            llr |= 64 <= m <= length + 63
+        reads += int(llr)
+        if t < len(symbols) and reads == 3:
+            count += 1
+    return count
+
+
 def stress_cases(folder):
     """Seeded streams of the framing cases, written to the build folder."""
     folder.mkdir(parents=True, exist_ok=True)
@@ -172,13 +261,13 @@ def context_word(erasures, tag, index, burst_end, overrun, short, mod, code, fie
     return value
 
 
-def expected_loads(symbols, config, llr_lines, engines):
+def expected_loads(symbols, configs, llr_lines, engines):
     """Per engine, the transfers (column, last, data, context) in order."""
     loads = [[] for _ in range(engines)]
-    fields = frontend.unpack_config(config)
     next_line = 0
     codeword_number = 0
-    for burst in rhone_model.frame(symbols, lambda k: config):
+    for burst in rhone_model.frame(symbols, config_of(configs)):
+        fields = burst.config
         mod = burst.mod_8psk
         per_codeword = frontend.SYMBOLS_PER_CODEWORD[mod]
         bits = frontend.BITS_PER_SYMBOL[mod]
@@ -250,25 +339,27 @@ def build(folder, engines, threads):
     return folder / "frontend_tb"
 
 
-def variants(symbol_count):
+def variants(symbol_count, full_rate):
     """Runs of each case: name and testbench options."""
     return [
-        ("ready", ["+stall=0"]),
+        ("ready", ["+stall=0"] + (["+full_rate=1"] if full_rate else [])),
         ("stall", ["+stall=40", "+seed=41"]),
         ("clear", ["+stall=10", f"+hold_at={symbol_count // 2 + 31}", "+hold_length=37",
                    f"+clear_at={symbol_count + 17}"]),
     ]
 
 
-def run_case(simulator, work, sym, cfg, llr, variant, options, expected, limit):
+def run_case(simulator, work, files, variant, options, expected, limit, accesses, history_slots):
+    sym, cfg, llr, var = files
     words = work / f"words_{variant}.txt"
     log = work / f"run_{variant}.log"
-    command = [str(simulator), f"+sym={sym}", f"+cfg={cfg}", f"+llr={llr}", f"+words={words}"] + options
+    command = [str(simulator), f"+sym={sym}", f"+cfg={cfg}", f"+llr={llr}", f"+var={var}",
+               f"+words={words}"] + options
     with open(log, "w") as out:
         try:
             subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=300)
         except subprocess.TimeoutExpired:
-            return False, None, ["simulation time-out"]
+            return False, None, ["simulation time-out"], ""
     text = log.read_text()
     problems = []
     latency = None
@@ -281,6 +372,21 @@ def run_case(simulator, work, sym, cfg, llr, variant, options, expected, limit):
             problems.append("no symbol at full rate")
         if latency > limit:
             problems.append(f"latency {latency} cycles over the limit of {limit}")
+    if not re.search(r"^VARIANCE [1-9]\d* compared, 0 mismatches", text, re.M):
+        problems.append("no clean variance line")
+    counts = re.search(r"^ACCESSES history_reads (\d+) history_writes (\d+) variance_reads (\d+) "
+                       r"variance_writes (\d+)$", text, re.M)
+    if counts is None:
+        problems.append("no access line")
+    elif tuple(int(c) for c in counts.groups()) != accesses:
+        problems.append("history reads, writes, variance reads, writes {} at the macros, {} by the schedule"
+                        .format(", ".join(counts.groups()), ", ".join(str(a) for a in accesses)))
+    ports = re.search(r"^PORTS .*full_history_slots (\d+) .*errors 0$", text, re.M)
+    if ports is None:
+        problems.append("no clean port line")
+    elif history_slots is not None and int(ports.group(1)) != history_slots:
+        problems.append(f"{ports.group(1)} slots with one history write and three reads, "
+                        f"{history_slots} by the schedule")
     if not re.search(r"^FRONTEND PASS", text, re.M):
         problems += [line for line in text.splitlines() if "Error" in line or "FAIL" in line][:6] or ["no pass line"]
     if words.exists():
@@ -288,23 +394,27 @@ def run_case(simulator, work, sym, cfg, llr, variant, options, expected, limit):
     else:
         problems.append("no load record")
     cover = re.search(r"^COVER (.*)$", text, re.M)
-    return not problems, latency, problems, cover.group(1) if cover else ""
+    shown = [cover.group(1) if cover else ""] + [line for line in text.splitlines()
+                                                 if line.startswith(("PORTS", "THROTTLE", "ACCESSES"))]
+    return not problems, latency, problems, "\n      ".join(shown)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Front-end LLRs, engine loads and latency against the model")
-    parser.add_argument("cases", nargs="*", help="symbol files (default: tests/cases/*.sym)")
+    parser = argparse.ArgumentParser(description="Front-end LLRs, variances, engine loads and latency against the model")
+    parser.add_argument("cases", nargs="*", help="symbol files (default: tests/cases/*.sym and the generated streams)")
     parser.add_argument("--limit", type=int, default=144, help="largest latency allowed, in cycles")
     parser.add_argument("--engines", default="2,1", help="engine counts to build, comma-separated")
     parser.add_argument("--build", default=str(ROOT / "build/frontend/latency"))
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--verbose", action="store_true", help="show the coverage line of each run")
+    parser.add_argument("--verbose", action="store_true", help="show the coverage lines of each run")
     args = parser.parse_args()
 
     build_root = Path(args.build)
     cases = [Path(c) for c in args.cases]
     if not cases:
-        cases = sorted((ROOT / "tests/cases").glob("*.sym")) + stress_cases(build_root / "streams")
+        cases = sorted((ROOT / "tests/cases").glob("*.sym")) + stress_cases(build_root / "streams") \
+            + window_change_cases(build_root / "streams")
+    full_rate_names = {name for name, _ in WINDOW_CHANGES}
     failed = 0
     passed = 0
     if not args.cases:
@@ -329,23 +439,32 @@ def main():
             work.mkdir(parents=True, exist_ok=True)
             cfg = sym.with_suffix(".cfg")
             llr = sym.with_suffix(".llr")
+            var = work / "model.var"
             try:
-                config = read_config(cfg)
+                configs = read_configs(cfg)
                 symbols = symbols_of(read_hex(sym))
+                model_llrs, variance_lines = model_lines(symbols, configs)
                 if llr.exists():
                     llr_lines = read_hex(llr)
                 else:
-                    llr_lines = model_llr_lines(symbols, config)
+                    llr_lines = model_llrs
                     llr = work / "model.llr"
                     write_hex(llr, llr_lines, 5)
-                expected = expected_loads(symbols, config, llr_lines, engines)
+                write_hex(var, variance_lines, 7)
+                expected = expected_loads(symbols, configs, llr_lines, engines)
             except (OSError, ValueError) as error:
                 print(f"FAIL  {name}: {error}")
                 failed += 1
                 continue
-            for variant, options in variants(len(symbols)):
-                ok, latency, problems, cover = run_case(simulator, work, sym, cfg, llr, variant, options,
-                                                        expected, args.limit)
+            # One engine halves the sustained rate, so a codeword start may
+            # wait for a buffer there.
+            history_slots = None
+            if engines == 2 and name in full_rate_names:
+                history_slots = full_history_slots(symbols, configs)
+            for variant, options in variants(len(symbols), history_slots is not None):
+                ok, latency, problems, cover = run_case(simulator, work, (sym, cfg, llr, var), variant, options,
+                                                        expected, args.limit, expected_accesses(symbols, configs),
+                                                        history_slots if variant == "ready" else None)
                 label = f"{name} engines {engines} {variant}"
                 shown = "none" if latency is None else str(latency)
                 if ok:

@@ -11,6 +11,7 @@ module frontend_tb;
   parameter int NUM_ENGINES = 2;
 
   localparam int MAX_SYMBOLS = 65536;
+  localparam int MAX_BURSTS  = 256;
   localparam int TIMEOUT     = 400000;
 
   // ==========================================================================
@@ -26,6 +27,7 @@ module frontend_tb;
   string sym_file;
   string cfg_file;
   string llr_file;
+  string var_file;
   string word_file;
   int    stall_percent;
   int    decode_cycles;
@@ -33,14 +35,20 @@ module frontend_tb;
   int    clear_at;
   int    hold_at;
   int    hold_length;
+  int    full_rate_check;
   int    word_fd;
 
   logic [47:0] sym_words [MAX_SYMBOLS];
-  logic [23:0] cfg_words [2];
+  logic [23:0] cfg_words [MAX_BURSTS];
   logic [18:0] llr_words [MAX_SYMBOLS];
+  logic [27:0] var_words [MAX_SYMBOLS];
+  int          symbol_burst [MAX_SYMBOLS];
 
   int symbol_total;
   int llr_total;
+  int cfg_total;
+  int var_total;
+  int burst_seen;
 
   initial begin
     if (!$value$plusargs("sym=%s", sym_file)) begin
@@ -51,6 +59,9 @@ module frontend_tb;
     end
     if (!$value$plusargs("llr=%s", llr_file)) begin
       $fatal(1, "no +llr");
+    end
+    if (!$value$plusargs("var=%s", var_file)) begin
+      var_file = "";
     end
     if (!$value$plusargs("words=%s", word_file)) begin
       word_file = "";
@@ -73,16 +84,27 @@ module frontend_tb;
     if (!$value$plusargs("hold_length=%d", hold_length)) begin
       hold_length = 0;
     end
+    if (!$value$plusargs("full_rate=%d", full_rate_check)) begin
+      full_rate_check = 0;
+    end
     void'($urandom(seed));
 
     for (int k = 0; k < MAX_SYMBOLS; k++) begin
       sym_words[k] = '1;
       llr_words[k] = '1;
+      var_words[k] = '1;
     end
-    cfg_words[0] = 'x;
+    // Bit 23 is never set in a configuration word, so all ones marks a
+    // line that the file did not give.
+    for (int b = 0; b < MAX_BURSTS; b++) begin
+      cfg_words[b] = '1;
+    end
     $readmemh(sym_file, sym_words);
     $readmemh(cfg_file, cfg_words);
     $readmemh(llr_file, llr_words);
+    if (var_file != "") begin
+      $readmemh(var_file, var_words);
+    end
     symbol_total = 0;
     while (sym_words[symbol_total] != '1) begin
       symbol_total++;
@@ -91,8 +113,29 @@ module frontend_tb;
     while (llr_words[llr_total] != '1) begin
       llr_total++;
     end
-    if ($isunknown(cfg_words[0])) begin
+    var_total = 0;
+    while (var_words[var_total] != '1) begin
+      var_total++;
+    end
+    if (var_file != "" && var_total != llr_total) begin
+      $fatal(1, "%0d variance lines for %0d LLR lines", var_total, llr_total);
+    end
+    cfg_total = 0;
+    while (cfg_total < MAX_BURSTS && cfg_words[cfg_total] != '1) begin
+      cfg_total++;
+    end
+    if (cfg_total == 0) begin
       $fatal(1, "no configuration in %s", cfg_file);
+    end
+
+    // Burst of each symbol, for its configuration. Bursts past the last
+    // configuration line keep that line.
+    burst_seen = -1;
+    for (int k = 0; k < symbol_total; k++) begin
+      if (sym_words[k][37]) begin
+        burst_seen++;
+      end
+      symbol_burst[k] = (burst_seen < 0) ? 0 : (burst_seen < cfg_total) ? burst_seen : cfg_total - 1;
     end
     if (symbol_total == 0) begin
       $fatal(1, "no symbols in %s", sym_file);
@@ -101,7 +144,8 @@ module frontend_tb;
     if (word_file != "") begin
       word_fd = $fopen(word_file, "w");
     end
-    $display("case: %0d symbols, %0d LLR lines, configuration %06h", symbol_total, llr_total, cfg_words[0]);
+    $display("case: %0d symbols, %0d LLR lines, %0d configurations, first %06h", symbol_total, llr_total,
+             cfg_total, cfg_words[0]);
   end
 
   // ==========================================================================
@@ -115,7 +159,7 @@ module frontend_tb;
   logic [15:0]            sym_desc = '0;
   logic [9:0]             sym_i = '0;
   logic [9:0]             sym_q = '0;
-  cfg_t                   cfg_pending;
+  cfg_t                   cfg_pending = '0;
   logic                   cfg_seen = 1'b0;
   logic                   fe_hold = 1'b0;
   logic [NUM_ENGINES-1:0] cw_avail;
@@ -130,8 +174,6 @@ module frontend_tb;
   logic                   history_bist_fail;
   logic                   variance_bist_fail;
   logic                   fe_idle;
-
-  assign cfg_pending = cfg_t'(cfg_words[0][22:0]);
 
   logic [9:0]  sample_i;
   logic [9:0]  sample_q;
@@ -444,7 +486,10 @@ module frontend_tb;
   int          accepted_cycle [MAX_SYMBOLS];
   logic        accepted_last [MAX_SYMBOLS];
 
+  // The configuration of the symbol's burst, as the ring would have left it
+  // pending before the burst's first symbol
   task automatic present(int k);
+    cfg_pending <= cfg_t'(cfg_words[symbol_burst[k]][22:0]);
     sym_valid <= 1'b1;
     sym_first <= sym_words[k][37];
     sym_last  <= sym_words[k][36];
@@ -553,6 +598,159 @@ module frontend_tb;
     end
   end
 
+  // Energies and variances against the model
+  // The variance reaches the LLR unit five cycles after its sample.
+  int energy_count = 0;
+  int variance_count = 0;
+  int variance_mismatches = 0;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      energy_count   = 0;
+      variance_count = 0;
+    end else if (rst_n && var_file != "") begin
+      if (tr_valid) begin
+        if (energy_count < var_total && tr_sample[11:0] !== var_words[energy_count][27:16]) begin
+          if (variance_mismatches < 10) begin
+            $error("energy %0d: got %03h, expected %03h", energy_count, tr_sample[11:0],
+                   var_words[energy_count][27:16]);
+          end
+          variance_mismatches++;
+        end
+        energy_count++;
+      end
+      if (u_var_tracker.llr_pipe[u_var_tracker.VARIANCE_DELAY]) begin
+        if (variance_count < var_total && tr_variance !== var_words[variance_count][15:0]) begin
+          if (variance_mismatches < 10) begin
+            $error("variance %0d: got %04h, expected %04h", variance_count, tr_variance,
+                   var_words[variance_count][15:0]);
+          end
+          variance_mismatches++;
+        end
+        variance_count++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Memory ports
+  // ==========================================================================
+
+  // Each macro port takes one access a cycle. The tracker gives it to one
+  // requester in slot cycles and to another in decode cycles, so a second
+  // request in a cycle, or a request in the other requester's cycle, is an
+  // access that the port cannot make.
+  string port_name [4] = '{"history A", "history B", "variance A", "variance B"};
+  int    port_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !clear) begin
+      int asked [4];
+      int served [4];
+
+      asked[0]  = int'(u_var_tracker.llr_step) + int'(u_var_tracker.leave_d1[0]);
+      served[0] = slot ? int'(u_var_tracker.llr_step) : int'(u_var_tracker.leave_d1[0]);
+      asked[1]  = int'(u_var_tracker.write_pipe[u_var_tracker.ENERGY_DELAY+1]) + int'(u_var_tracker.leave_d1[1]);
+      served[1] = slot ? int'(u_var_tracker.write_pipe[u_var_tracker.ENERGY_DELAY+1]) : int'(u_var_tracker.leave_d1[1]);
+      asked[2]  = int'(u_var_tracker.var_new[0]) + int'(u_var_tracker.llr_pipe[u_var_tracker.ENERGY_DELAY]);
+      served[2] = slot ? int'(u_var_tracker.var_new[0]) : int'(u_var_tracker.llr_pipe[u_var_tracker.ENERGY_DELAY]);
+      asked[3]  = int'(u_var_tracker.var_new[1]);
+      served[3] = slot ? int'(u_var_tracker.var_new[1]) : 0;
+      for (int port = 0; port < 4; port++) begin
+        if (asked[port] > 1) begin
+          if (port_errors < 10) begin
+            $error("%s port asked for %0d accesses in one cycle", port_name[port], asked[port]);
+          end
+          port_errors++;
+          errors++;
+        end else if (asked[port] != served[port]) begin
+          if (port_errors < 10) begin
+            $error("%s port asked in the other requester's cycle", port_name[port]);
+          end
+          port_errors++;
+          errors++;
+        end
+      end
+    end
+  end
+
+  // Accesses per slot at the macro pins: a slot's requests reach them in
+  // its decode cycle and the next slot cycle.
+  int slot_history_reads = 0;
+  int slot_history_writes = 0;
+  int slot_variance_reads = 0;
+  int slot_variance_writes = 0;
+  int most_history_reads = 0;
+  int most_history_writes = 0;
+  int most_variance_reads = 0;
+  int most_variance_writes = 0;
+  int full_history_slots = 0;
+  int full_variance_slots = 0;
+  int overlap_slots = 0;
+  int total_history_reads = 0;
+  int total_history_writes = 0;
+  int total_variance_reads = 0;
+  int total_variance_writes = 0;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      total_history_reads   = 0;
+      total_history_writes  = 0;
+      total_variance_reads  = 0;
+      total_variance_writes = 0;
+    end else if (rst_n) begin
+      int history_reads;
+      int history_writes;
+      int variance_reads;
+      int variance_writes;
+
+      history_reads   = int'(u_var_tracker.history_a_men & u_var_tracker.history_a_ren)
+                      + int'(u_var_tracker.history_b_men & u_var_tracker.history_b_ren);
+      history_writes  = int'(u_var_tracker.history_b_men & u_var_tracker.history_b_wen);
+      variance_reads  = int'(u_var_tracker.variance_a_men & u_var_tracker.variance_a_ren);
+      variance_writes = int'(u_var_tracker.variance_a_men & u_var_tracker.variance_a_wen)
+                      + int'(u_var_tracker.variance_b_men & u_var_tracker.variance_b_wen);
+      total_history_reads   += history_reads;
+      total_history_writes  += history_writes;
+      total_variance_reads  += variance_reads;
+      total_variance_writes += variance_writes;
+
+      if (!slot) begin
+        slot_history_reads   = history_reads;
+        slot_history_writes  = history_writes;
+        slot_variance_reads  = variance_reads;
+        slot_variance_writes = variance_writes;
+      end else begin
+        slot_history_reads   += history_reads;
+        slot_history_writes  += history_writes;
+        slot_variance_reads  += variance_reads;
+        slot_variance_writes += variance_writes;
+        if (slot_history_reads > 3 || slot_history_writes > 1) begin
+          $error("history took %0d reads and %0d writes in one slot", slot_history_reads, slot_history_writes);
+          errors++;
+        end
+        if (slot_variance_reads > 1 || slot_variance_writes > 2) begin
+          $error("variance took %0d reads and %0d writes in one slot", slot_variance_reads, slot_variance_writes);
+          errors++;
+        end
+        most_history_reads   = (slot_history_reads > most_history_reads) ? slot_history_reads : most_history_reads;
+        most_history_writes  = (slot_history_writes > most_history_writes) ? slot_history_writes : most_history_writes;
+        most_variance_reads  = (slot_variance_reads > most_variance_reads) ? slot_variance_reads : most_variance_reads;
+        most_variance_writes = (slot_variance_writes > most_variance_writes) ? slot_variance_writes
+                                                                             : most_variance_writes;
+        if (slot_history_reads == 3 && slot_history_writes == 1) begin
+          full_history_slots++;
+        end
+        if (slot_variance_reads == 1 && slot_variance_writes == 2) begin
+          full_variance_slots++;
+        end
+        if (u_var_tracker.context_busy == 2'b11) begin
+          overlap_slots++;
+        end
+      end
+    end
+  end
+
   // Clear: every enable low and the front end idle once it has taken effect
   int clear_cycles = 0;
   int hold_cycles = 0;
@@ -633,6 +831,7 @@ module frontend_tb;
     int worst_full;
     int worst_any;
     int full_count;
+    int throttles;
     logic full_rate;
 
     repeat (5) @(posedge clk);
@@ -709,7 +908,33 @@ module frontend_tb;
       end
     end
 
+    // Full rate: every symbol without a gap of its own is accepted two
+    // cycles after the one before it
+    throttles = 0;
+    for (int k = 1; k < next_symbol; k++) begin
+      if (sym_words[k][47:40] == '0 && accepted_cycle[k] - accepted_cycle[k-1] != 2) begin
+        if (full_rate_check != 0 && throttles < 5) begin
+          $error("symbol %0d accepted %0d cycles after the one before", k, accepted_cycle[k] - accepted_cycle[k-1]);
+        end
+        throttles++;
+      end
+    end
+    if (full_rate_check != 0 && throttles != 0) begin
+      errors++;
+    end
+    if (var_file != "" && (energy_count != var_total || variance_count != var_total)) begin
+      $error("%0d energies and %0d variances out, %0d expected", energy_count, variance_count, var_total);
+      errors++;
+    end
+
     $display("LATENCY full_rate_max %0d any_max %0d full_rate_symbols %0d", worst_full, worst_any, full_count);
+    $display("THROTTLE %0d", throttles);
+    $display("ACCESSES history_reads %0d history_writes %0d variance_reads %0d variance_writes %0d",
+             total_history_reads, total_history_writes, total_variance_reads, total_variance_writes);
+    $display("VARIANCE %0d compared, %0d mismatches", variance_count, variance_mismatches);
+    $display("PORTS history_reads %0d history_writes %0d variance_reads %0d variance_writes %0d full_history_slots %0d full_variance_slots %0d overlap_slots %0d errors %0d",
+             most_history_reads, most_history_writes, most_variance_reads, most_variance_writes,
+             full_history_slots, full_variance_slots, overlap_slots, port_errors);
     $display("LLRS %0d compared, %0d mismatches", llr_count, mismatches);
     $display("COVER pending %0d end_other %0d short_hold %0d overrun %0d padding %0d var_new %0d var_prev %0d var_memory %0d",
              cover_pending, cover_end_other, cover_short_hold, cover_overrun, cover_padding,
@@ -717,10 +942,11 @@ module frontend_tb;
     if (word_fd != 0) begin
       $fclose(word_fd);
     end
-    if (errors == 0 && mismatches == 0) begin
+    if (errors == 0 && mismatches == 0 && variance_mismatches == 0) begin
       $display("FRONTEND PASS");
     end else begin
-      $display("FRONTEND FAIL (%0d errors, %0d mismatches)", errors, mismatches);
+      $display("FRONTEND FAIL (%0d errors, %0d mismatches, %0d variance mismatches)", errors, mismatches,
+               variance_mismatches);
     end
     $finish;
   end
