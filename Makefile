@@ -60,6 +60,7 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # The flow's include sets FLOW_PLACED_DEF, FLOW_NETLIST and the layout targets
 -include flow/flow.mk
+include scripts/checks.mk
 
 FLOW_TEST_TARGETS   ?= groute floorplan-check
 FLOW_NETLIST        ?= $(SYNTH_NETLIST)
@@ -128,6 +129,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # ----------------------------------------------------------------------------
 # Every step runs, even after one fails, and the summary line counts them
 TEST_STEPS = check-tools signoff-sources model-check frontend-check synth $(FLOW_TEST_TARGETS) \
+             scan-shift scan-shift-bad four-state four-state-bad \
              check-power-sources equiv signoff-early
 
 .PHONY: test
