@@ -61,6 +61,7 @@ synth: $(SYNTH_NETLIST)
 # The flow's include sets FLOW_PLACED_DEF, FLOW_NETLIST and the layout targets
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/layout_checks.mk
 
 FLOW_TEST_TARGETS   ?= groute floorplan-check
 FLOW_NETLIST        ?= $(SYNTH_NETLIST)
@@ -129,7 +130,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # ----------------------------------------------------------------------------
 # Every step runs, even after one fails, and the summary line counts them
 TEST_STEPS = check-tools signoff-sources model-check frontend-check synth $(FLOW_TEST_TARGETS) \
-             scan-shift scan-shift-bad four-state four-state-bad \
+             layout-checks scan-shift scan-shift-bad four-state four-state-bad \
              check-power-sources equiv signoff-early
 
 .PHONY: test

@@ -21,8 +21,10 @@ GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
 # The SRAM layouts hold placeholder cells that are empty on purpose.
 GDS_ALLOW_EMPTY := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?
 
-# Scan shift gets a repair round of its own on the routed layout
-SHIFT_SDC := constraints/shift.sdc constraints/rhone_ldpc.sdc
+# Scan capture and shift get a repair round each on the routed layout. In
+# capture the resets come straight from their ports to every register.
+CAPTURE_SDC := constraints/capture.sdc constraints/rhone_ldpc.sdc
+SHIFT_SDC   := constraints/shift.sdc constraints/rhone_ldpc.sdc
 
 # backend_run SCRIPT, STEM, ENVIRONMENT: one stage in the router, with its
 # log, wall time and peak memory kept beside the DEF
@@ -62,18 +64,29 @@ $(FLOW_BUILD)/9_eco.def: $(STAMPS)/flow_eco.hash
 	test -f $(FLOW_BUILD)/9_eco.drc
 	@echo "router violations: $$(grep -c '^violation type' $(FLOW_BUILD)/9_eco.drc)"
 
-$(STAMPS)/flow_eco_shift.hash: $(FLOW_BUILD)/9_eco.def FORCE
+$(STAMPS)/flow_eco_capture.hash: $(FLOW_BUILD)/9_eco.def FORCE
+	$(call stamp,$< $(BACKEND_COMMON) $(CAPTURE_SDC) flow/eco.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/10_eco_capture.def: $(STAMPS)/flow_eco_capture.hash
+	$(call backend_run,eco.tcl,10_eco_capture,ECO_INPUT=9_eco.def ECO_STAGE=10_eco_capture \
+	    FLOW_SDC="$(addprefix $(CURDIR)/,$(CAPTURE_SDC))")
+	cat $(FLOW_BUILD)/10_eco_capture_input.corners $(FLOW_BUILD)/10_eco_capture.changes \
+	    $(FLOW_BUILD)/10_eco_capture.corners
+	test -f $(FLOW_BUILD)/10_eco_capture.drc
+	@echo "router violations: $$(grep -c '^violation type' $(FLOW_BUILD)/10_eco_capture.drc)"
+
+$(STAMPS)/flow_eco_shift.hash: $(FLOW_BUILD)/10_eco_capture.def FORCE
 	$(call stamp,$< $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl,$(TOOL_VERSIONS))
 
-$(FLOW_BUILD)/10_eco_shift.def: $(STAMPS)/flow_eco_shift.hash
-	$(call backend_run,eco.tcl,10_eco_shift,ECO_INPUT=9_eco.def ECO_STAGE=10_eco_shift \
+$(FLOW_BUILD)/11_eco_shift.def: $(STAMPS)/flow_eco_shift.hash
+	$(call backend_run,eco.tcl,11_eco_shift,ECO_INPUT=10_eco_capture.def ECO_STAGE=11_eco_shift \
 	    FLOW_SDC="$(addprefix $(CURDIR)/,$(SHIFT_SDC))")
-	cat $(FLOW_BUILD)/10_eco_shift_input.corners $(FLOW_BUILD)/10_eco_shift.changes \
-	    $(FLOW_BUILD)/10_eco_shift.corners
-	test -f $(FLOW_BUILD)/10_eco_shift.drc
-	@echo "router violations: $$(grep -c '^violation type' $(FLOW_BUILD)/10_eco_shift.drc)"
+	cat $(FLOW_BUILD)/11_eco_shift_input.corners $(FLOW_BUILD)/11_eco_shift.changes \
+	    $(FLOW_BUILD)/11_eco_shift.corners
+	test -f $(FLOW_BUILD)/11_eco_shift.drc
+	@echo "router violations: $$(grep -c '^violation type' $(FLOW_BUILD)/11_eco_shift.drc)"
 
-$(STAMPS)/flow_final.hash: $(FLOW_BUILD)/10_eco_shift.def FORCE
+$(STAMPS)/flow_final.hash: $(FLOW_BUILD)/11_eco_shift.def FORCE
 	$(call stamp,$< $(BACKEND_COMMON) flow/final.tcl,$(TOOL_VERSIONS))
 
 $(FINAL_DEF) $(FLOW_BUILD)/final.v &: $(STAMPS)/flow_final.hash
@@ -96,6 +109,16 @@ $(FINAL_GDS): $(STAMPS)/flow_gds.hash
 .PHONY: cts droute eco final gds
 cts:    $(FLOW_BUILD)/7_cts.def
 droute: $(FLOW_BUILD)/8_droute.def
-eco:    $(FLOW_BUILD)/10_eco_shift.def
+eco:    $(FLOW_BUILD)/11_eco_shift.def
 final:  $(FINAL_DEF)
 gds:    $(FINAL_GDS)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+.PHONY: route-check
+route-check: $(FINAL_DEF)
+	$(PYTHON) scripts/check_route.py --def $(FINAL_DEF) --drc $(FLOW_BUILD)/final.drc \
+	    --corners $(FLOW_BUILD)/final.corners
+

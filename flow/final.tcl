@@ -2,7 +2,7 @@
 # final.tcl   Final layout, netlist and their checks
 # ---------------------------------------------------------------------------
 
-set stage_input 10_eco_shift.def
+set stage_input 11_eco_shift.def
 source $::env(FLOW_DIR)/load.tcl
 
 unset_clock_latency [get_pins -of_objects $macros -filter "direction == input && is_clock"]

@@ -19,8 +19,11 @@ foreach bterm [$block getBTerms] {
     }
     set loads [$net getITerms]
     if {[llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        # Brackets of a bus bit would make an escaped name that the
+        # parasitics of the sign-off cannot match to the netlist.
+        set name input_[string map {[ _ ] _} [$bterm getName]]
         insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+            -buffer_name $name -net_name $name
         set loads [$net getITerms]
     }
     set_dont_touch [get_nets [$net getName]]

@@ -5,7 +5,7 @@
 """Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --lef FILE...
                              [--settings flow/floorplan.toml]
                              [--interface doc/interface.rst] [--guide ROUTE.guide]
-                             [--wire WIRE_REPORT] [--pending signoff/pending]
+                             [--wire WIRE_REPORT] [--pending signoff/pending] [--routed]
 
 Reads the placed DEF, the LEF files it was made with and the synthesized
 netlist, and fails (exit 1) on any of these: a starting utilization off the
@@ -20,7 +20,9 @@ synchronizer's first stage or spread over more than one region. With the router'
 that the chains add (whole scan-only nets, and a branch from the nearest pin
 on nets they share) and fails when that exceeds the plan's share, unless
 signoff/pending lists the key scan_wire_share. A missing file or an unread
-section fails too.
+section fails too. With --routed, for a layout after the tree and repairs,
+the channels' density is printed and not judged, since its limit holds for
+global placement.
 
 Seen to fail: on a copy of 5_scan.def with one engine macro turned from W
 to N, the check reports the macro as not upright and exits 1; on a layout
@@ -239,7 +241,7 @@ def role_of(name, match):
     return (None, None)
 
 
-def check_macros(layout, masters, settings, core):
+def check_macros(layout, masters, settings, core, judge_channels=True):
     dbu = layout["dbu"]
     grid = 5  # manufacturing grid of 0.005 um, in DEF units of 1/1000 um
     boxes = {}
@@ -304,13 +306,13 @@ def check_macros(layout, masters, settings, core):
         elif side == "east":
             channels.append([box[2] + halo["pin_side"], box[1],
                              boxes[partner["name"]][0][0] - halo["pin_side"], box[3]])
-    check_channels(layout, masters, channels, engines["density"])
+    check_channels(layout, masters, channels, engines["density"], judge_channels)
     engine_count = sum(1 for name in boxes if role_of(name, settings["match"])[0] == "engine")
     print(f"macros: {len(boxes)}, {engine_count} upright in pairs, keep-outs "
           f"{len(layout['blockages'])}")
 
 
-def check_channels(layout, masters, channels, density):
+def check_channels(layout, masters, channels, density, judge=True):
     """Cell density in each channel, which global placement holds to the plan's limit."""
     dbu = layout["dbu"]
     used = [0.0] * len(channels)
@@ -329,7 +331,9 @@ def check_channels(layout, masters, channels, density):
         fail("no channel found between the macro pairs")
         return
     print(f"channels: {len(channels)}, cell density {100 * min(shares):.0f}% to "
-          f"{100 * max(shares):.0f}% (limit {density}%)")
+          f"{100 * max(shares):.0f}% (limit {density}%{'' if judge else ', not judged'})")
+    if not judge:
+        return
     for box, share in zip(channels, shares):
         if share > density / 100:
             fail(f"the channel at x = {box[0]:.2f} um, y = {box[1]:.2f} um is {100 * share:.0f}% "
@@ -645,6 +649,8 @@ def main():
     parser.add_argument("--guide")
     parser.add_argument("--wire", help="the router's wire length report")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed", action="store_true",
+                        help="print the channels' density without judging it")
     args = parser.parse_args()
 
     for path in [args.def_file, args.netlist, args.settings, args.interface] + args.lef + \
@@ -656,7 +662,7 @@ def main():
     layout = read_def(args.def_file)
 
     core = check_utilization(layout, masters, args.netlist, settings)
-    check_macros(layout, masters, settings, core)
+    check_macros(layout, masters, settings, core, judge_channels=not args.routed)
     check_pins(layout, args.interface)
     check_layers(layout, args.guide)
     scan_wire = check_scan(layout, masters, settings, core)
