@@ -10,8 +10,8 @@ OPENROAD     ?= openroad
 
 FLOW_PLACED_DEF := $(FLOW_BUILD)/5_scan.def
 FLOW_ROUTED_DEF := $(FLOW_BUILD)/6_route.def
-FLOW_NETLIST    := $(FLOW_BUILD)/6_route.v
-FLOW_TEST_TARGETS := groute floorplan-check
+FLOW_NETLIST    := $(FLOW_BUILD)/final.v
+FLOW_TEST_TARGETS := final floorplan-check route-check
 
 FLOW_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
