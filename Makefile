@@ -95,6 +95,11 @@ equiv: $(EQUIV_DIR)/proved
 model-check:
 	$(PYTHON) model/selftest.py
 
+# Control units' benches: TAP, BIST entry, ring transfer and output drain
+.PHONY: unit-benches
+unit-benches:
+	tests/unit/run_units.sh
+
 # Front-end LLRs, variances, memory ports and latency against the model
 .PHONY: frontend-check
 frontend-check:
@@ -129,7 +134,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # Test
 # ----------------------------------------------------------------------------
 # Every step runs, even after one fails, and the summary line counts them
-TEST_STEPS = check-tools signoff-sources model-check frontend-check synth $(FLOW_TEST_TARGETS) \
+TEST_STEPS = check-tools signoff-sources model-check unit-benches frontend-check synth $(FLOW_TEST_TARGETS) \
              layout-checks scan-shift scan-shift-bad four-state four-state-bad \
              check-power-sources equiv signoff-early
 

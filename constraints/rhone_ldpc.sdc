@@ -109,9 +109,11 @@ set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # trst_n is asserted asynchronously. The bound of one tck period holds its
-# port budget and the paths to the TAP's reset synchronizer and to the core's
-# copy that aborts a BIST run; its removal is not timed, because the
-# registers are released by those synchronizers.
+# port budget, the TAP registers' reset pins and the path to the core's copy
+# that aborts a BIST run. Its removal is not timed: tms is held at 1 while
+# trst_n rises, so at the release edge every TAP register loads its own
+# reset value or is a synchronizer stage, and the core's registers are
+# released by their synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tck_period
 set_false_path -hold -from [get_ports trst_n]
 

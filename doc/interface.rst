@@ -64,9 +64,13 @@ engines.
 ====================
 
 The three clocks are asynchronous to each other. Each reset is asserted
-asynchronously and released synchronously to its own clock through two
-register stages. The following table gives each reset's minimum length and
-what a reset of that domain alone does.
+asynchronously. ``rst_n`` and ``ring_rst_n`` are released synchronously to
+their own clocks through two register stages. ``trst_n`` resets the TAP's
+registers directly, so the TAP follows ``tms`` from the first rising edge of
+``tck`` after ``trst_n`` rises. ``tms`` must be 1 while ``trst_n`` rises,
+because that holds Test-Logic-Reset whichever edge of ``tck`` first sees the
+release. The following table gives each reset's minimum length and what a
+reset of that domain alone does.
 
 ==============  ========================  ===================================================================
 Reset           Minimum length            Effect when asserted alone
@@ -76,10 +80,12 @@ Reset           Minimum length            Effect when asserted alone
                                           in progress is aborted. ``sym_ready`` stays low until the ring has
                                           resent its configuration (section 6.3). The ring and TAP keep running.
 ``ring_rst_n``  4 cycles of ``ring_clk``  Returns the ring's shift and update registers to their defaults.
-                                          After release the ring sends the defaults to the core, where they
-                                          take effect at the next burst. Traffic continues.
+                                          A transfer that it cuts reaches the core whole or not at all. After
+                                          release the ring sends the defaults to the core, where they take
+                                          effect at the next burst. Traffic continues.
 ``trst_n``      4 cycles of ``tck``       Returns the TAP to Test-Logic-Reset with IDCODE selected. A BIST
-                                          run in progress is aborted (section 7.4). Traffic is not affected.
+                                          run in progress is aborted (section 7.4), and ``busy`` reads 0
+                                          when the reset ends. Traffic is not affected.
 ==============  ========================  ===================================================================
 
 The minimum lengths cover the two-stage release synchronizers and the
@@ -97,7 +103,8 @@ The first transfer may be presented in the first ``clk`` cycle after
 ``rst_n`` rises. It is held off by ``sym_ready`` until the block is ready.
 Likewise the ring accepts a shift in the first ``ring_clk`` cycle after
 ``ring_rst_n`` is released internally, which is the second rising edge of
-``ring_clk`` after ``ring_rst_n`` rises; an earlier shift is ignored.
+``ring_clk`` after ``ring_rst_n`` rises; an earlier shift is ignored. The TAP
+takes ``tms`` at the first rising edge of ``tck`` after ``trst_n`` rises.
 
 3. Symbol stream
 ================
@@ -194,9 +201,10 @@ first 64 symbols of the next are accepted.
 
 A word is transferred in a cycle in which ``dec_valid`` and ``dec_ready`` are
 both high. Once ``dec_valid`` is high it stays high, with ``dec_data`` and
-``dec_last`` unchanged, until the word is taken. Codewords leave in the order
-in which their first symbols were accepted, whatever order the engines
-finish in.
+``dec_last`` unchanged, until the word is taken, and only ``rst_n`` can
+withdraw it. Codewords leave in the order in which their first symbols were
+accepted, whatever order the engines finish in. A BIST run can end the
+codeword on the stream early with a cut status word (section 7.4).
 
 Each codeword gives its information bits, 24 words for rate 1/2 (768 bits)
 and 36 words for rate 3/4 (1,152 bits), then one status word with
@@ -214,7 +222,7 @@ Bits     Field             Meaning
 =======  ================  ===================================================================
 0        ``crc_ok``        The CRC-16 over the decoded information bits is zero
 1        ``converged``     Early termination stopped the decoding (section 6 of the specification)
-5:2      ``iterations``    Iterations run, 1 to 15
+5:2      ``iterations``    Iterations run, 1 to 15, or 0 in a cut status word (section 7.4)
 6        ``code``          The descriptor's ``code``
 7        ``mod``           The descriptor's ``mod``
 8        ``short``         The codeword was completed with erasures (section 3.3)
@@ -272,17 +280,33 @@ and a capture followed by 23 shifts reads the update register back.
 ------------------------
 
 A transfer copies the update register into the core through a request and
-acknowledge handshake, and takes about 4 ``ring_clk`` cycles and 4 ``clk``
-cycles. The core keeps the received value pending and applies it to the
-first burst whose first symbol is accepted after the transfer ends. A
+acknowledge handshake in four phases. The ring loads its transfer register
+with the update register, and raises the request one ``ring_clk`` cycle
+later. The core takes the value when it sees the request rise and raises
+its acknowledge. The ring then lowers the request, and the core its
+acknowledge. The core holds the value at most 3 ``ring_clk`` cycles and
+4 ``clk`` cycles after the rising edge of ``ring_clk`` that takes the update.
+The core keeps the received value pending and applies it to the first
+burst whose first symbol is accepted after the value has arrived. A
 codeword always keeps the configuration of its burst.
+
+The transfer register changes only while both the request and the
+acknowledge are low, and the core takes a value only on a rising request.
+A ring reset lowers the request, so a transfer that it cuts has either
+reached the core whole or does not arrive. The core therefore only ever
+holds its previous value, the value being sent or, once the ring has resent
+them after its reset, the defaults. This holds for any ``ring_clk`` up to the
+frequency of ``clk``.
 
 An update while a transfer is in progress is held and sent when that
 transfer ends, so the core always ends with the last value updated. The
-ring also starts a transfer after its own reset, and whenever the core asks
-for one, which it does when ``rst_n`` ends. Until that transfer has arrived,
-``sym_ready`` stays low, so a core reset never leaves the core on values that
-the ring does not show.
+core then holds the held value at most 12 ``ring_clk`` cycles and 4 ``clk``
+cycles after the edge that took the first update. The ring also starts a
+transfer after its own reset, and whenever the core asks for one, which it
+does when ``rst_n`` ends. Until that transfer has arrived, ``sym_ready``
+stays low, so a core reset never leaves the core on values that the ring
+does not show. A transfer still open when ``rst_n`` ends, with its request
+high, counts as that transfer.
 
 7. Test access port
 ===================
@@ -319,6 +343,11 @@ Bits      Field          Meaning
 25:3      ``fail``       One sticky bit for each macro (section 7.3), valid with ``done``
 ========  =============  ===============================================================
 
+``busy`` reads 0 after ``trst_n`` unless ``BIST_START`` has been updated
+since. While ``rst_n`` is asserted, and for up to 4 cycles of ``tck`` after
+it rises, ``busy`` can read 1 after an odd number of requests, because the
+core's acknowledge of the request is then held at 0. No run is pending then.
+
 7.3 Macro numbering
 -------------------
 
@@ -344,31 +373,52 @@ through their BIST ports, first port A and then port B, once with a solid and
 once with a checkerboard background. It takes 10,240 cycles of ``clk`` for
 the march and a few tens of cycles to enter and leave.
 
-A run starts as follows, and the outcome of each case is given in the
-second table.
+A run starts as follows. Cycles are counted as rising edges of ``clk`` after
+the rising edge of ``tck`` at which the TAP leaves Update-DR with
+``BIST_START`` selected.
 
 1. ``BIST_START`` is updated with 1. The TAP toggles its request, which
-   crosses into the core domain.
-2. ``sym_ready`` falls at once. The codeword that is leaving on the decoded
-   stream, if any, is completed up to its status word. Every other symbol,
-   LLR and codeword in the block is discarded.
-3. The datapath is cleared and held clear. The functional memory enables are
-   low in the cycle before and after every change of a macro's BIST enable.
-4. The march runs, and the result is held in the status register.
-5. The BIST enables fall, the datapath leaves its clear state with an empty
-   output buffer, and traffic resumes. The core keeps its configuration.
+   reaches the core after at most 3 cycles.
+2. ``sym_ready`` is low after the fifth cycle. Every symbol, LLR and
+   codeword in the block is discarded, symbols accepted since the request
+   included, and no further word is read from the output buffer.
+3. A decoded word that is already offered stays offered, unchanged, until it
+   is taken. If the codeword on the stream has begun, that is, its first word
+   has been offered, and its status word has not, the block then offers one
+   cut status word with ``dec_last`` high, in which every field is 0 except
+   ``burst_end`` (``dec_data`` = ``0x0000_0400``). Its ``iterations`` of 0
+   marks it, because a decoded codeword always runs 1 to 15. Both words come
+   from registers, so they are offered during the run and after it.
+4. The datapath is cleared and held clear. The BIST enables rise at most
+   14 cycles after the tck edge, whatever ``dec_ready`` does. The functional
+   memory enables are low in the cycle before and after every change of a
+   macro's BIST enable.
+5. The march runs for 10,240 cycles, and the result is held in the status
+   register. ``done`` is set at most 10,270 cycles after the tck edge.
+6. The BIST enables fall, the datapath leaves its clear state with an empty
+   output buffer, and traffic resumes. The core keeps its configuration. A
+   word still untaken stays offered, and new codewords follow it.
+
+The outcome of each case is given in the following table.
 
 ===========================================  ===============================================================
 Case                                         Outcome
 ===========================================  ===============================================================
-``BIST_START`` during a burst                The burst is cut, as in step 2. The source must send it again.
+``BIST_START`` during a burst                The burst is cut, as in step 2. The source must send it again,
+                                             starting with ``sym_first``. Symbols before it are dropped.
+``BIST_START`` with ``dec_ready`` held low   The run starts and ends on time. The offered word, and the cut
+                                             status word if step 3 calls for one, wait for ``dec_ready``.
 ``BIST_START`` while a run is in progress    Ignored
 ``trst_n`` during a run                      The run is aborted: the BIST enables fall with the memory enables
                                              low around them, the datapath is cleared and traffic resumes.
-                                             ``done`` stays 0.
-``rst_n`` during a run                       The run stops at once with the core reset. After the reset no
-                                             run starts until ``BIST_START`` is updated again.
-A reset of any domain                        Never starts a run
+                                             ``done`` stays 0. The decoded stream behaves as in step 3.
+``rst_n`` during a run                       The run stops at once with the core reset, and ``dec_valid``
+                                             falls. After the reset no run starts until ``BIST_START`` is
+                                             updated again.
+``BIST_START`` during ``rst_n``              Ignored, and also when updated up to 8 cycles after ``rst_n``
+                                             rises. ``busy`` reads 0 from 4 ``tck`` cycles after ``rst_n``
+                                             rises.
+A reset of any domain                        Never starts a run, whatever number of runs came before
 ===========================================  ===============================================================
 
 8. Requests that meet on one resource

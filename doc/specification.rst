@@ -323,9 +323,61 @@ Configuration moves from ``ring_clk`` to ``clk`` only through a request and
 acknowledge handshake with two-stage synchronizers, and the data is held
 stable from request to acknowledge. The BIST request crosses from ``tck`` as
 a toggle, and the status returns through a synchronized ``done`` that
-qualifies status bits held stable in the ``clk`` domain. The resets are
-released through ``reset_sync`` in their own domains. No other signal
-crosses.
+qualifies status bits held stable in the ``clk`` domain. ``rst_n`` and
+``ring_rst_n`` are released through ``reset_sync`` in their own domains, and
+``trst_n`` through one in the ``clk`` domain, where it aborts a BIST run. No
+other signal crosses.
+
+The configuration handshake has four phases, so a ring reset can only lower
+the request, and the core takes a value only on a rising request. The
+transfer register has no reset, and its enable is a register of its own,
+so an asynchronous ring reset cannot make it glitch. The request rises one
+``ring_clk`` cycle after the load. A reset that meets the load edge can leave
+the register undefined, but it also keeps the request low, and the ring
+reloads the register with the defaults before it requests again. A reset
+that meets the core's load instead finds the register stable. The core's
+reaction to a request lowered by a reset ends within 4 ``clk`` cycles
+(26 ns), and the ring cannot look at the acknowledge again until at least
+6 ``ring_clk`` cycles after the reset was asserted (4 of reset and 2 of
+release), which is 240 ns at 25 MHz. The margin holds for any ``ring_clk``
+up to the frequency of ``clk``.
+
+The TAP's registers are reset directly by ``trst_n``, without a release
+synchronizer, so the controller takes the first ``tck`` edge after the
+release. The release is safe at any distance from a ``tck`` edge, because
+``tms`` is 1 while ``trst_n`` rises. At that edge every TAP register then
+either loads its own reset value (the controller stays in Test-Logic-Reset,
+which selects IDCODE and leaves the other registers alone, and ``tdo`` stays
+low) or is a stage of the status synchronizer. Its removal therefore needs
+no timing. Its recovery is held by the bound of one ``tck`` period on
+``trst_n``, which matters for the first edge at which ``tms`` is 0.
+
+The BIST start detector compares the synchronized toggle with its own copy.
+After either reset it copies the synchronized level for 4 cycles before it
+compares, and the copy of ``trst_n`` in the ``clk`` domain gates the compare.
+No reset can therefore look like a request, in any of the orderings below.
+They are given with the toggle and its copy at 1 after an odd number of
+runs, and hold after an even number too.
+
+- ``rst_n`` alone. The synchronizer, its copy and the acknowledge clear to 0
+  while the toggle stays at 1. The synchronizer holds 1 two cycles after the
+  release, the copy takes it in the third, and the compare starts in the
+  fifth, so no change is seen.
+- ``trst_n`` alone, at its minimum of 4 ``tck`` cycles (200 ns, 31 ``clk``
+  cycles). The toggle falls at once and reaches the copy within 4 cycles,
+  while the compare is gated for the whole pulse and for 6 cycles after it.
+  The acknowledge has followed the toggle to 0 long before the TAP's own
+  synchronizer is released, so ``busy`` reads 0 right after the reset.
+- ``trst_n`` during a run. The run aborts within 18 cycles, inside the
+  minimum pulse, and the toggle falls as above, so nothing starts afterwards.
+- Both resets, overlapping in either order. The compare waits for the later
+  of the two releases, and by then the toggle, the synchronizer and the copy
+  agree.
+
+A real request needs at least 16 ``tck`` edges after ``trst_n`` rises (an
+instruction scan and a data scan), far beyond the 6-cycle arming, so none
+is lost to it. A request updated during ``rst_n``, or within about
+8 ``clk`` cycles after it, can be lost, as the interface states.
 
 7.3 Modes
 ---------

@@ -27,6 +27,8 @@ module cfg_ring (
   cfg_t       shift_reg;
   cfg_t       update_reg;
   cfg_t       transfer_data;
+  logic       load;
+  logic       loaded;
   logic       request;
   logic       ack_ring;
   logic       resend_ring;
@@ -34,10 +36,10 @@ module cfg_ring (
   logic [1:0] start_count;
   logic       started;
   logic       ring_idle;
+  logic       send;
 
   // Core side
   logic       request_core;
-  logic [1:0] settle_count;
   logic       request_seen;
   logic       resend;
 
@@ -81,14 +83,19 @@ module cfg_ring (
     .q     ({ack_ring, resend_ring})
   );
 
-  // A transfer is open while the acknowledge differs from the request. The
-  // first one waits until the acknowledge synchronizer holds the core's level.
-  assign ring_idle = started & (request == ack_ring);
+  // Four phases: load the transfer register, raise the request, lower it on
+  // the acknowledge, and wait for the acknowledge to fall. The first transfer
+  // after a ring reset waits until the acknowledge synchronizer holds the
+  // core's level.
+  assign ring_idle = started & ~load & ~loaded & ~request & ~ack_ring;
+  assign send      = ring_idle & (update_waiting | resend_ring);
 
   always_ff @(posedge ring_clk or negedge ring_sync_rst_n) begin
     if (!ring_sync_rst_n) begin
       start_count    <= 2'd0;
       started        <= 1'b0;
+      load           <= 1'b0;
+      loaded         <= 1'b0;
       request        <= 1'b0;
       update_waiting <= 1'b1;
     end else begin
@@ -98,19 +105,21 @@ module cfg_ring (
       end
       if (ring_update && !ring_shift) begin
         update_waiting <= 1'b1;
-      end else if (ring_idle && (update_waiting || resend_ring)) begin
+      end else if (send) begin
         update_waiting <= 1'b0;
       end
-      if (ring_idle && (update_waiting || resend_ring)) begin
-        request <= ~request;
-      end
+      load    <= send;
+      loaded  <= load;
+      request <= loaded | (request & ~ack_ring);
     end
   end
 
-  // Held stable for the whole transfer, and left out of the ring reset so
-  // that the core never samples it while it changes.
+  // The transfer register has no reset and loads only from the registered
+  // load bit, so a ring reset cannot glitch its enable. The request rises a
+  // cycle after the load, so a reset that meets the load edge and leaves
+  // this register undefined also keeps the request low.
   always_ff @(posedge ring_clk) begin
-    if (ring_idle && (update_waiting || resend_ring)) begin
+    if (load) begin
       transfer_data <= update_reg;
     end
   end
@@ -126,23 +135,20 @@ module cfg_ring (
     .q     (request_core)
   );
 
-  // After a core reset the synchronizer first shows the ring's current
-  // request level, which is an old transfer. It is taken as the reference
-  // until the synchronizer has settled, so that only a transfer sent after
-  // the reset is accepted.
+  // The acknowledge is the request level seen. A value is taken only on a
+  // rising request. A high request after a core reset is a transfer still
+  // open, whose data is stable, so it is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= 2'd0;
       request_seen <= 1'b0;
       cfg_pending  <= CFG_DEFAULT;
       cfg_seen     <= 1'b0;
-    end else if (settle_count != 2'd3) begin
-      settle_count <= settle_count + 2'd1;
+    end else begin
       request_seen <= request_core;
-    end else if (request_core != request_seen) begin
-      request_seen <= request_core;
-      cfg_pending  <= transfer_data;
-      cfg_seen     <= 1'b1;
+      if (request_core && !request_seen) begin
+        cfg_pending <= transfer_data;
+        cfg_seen    <= 1'b1;
+      end
     end
   end
 

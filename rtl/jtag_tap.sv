@@ -7,7 +7,6 @@ module jtag_tap #(
 ) (
   input  logic                             tck,
   input  logic                             trst_n,
-  input  logic                             scan_mode,
   input  logic                             tms,
   input  logic                             tdi,
   output logic                             tdo,
@@ -49,7 +48,6 @@ module jtag_tap #(
 
   tap_state_t  state;
   tap_state_t  next_state;
-  logic        tap_rst_n;
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;
@@ -60,16 +58,14 @@ module jtag_tap #(
   logic        pending;
   logic [STATUS_BITS-1:0] status_word;
 
-  reset_sync u_reset_sync (
-    .clk         (tck),
-    .async_rst_n (trst_n),
-    .scan_mode   (scan_mode),
-    .sync_rst_n  (tap_rst_n)
-  );
-
   // ==========================================================================
   // Controller
   // ==========================================================================
+
+  // Every register here is reset straight from trst_n, with no release
+  // synchronizer, so that the first tck edge after the release is taken. The
+  // release is safe because tms is 1 while trst_n rises, which holds
+  // Test-Logic-Reset whichever edge first sees it.
 
   always_comb begin
     case (state)
@@ -93,8 +89,8 @@ module jtag_tap #(
     endcase
   end
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
@@ -105,8 +101,8 @@ module jtag_tap #(
   // Instruction register
   // ==========================================================================
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir_shift    <= 4'b0001;
       instruction <= IR_IDCODE;
     end else begin
@@ -128,7 +124,7 @@ module jtag_tap #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (tck),
-    .rst_n (tap_rst_n),
+    .rst_n (trst_n),
     .d     ({start_ack, status_busy, status_done}),
     .q     ({ack_sync, busy_sync, done_sync})
   );
@@ -142,8 +138,8 @@ module jtag_tap #(
   // Data registers
   // ==========================================================================
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       dr_shift     <= '0;
       start_toggle <= 1'b0;
     end else begin
@@ -181,8 +177,8 @@ module jtag_tap #(
   // Test data out, on the falling edge
   // ==========================================================================
 
-  always_ff @(negedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];

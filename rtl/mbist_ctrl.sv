@@ -14,7 +14,6 @@ module mbist_ctrl (
   // Datapath
   input  logic                                fe_idle,
   input  logic                                engine_busy,
-  input  logic                                out_idle,
   output logic                                clear,
   output logic                                fe_hold,
   output logic                                drain,
@@ -34,7 +33,6 @@ module mbist_ctrl (
 
   typedef enum logic [2:0] {
     IDLE,
-    DRAIN,
     SETTLE,
     ENTER,
     MARCH,
@@ -115,30 +113,20 @@ module mbist_ctrl (
           guard_count <= 3'd0;
           aborting    <= 1'b0;
           if (start_request) begin
-            state <= DRAIN;
-          end
-        end
-
-        DRAIN: begin
-          if (!tap_rst_n) begin
-            aborting <= 1'b1;
-            state    <= EXIT;
-          end else if (out_idle) begin
             state <= SETTLE;
           end
         end
 
+        // Entry waits a fixed time under clear, whatever the consumer does,
+        // so that a run never hangs on a held decoded word.
         SETTLE: begin
-          if (!guard_done) begin
-            guard_count <= guard_count + 3'd1;
-          end
+          guard_count <= guard_count + 3'd1;
           if (!tap_rst_n) begin
             aborting    <= 1'b1;
             guard_count <= 3'd0;
             state       <= EXIT;
-          end else if (guard_done && fe_idle && !engine_busy && out_idle) begin
-            guard_count <= 3'd0;
-            state       <= ENTER;
+          end else if (guard_done) begin
+            state <= ENTER;
           end
         end
 
@@ -183,6 +171,14 @@ module mbist_ctrl (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Eight cycles of clear must end every functional access before the BIST
+  // enables rise.
+  always_ff @(posedge clk) begin
+    if (rst_n && state == ENTER && guard_count == 3'd0) begin
+      assert (fe_idle && !engine_busy) else $error("datapath still busy at BIST entry");
     end
   end
 

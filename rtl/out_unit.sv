@@ -9,7 +9,6 @@ module out_unit #(
   input  logic                              rst_n,
   input  logic                              clear,
   input  logic                              drain,
-  output logic                              out_idle,
 
   // Engine unload streams
   input  logic [NUM_ENGINES-1:0]            ob_valid,
@@ -27,7 +26,8 @@ module out_unit #(
   output logic                              bist_fail
 );
 
-  localparam int DEPTH = 4;
+  localparam int          DEPTH       = 4;
+  localparam logic [31:0] CUT_STATUS  = 32'h0000_0400;
 
   // Write side
   logic                         grant_valid;
@@ -69,25 +69,25 @@ module out_unit #(
   logic [7:0]                   b_addr;
   logic [31:0]                  b_rdata;
   logic [2:0]                   flight_valid;
-  logic [2:0]                   flight_first;
   logic [2:0]                   flight_last;
 
   // Skid buffer and output register
-  logic [DEPTH-1:0][33:0]       skid;
+  logic [DEPTH-1:0][32:0]       skid;
   logic [1:0]                   skid_write;
   logic [1:0]                   skid_read;
   logic [2:0]                   skid_count;
   logic                         arrive;
-  logic [33:0]                  arrive_word;
-  logic [33:0]                  head_word;
+  logic [32:0]                  arrive_word;
+  logic [32:0]                  head_word;
   logic                         take;
   logic                         out_open;
-  logic                         head_allowed;
-  logic                         arrive_allowed;
+  logic                         hold;
   logic                         load_head;
   logic                         load_arrive;
+  logic                         load_cut;
   logic                         push;
-  logic                         mid_codeword;
+  logic                         stream_open;
+  logic                         cut_due;
 
   // ==========================================================================
   // Write port arbitration
@@ -184,11 +184,11 @@ module out_unit #(
   // Read issue
   // ==========================================================================
 
-  // Words in flight and in the skid buffer must fit the skid buffer alone,
-  // which also holds words that a drain keeps off the stream.
+  // Words in flight and in the skid buffer must fit the skid buffer alone.
+  // A drain stops every read, also inside a codeword.
   assign occupancy    = {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]} + {2'd0, flight_valid[2]} + skid_count;
-  assign credit       = (occupancy < 3'(DEPTH));
-  assign issue_start  = !read_active && credit && !drain && full_count[read_engine] != 2'd0;
+  assign credit       = (occupancy < 3'(DEPTH)) && !drain;
+  assign issue_start  = !read_active && credit && full_count[read_engine] != 2'd0;
   assign issue_next   = read_active && credit;
   assign issue        = issue_start | issue_next;
   assign issue_last   = issue_next && (read_index == read_length);
@@ -208,7 +208,6 @@ module out_unit #(
       b_ren          <= 1'b0;
       b_addr         <= 8'd0;
       flight_valid   <= '0;
-      flight_first   <= '0;
       flight_last    <= '0;
     end else if (clear) begin
       read_engine    <= 1'b0;
@@ -218,13 +217,11 @@ module out_unit #(
       b_men          <= 1'b0;
       b_ren          <= 1'b0;
       flight_valid   <= '0;
-      flight_first   <= '0;
       flight_last    <= '0;
     end else begin
       b_men           <= issue;
       b_ren           <= issue;
       flight_valid    <= {flight_valid[1:0], issue};
-      flight_first    <= {flight_first[1:0], issue_start};
       flight_last     <= {flight_last[1:0], issue_last};
       if (issue_start) begin
         read_active    <= 1'b1;
@@ -275,18 +272,19 @@ module out_unit #(
   // ==========================================================================
 
   assign arrive      = flight_valid[2];
-  assign arrive_word = {flight_first[2], flight_last[2], b_rdata};
+  assign arrive_word = {flight_last[2], b_rdata};
   assign head_word   = skid[skid_read];
 
-  // During a drain no new codeword is shown, so only the one already on the
-  // stream is completed.
-  assign take           = dec_valid & dec_ready;
-  assign out_open       = ~dec_valid | take;
-  assign head_allowed   = ~drain | ~head_word[33];
-  assign arrive_allowed = ~drain | ~arrive_word[33];
-  assign load_head      = out_open & (skid_count != 3'd0) & head_allowed;
-  assign load_arrive    = out_open & (skid_count == 3'd0) & arrive & arrive_allowed;
-  assign push           = arrive & ~load_arrive;
+  // In a drain or clear nothing more leaves the buffer. The offered word
+  // stays until taken, and a codeword that has begun on the stream is closed
+  // by a cut status word from this register, also after the drain has ended.
+  assign take        = dec_valid & dec_ready;
+  assign out_open    = ~dec_valid | take;
+  assign hold        = drain | clear;
+  assign load_cut    = out_open & (cut_due | (hold & stream_open));
+  assign load_head   = out_open & ~hold & ~cut_due & (skid_count != 3'd0);
+  assign load_arrive = out_open & ~hold & ~cut_due & (skid_count == 3'd0) & arrive;
+  assign push        = arrive & ~load_arrive;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,34 +312,40 @@ module out_unit #(
     end
   end
 
+  // Output register, left alone by clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_valid    <= 1'b0;
-      dec_last     <= 1'b0;
-      dec_data     <= 32'd0;
-      mid_codeword <= 1'b0;
-    end else if (clear) begin
-      dec_valid    <= 1'b0;
-      dec_last     <= 1'b0;
-      mid_codeword <= 1'b0;
+      dec_valid   <= 1'b0;
+      dec_last    <= 1'b0;
+      dec_data    <= 32'd0;
+      stream_open <= 1'b0;
+      cut_due     <= 1'b0;
     end else begin
-      if (take) begin
-        mid_codeword <= ~dec_last;
-      end
-      if (load_head) begin
-        dec_valid <= 1'b1;
-        dec_last  <= head_word[32];
-        dec_data  <= head_word[31:0];
+      if (load_cut) begin
+        dec_valid   <= 1'b1;
+        dec_last    <= 1'b1;
+        dec_data    <= CUT_STATUS;
+        stream_open <= 1'b0;
+        cut_due     <= 1'b0;
+      end else if (load_head) begin
+        dec_valid   <= 1'b1;
+        dec_last    <= head_word[32];
+        dec_data    <= head_word[31:0];
+        stream_open <= ~head_word[32];
       end else if (load_arrive) begin
-        dec_valid <= 1'b1;
-        dec_last  <= arrive_word[32];
-        dec_data  <= arrive_word[31:0];
-      end else if (out_open) begin
-        dec_valid <= 1'b0;
+        dec_valid   <= 1'b1;
+        dec_last    <= arrive_word[32];
+        dec_data    <= arrive_word[31:0];
+        stream_open <= ~arrive_word[32];
+      end else begin
+        if (out_open) begin
+          dec_valid <= 1'b0;
+        end
+        if (hold & stream_open) begin
+          cut_due <= 1'b1;
+        end
       end
     end
   end
-
-  assign out_idle = ~dec_valid & ~mid_codeword;
 
 endmodule

@@ -135,7 +135,6 @@ module rhone_ldpc #(
   logic [NUM_ENGINES-1:0]    ob_last;
   logic [NUM_ENGINES-1:0]    engine_busy;
   logic [1:0][9:0]           engine_bist_fail;
-  logic                      out_idle;
 
   // ==========================================================================
   // Resets
@@ -386,7 +385,6 @@ module rhone_ldpc #(
     .rst_n     (core_rst_n),
     .clear     (clear),
     .drain     (drain),
-    .out_idle  (out_idle),
     .ob_valid  (ob_valid),
     .ob_ready  (ob_ready),
     .ob_data   (ob_data),
@@ -408,7 +406,6 @@ module rhone_ldpc #(
   ) u_tap (
     .tck          (tck),
     .trst_n       (trst_n),
-    .scan_mode    (scan_mode),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
@@ -428,7 +425,6 @@ module rhone_ldpc #(
     .start_ack    (start_ack),
     .fe_idle      (fe_idle),
     .engine_busy  (|engine_busy),
-    .out_idle     (out_idle),
     .clear        (clear),
     .fe_hold      (fe_hold),
     .drain        (drain),

@@ -69,6 +69,13 @@ modes  = ["shift", "capture"]
 reason = "in scan mode the tester drives the resets, which bypass their synchronizers"
 
 [[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.*"]
+modes  = ["func", "bist"]
+reason = "the IEEE 1149.1 test reset, straight to the TAP's registers; tms is held at 1 while trst_n rises, which keeps Test-Logic-Reset, so every TAP register loads its own reset value at the release edge"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
 modes  = ["func", "bist"]
@@ -78,7 +85,7 @@ reason = "outside pins, asserted asynchronously and released through a two-stage
 scheme = "synchroniser"
 from   = ["u_ring.request"]
 to     = ["u_ring.u_core_sync.meta"]
-reason = "the ring's transfer request, a toggle"
+reason = "the ring's transfer request, a level of a four-phase handshake, with the data held from a cycle before it rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,7 +96,7 @@ reason = "the configuration word, held for the whole transfer and loaded when th
 scheme = "synchroniser"
 from   = ["u_ring.request_seen", "u_ring.cfg_seen"]
 to     = ["u_ring.u_ring_sync.meta*"]
-reason = "the core's acknowledge, a toggle, and its resend request, a level"
+reason = "the core's acknowledge, a level of the four-phase handshake, and its resend request, a level"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -8,13 +8,13 @@ module out_tb;
 
   import rhone_pkg::*;
 
-  localparam int NUM_ENGINES = 2;
+  localparam int          NUM_ENGINES = 2;
+  localparam logic [31:0] CUT_STATUS  = 32'h0000_0400;
 
   logic                             clk = 1'b0;
   logic                             rst_n;
   logic                             clear;
   logic                             drain;
-  logic                             out_idle;
   logic [NUM_ENGINES-1:0]           ob_valid;
   logic [NUM_ENGINES-1:0]           ob_ready;
   logic [NUM_ENGINES-1:0][31:0]     ob_data;
@@ -37,7 +37,6 @@ module out_tb;
     .rst_n     (rst_n),
     .clear     (clear),
     .drain     (drain),
-    .out_idle  (out_idle),
     .ob_valid  (ob_valid),
     .ob_ready  (ob_ready),
     .ob_data   (ob_data),
@@ -70,6 +69,7 @@ module out_tb;
   int  codeword_limit;
   int  delay_max;
   int  bubble_percent;
+  int  restart_base;
   logic engine_enable;
 
   always @(posedge clk or negedge rst_n) begin
@@ -81,6 +81,13 @@ module out_tb;
         ob_valid[engine]     <= 1'b0;
         ob_data[engine]      <= '0;
         ob_last[engine]      <= 1'b0;
+      end
+    end else if (clear) begin
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        next_codeword[engine] = restart_base + engine;
+        word_index[engine]    = 0;
+        finish_delay[engine]  = 0;
+        ob_valid[engine]     <= 1'b0;
       end
     end else begin
       for (int engine = 0; engine < NUM_ENGINES; engine++) begin
@@ -171,35 +178,79 @@ module out_tb;
   // Checks on the decoded stream
   // ==========================================================================
 
-  int   expected_codeword;
-  int   expected_word;
-  int   received_codewords;
-  int   gap_cycles;
-  logic held_valid;
+  // A drain keeps the offered word, then closes a begun codeword with the
+  // cut status word, and nothing else leaves until the datapath restarts
+  typedef enum {STREAM_NORMAL, STREAM_DRAINING, STREAM_CLOSED} stream_t;
+
+  int      expected_codeword;
+  int      expected_word;
+  int      received_codewords;
+  int      gap_cycles;
+  logic    held_valid;
   logic [31:0] held_data;
-  logic held_last;
-  logic check_gaps;
+  logic    held_last;
+  logic    check_gaps;
+  stream_t stream;
+  logic    drain_offered;
+  logic    cut_needed;
+  logic    restarted;
+  int      cut_count;
 
   always @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       held_valid = 1'b0;
+      stream     = STREAM_NORMAL;
     end else begin
       if (held_valid && !(dec_valid && dec_data == held_data && dec_last == held_last)) begin
         $error("decoded word changed before it was taken");
         errors++;
       end
+
       if (dec_valid && dec_ready) begin
-        if (dec_data != word_value(expected_codeword, expected_word) || dec_last != (expected_word == codeword_length(expected_codeword) - 1)) begin
-          $error("decoded %h last %b, expected codeword %0d word %0d", dec_data, dec_last, expected_codeword, expected_word);
-          errors++;
-        end
-        expected_word++;
-        if (dec_last) begin
+        if (dec_data == CUT_STATUS && dec_last) begin
+          if (stream != STREAM_DRAINING || !cut_needed || drain_offered) begin
+            $error("cut status word where none is due");
+            errors++;
+          end
+          cut_count++;
           expected_word = 0;
-          expected_codeword++;
-          received_codewords++;
+          stream        = STREAM_CLOSED;
+        end else if (stream == STREAM_CLOSED || (stream == STREAM_DRAINING && !drain_offered)) begin
+          $error("word %h taken after the drain closed the stream", dec_data);
+          errors++;
+        end else begin
+          if (dec_data != word_value(expected_codeword, expected_word) || dec_last != (expected_word == codeword_length(expected_codeword) - 1)) begin
+            $error("decoded %h last %b, expected codeword %0d word %0d", dec_data, dec_last, expected_codeword, expected_word);
+            errors++;
+          end
+          expected_word++;
+          if (dec_last) begin
+            expected_word = 0;
+            expected_codeword++;
+            received_codewords++;
+          end
+          if (stream == STREAM_DRAINING) begin
+            drain_offered = 1'b0;
+            if (dec_last) begin
+              stream = STREAM_CLOSED;
+            end
+          end
         end
       end
+
+      // First edge of a drain: what is offered now may still be taken
+      if (stream == STREAM_NORMAL && drain) begin
+        drain_offered = dec_valid && !dec_ready;
+        cut_needed    = drain_offered ? !dec_last : (expected_word != 0);
+        stream        = (drain_offered || cut_needed) ? STREAM_DRAINING : STREAM_CLOSED;
+      end
+
+      if (stream == STREAM_CLOSED && restarted) begin
+        stream            = STREAM_NORMAL;
+        expected_codeword = restart_base;
+        expected_word     = 0;
+      end
+
       if (check_gaps && dec_ready && !dec_valid) begin
         gap_cycles++;
       end
@@ -221,7 +272,7 @@ module out_tb;
   // ==========================================================================
 
   int ready_percent;
-  int first_taken;
+  int wait_cycles;
 
   always @(negedge clk) begin
     dec_ready <= ($urandom_range(99, 0) < ready_percent);
@@ -248,6 +299,8 @@ module out_tb;
     codeword_limit     = 40;
     received_codewords = 0;
     tie_count          = 0;
+    restart_base       = 0;
+    restarted          = 1'b0;
     check_gaps         = 1'b0;
     gap_cycles         = 0;
 
@@ -278,36 +331,50 @@ module out_tb;
         @(posedge clk);
       end
       repeat (50) @(posedge clk);
-      check(!dec_valid && out_idle, "empty after the last codeword");
+      check(!dec_valid, "empty after the last codeword");
     end
 
-    // Drain in the middle of a codeword: it completes, nothing follows
-    for (int trial = 0; trial < 20; trial++) begin
+    // Drain at any point, with the consumer slow or stopped through the
+    // clear: the offered word stays, a begun codeword is cut, and the stream
+    // goes on with the codewords that follow the clear
+    cut_count = 0;
+    for (int trial = 0; trial < 60; trial++) begin
       delay_max          = 5;
       bubble_percent     = 20;
       ready_percent      = 50;
-      codeword_limit     = 1000;
+      codeword_limit     = 100000;
       received_codewords = 0;
+      restarted          = 1'b0;
       restart();
       repeat (100 + 37 * trial) @(posedge clk);
       #1;
-      drain = 1'b1;
-      first_taken = received_codewords;
-      repeat (300) @(posedge clk);
-      check(out_idle && !dec_valid, "idle after the drain");
-      check(received_codewords <= first_taken + 1, "at most the shown codeword completes in a drain");
-      check(expected_word == 0, "drain stops at a codeword boundary");
+      drain         = 1'b1;
+      restart_base  = 1000 * (trial + 1);
+      ready_percent = (trial % 3 == 0) ? 0 : 50;
+      repeat (1 + trial % 4) @(posedge clk);
       #1;
       clear = 1'b1;
-      engine_enable = 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (8) @(posedge clk);
       #1;
+      check(u_out.b_men == 1'b0 && u_out.a_men == 1'b0, "no buffer access under clear");
       clear = 1'b0;
       drain = 1'b0;
-      repeat (200) @(posedge clk);
-      check(!dec_valid, "empty after the clear");
-      engine_enable = 1'b1;
+      restarted = 1'b1;
+      if (trial % 3 == 0) begin
+        repeat (100) @(posedge clk);
+        ready_percent = 50;
+      end
+      received_codewords = 0;
+      wait_cycles        = 0;
+      while (received_codewords < 3 && wait_cycles < 20000) begin
+        @(posedge clk);
+        wait_cycles++;
+      end
+      check(received_codewords >= 3, $sformatf("drain %0d: codewords after the clear", trial));
+      check(stream == STREAM_NORMAL, "stream restarted after the drain");
     end
+    $display("%0d of 60 drains ended a codeword with the cut status word", cut_count);
+    check(cut_count > 10 && cut_count < 60, "drains met both begun and unbegun codewords");
 
     if (errors == 0) begin
       $display("PASS out_tb");

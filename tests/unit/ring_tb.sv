@@ -70,6 +70,22 @@ module ring_tb;
   // model counts two edges before it acts.
   int release_count;
 
+  // Time of the last rising edge that took an update, and of the last
+  // change in the core
+  realtime update_time;
+  realtime first_update_time;
+  realtime load_time;
+
+  always @(cfg_pending) begin
+    load_time = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_update && !ring_shift && ring_rst_n) begin
+      update_time = $realtime;
+    end
+  end
+
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       model_shift   <= CFG_DEFAULT;
@@ -109,6 +125,45 @@ module ring_tb;
         $error("cfg_pending %h was never updated", cfg_pending);
         errors++;
       end
+    end
+  end
+
+  // Stricter during a ring reset sweep: only the value held before, the one
+  // being sent, or the defaults
+  logic strict = 1'b0;
+  cfg_t strict_old;
+  cfg_t strict_sent;
+
+  always @(posedge clk) begin
+    if (strict && core_rst_n && cfg_seen && !$isunknown(cfg_pending)) begin
+      if (cfg_pending != strict_old && cfg_pending != strict_sent && cfg_pending != CFG_DEFAULT) begin
+        $error("cfg_pending %h is neither %h, %h nor the defaults", cfg_pending, strict_old, strict_sent);
+        errors++;
+      end
+    end
+  end
+
+  // A ring reset that meets the edge at which the transfer register loads
+  // can leave that register undefined in silicon. The bench shows it by
+  // depositing unknowns there, so the core must never take that value.
+  cfg_t    transfer_before;
+  cfg_t    transfer_at_edge;
+  realtime ring_edge_time;
+  int      deposits = 0;
+
+  always @(posedge ring_clk) begin
+    transfer_before = u_ring.transfer_data;
+    ring_edge_time  = $realtime;
+    #0.05;
+    transfer_at_edge = u_ring.transfer_data;
+  end
+
+  always @(negedge ring_rst_n) begin
+    if ($realtime - ring_edge_time < 0.5 && transfer_at_edge !== transfer_before) begin
+      force u_ring.transfer_data = 'x;
+      deposits++;
+      #0.1;
+      release u_ring.transfer_data;
     end
   end
 
@@ -206,12 +261,14 @@ module ring_tb;
     ring_read(read_back);
     check(read_back == CFG_DEFAULT, "defaults read back");
 
-    // Write, transfer and read back
+    // Write, transfer and read back, within 3 ring_clk and 4 clk cycles of
+    // the update edge
     for (int trial = 0; trial < 8; trial++) begin
       value = random_cfg();
       ring_write(value);
       wait_core(value, 200, cycles);
-      $display("transfer %0d: %0d core cycles after the update", trial, cycles);
+      $display("transfer %0d: %0.1f ns after the update edge", trial, load_time - update_time);
+      check(load_time - update_time <= 3 * 40.0 + 4 * 6.43, "transfer within 3 ring_clk and 4 clk cycles");
       ring_read(read_back);
       check(read_back == value, $sformatf("read back %h, expected %h", read_back, value));
     end
@@ -236,6 +293,7 @@ module ring_tb;
     for (int gap = 0; gap < 6; gap++) begin
       value = random_cfg();
       ring_write(value);
+      first_update_time = update_time;
       ring_idle(gap);
       ring_step(1'b1, 1'b0, 1'b1);
       last_updated          = {1'b1, value[CFG_BITS-1:1]};
@@ -243,6 +301,8 @@ module ring_tb;
       ring_step(1'b0, 1'b1, 1'b0);
       ring_idle(1);
       wait_core(last_updated, 200, cycles);
+      $display("held update %0d: %0.1f ns after the first update edge", gap, load_time - first_update_time);
+      check(load_time - first_update_time <= 12 * 40.0 + 4 * 6.43, "held update within 12 ring_clk and 4 clk cycles of the first");
       repeat (60) @(posedge clk);
       check(cfg_pending == last_updated, "core ends with the last value updated");
     end
@@ -290,6 +350,41 @@ module ring_tb;
       last_updated = CFG_DEFAULT;
       wait_core(CFG_DEFAULT, 300, cycles);
     end
+
+    // Ring reset at every quarter of a ring_clk cycle through a transfer,
+    // twice at each phase, after an odd and an even number of transfers: the
+    // core holds only the old value, the sent one or the defaults, never
+    // unknowns, and ends on the defaults
+    for (int phase = 0; phase < 96; phase++) begin
+      strict_old = random_cfg();
+      for (int repeat_index = 0; repeat_index <= phase % 2; repeat_index++) begin
+        ring_write(strict_old);
+        wait_core(strict_old, 300, cycles);
+      end
+      repeat (20) @(posedge clk);
+      strict_sent = random_cfg();
+      updated[strict_sent] = 1'b1;
+      strict = 1'b1;
+      for (int bit_index = 0; bit_index < CFG_BITS; bit_index++) begin
+        ring_step(1'b1, 1'b0, strict_sent[bit_index]);
+      end
+      ring_step(1'b0, 1'b1, 1'b0);
+      @(posedge ring_clk);
+      #((phase / 2) * 10.0 + 0.1);
+      ring_rst_n = 1'b0;
+      ring_update = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #0.5;
+      ring_rst_n = 1'b1;
+      ring_idle(3);
+      last_updated = CFG_DEFAULT;
+      wait_core(CFG_DEFAULT, 400, cycles);
+      repeat (100) @(posedge clk);
+      check(cfg_pending == CFG_DEFAULT, $sformatf("ring reset %0.1f ns after the update: core ends on the defaults", (phase / 2) * 10.0 + 0.1));
+      strict = 1'b0;
+    end
+    $display("ring reset sweep: %0d resets met the transfer register's load edge", deposits);
+    check(deposits >= 2, "the sweep met the load edge");
 
     // Both resets together, released in either order
     value = random_cfg();

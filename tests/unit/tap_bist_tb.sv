@@ -34,7 +34,6 @@ module tap_bist_tb;
   logic [NUM_MACROS-1:0] status_fail;
   logic                  fe_idle;
   logic                  engine_busy;
-  logic                  out_idle;
   logic                  clear;
   logic                  fe_hold;
   logic                  drain;
@@ -70,7 +69,6 @@ module tap_bist_tb;
   ) u_tap (
     .tck          (tck),
     .trst_n       (trst_n),
-    .scan_mode    (scan_mode),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
@@ -90,7 +88,6 @@ module tap_bist_tb;
     .start_ack    (start_ack),
     .fe_idle      (fe_idle),
     .engine_busy  (engine_busy),
-    .out_idle     (out_idle),
     .clear        (clear),
     .fe_hold      (fe_hold),
     .drain        (drain),
@@ -295,6 +292,92 @@ module tap_bist_tb;
     read_status(status);
   endtask
 
+  // Core cycles from the tck edge that flips the request to each step of
+  // the entry, and to done
+  int hold_cycle;
+  int clear_cycle;
+  int enable_cycle;
+  int march_cycle;
+  int done_cycle;
+
+  task automatic timed_run(output logic [25:0] status);
+    fork
+      request_bist();
+      begin
+        int   cycle;
+        logic done_low;
+        @(u_tap.start_toggle);
+        done_low     = 1'b0;
+        cycle        = 0;
+        hold_cycle   = -1;
+        clear_cycle  = -1;
+        enable_cycle = -1;
+        march_cycle  = -1;
+        done_cycle   = -1;
+        while (done_cycle < 0 && cycle < 20000) begin
+          @(posedge clk);
+          #0.1;
+          cycle++;
+          if (hold_cycle < 0 && fe_hold) hold_cycle = cycle;
+          if (clear_cycle < 0 && clear) clear_cycle = cycle;
+          if (enable_cycle < 0 && g_mem[0].g_wide.u_sram.bist_en) enable_cycle = cycle;
+          if (march_cycle < 0 && g_mem[0].g_wide.u_sram.a_bist_men) march_cycle = cycle;
+          if (!status_done) done_low = 1'b1;
+          if (done_cycle < 0 && done_low && status_done) done_cycle = cycle;
+        end
+      end
+    join
+    while (status_busy) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge tck);
+    read_status(status);
+  endtask
+
+  // Anything a run would do, counted while watch is set
+  logic watch = 1'b0;
+  int   stir_cycles;
+
+  always @(posedge clk) begin
+    if (watch && (status_busy || clear || fe_hold || drain || bist_bus.bist_en)) begin
+      stir_cycles++;
+    end
+  end
+
+  // Resets at their minimum lengths, released with tms at 1
+  task automatic pulse_trst();
+    @(negedge tck);
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rst();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Leave the request toggle at 1, so that the core's copy of it is 1 too
+  task automatic make_odd();
+    logic [25:0] status;
+    if (!u_tap.start_toggle) begin
+      run_bist(status);
+    end
+    check(u_tap.start_toggle && u_ctrl.start_seen, "request toggle and its copy at 1");
+  endtask
+
+  // Read the status from Test-Logic-Reset at once, without a reset sequence
+  task automatic status_after_trst(output logic [25:0] status);
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
+    read_status(status);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -314,7 +397,6 @@ module tap_bist_tb;
     scan_mode   = 1'b0;
     fe_idle     = 1'b1;
     engine_busy = 1'b0;
-    out_idle    = 1'b1;
     repeat (4) @(posedge tck);
     rst_n  = 1'b1;
     trst_n = 1'b1;
@@ -330,20 +412,137 @@ module tap_bist_tb;
     read_status(status);
     check(status == 26'd0, "status after reset");
 
-    // A clean run, with the drain held off for a while
-    out_idle = 1'b0;
-    request_bist();
-    repeat (200) @(posedge clk);
-    check(status_busy && fe_hold && drain && !clear && !bist_bus.bist_en, "run waits for the output to drain");
-    out_idle = 1'b1;
-    while (status_busy) begin
-      @(posedge clk);
-    end
-    repeat (4) @(posedge tck);
-    read_status(status);
+    // A clean run, its entry timed from the request's tck edge
+    timed_run(status);
     check(status[2:0] == 3'b110, "clean run: done and pass");
     check(status[25:3] == '0, "clean run: no fail bit");
     check(!clear && !fe_hold && !drain, "datapath released after the run");
+    $display("entry: hold %0d, clear %0d, BIST enable %0d, march %0d, done %0d cycles after the request", hold_cycle, clear_cycle, enable_cycle, march_cycle, done_cycle);
+    check(hold_cycle > 0 && hold_cycle <= 4, "input held within 4 cycles of the request");
+    check(enable_cycle > clear_cycle + 2 && enable_cycle <= 14, "BIST enables rise within 14 cycles, after the clear");
+    check(done_cycle > 0 && done_cycle <= 10270, "done within 10,270 cycles of the request");
+
+    // Test reset released with tms at 1, and tms at 0 from the first edge
+    // after it: the TAP follows 0, 1, 1, 0, 0 into Shift-IR at once
+    shift_ir(IR_BIST_STATUS, ir_captured);
+    tap_step(1'b1, 1'b0, dr_captured[0]);
+    tap_step(1'b0, 1'b0, dr_captured[0]);
+    tap_step(1'b0, 1'b0, dr_captured[0]);
+    @(negedge tck);
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    #5;
+    tms = 1'b0;
+    @(posedge tck);
+    shift_ir(IR_BYPASS, ir_captured);
+    check(ir_captured == 4'b0001, "first tck edge after trst_n is taken: 0001 captured in Shift-IR");
+    shift_dr(8, 64'hA5, dr_captured);
+    check(dr_captured[7:0] == 8'h4A, "first tck edge after trst_n is taken: BYPASS loaded");
+    tap_reset();
+
+    // After an odd number of runs neither reset alone, nor both, starts a
+    // run or holds the datapath, and busy reads 0 right after trst_n
+    make_odd();
+    stir_cycles = 0;
+    watch       = 1'b1;
+    pulse_trst();
+    status_after_trst(status);
+    check(status[0] == 1'b0, "busy reads 0 right after trst_n");
+    repeat (3000) @(posedge clk);
+    check(stir_cycles == 0, $sformatf("trst_n alone after a run: %0d cycles of run activity", stir_cycles));
+    stir_cycles = 0;
+    pulse_rst();
+    repeat (3000) @(posedge clk);
+    check(stir_cycles == 0, $sformatf("rst_n alone after trst_n: %0d cycles of run activity", stir_cycles));
+    watch = 1'b0;
+    tap_reset();
+
+    make_odd();
+    stir_cycles = 0;
+    watch       = 1'b1;
+    pulse_rst();
+    repeat (3000) @(posedge clk);
+    check(stir_cycles == 0, $sformatf("rst_n alone after a run: %0d cycles of run activity", stir_cycles));
+    watch = 1'b0;
+    read_status(status);
+    check(status[2:0] == 3'b000, "status after rst_n alone");
+
+    for (int order = 0; order < 4; order++) begin
+      make_odd();
+      stir_cycles = 0;
+      watch       = 1'b1;
+      @(negedge tck);
+      tms = 1'b1;
+      if (order[0]) begin
+        trst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #0.5;
+        rst_n = 1'b0;
+      end else begin
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #0.5;
+        trst_n = 1'b0;
+      end
+      repeat (4) @(posedge tck);
+      if (order[1]) begin
+        @(negedge tck);
+        trst_n = 1'b1;
+        repeat (order * 5) @(posedge clk);
+        #0.5;
+        rst_n = 1'b1;
+      end else begin
+        #0.5;
+        rst_n = 1'b1;
+        repeat (order * 5) @(posedge clk);
+        @(negedge tck);
+        trst_n = 1'b1;
+      end
+      status_after_trst(status);
+      check(status[0] == 1'b0, $sformatf("both resets, order %0d: busy reads 0", order));
+      repeat (3000) @(posedge clk);
+      check(stir_cycles == 0, $sformatf("both resets, order %0d: %0d cycles of run activity", order, stir_cycles));
+      watch = 1'b0;
+      tap_reset();
+    end
+
+    // A request updated during rst_n is ignored, and busy reads 0 four tck
+    // cycles after the reset
+    stir_cycles = 0;
+    watch       = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    request_bist();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge tck);
+    check(u_tap.status_word[0] == 1'b0, "busy reads 0 four tck cycles after rst_n");
+    repeat (3000) @(posedge clk);
+    check(stir_cycles == 0, $sformatf("request during rst_n: %0d cycles of run activity", stir_cycles));
+    watch = 1'b0;
+
+    // trst_n at its minimum length during an odd-numbered run: aborted, and
+    // busy reads 0 at once
+    if (u_tap.start_toggle) begin
+      run_bist(status);
+    end
+    request_bist();
+    while (!bist_bus.men) begin
+      @(posedge clk);
+    end
+    repeat (2000) @(posedge clk);
+    pulse_trst();
+    status_after_trst(status);
+    check(status[2:0] == 3'b000, "trst_n during a run: busy and done read 0 right after it");
+    stir_cycles = 0;
+    watch       = 1'b1;
+    repeat (3000) @(posedge clk);
+    check(stir_cycles == 0, $sformatf("trst_n during a run: %0d cycles of run activity after it", stir_cycles));
+    watch = 1'b0;
+    tap_reset();
 
     // Timed run, with the march checked operation by operation
     build_reference();
@@ -421,6 +620,7 @@ module tap_bist_tb;
     end
     repeat (3000) @(posedge clk);
     @(negedge tck);
+    tms    = 1'b1;
     trst_n = 1'b0;
     repeat (4) @(posedge tck);
     trst_n = 1'b1;
@@ -480,6 +680,7 @@ module tap_bist_tb;
               #0.5;
               rst_n = 1'b1;
             end else begin
+              tms    = 1'b1;
               trst_n = 1'b0;
               repeat (4) @(posedge tck);
               #0.5;
