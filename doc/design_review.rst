@@ -36,8 +36,8 @@ The findings are given in the following table.
    * - R2
      - Column 0 used in layer 0 (shift 5) and layer 6 (shift 20): a ROM of differences alone turns the first use by 17 instead of 5
      - high
-     - First-iteration turns and steady-state differences   o in the schedule, last-use turns for the unload
-     - pen
+     - First-iteration turns and steady-state differences in the schedule, last-use turns for the unload
+     - Model self-check (rotated-storage decoder, seen to fail with one turn off by one); engine unit bench against the model's cases; testbench runs mixed and workload
    * - R3
      - BIST started during a burst: enables rise with memories busy, March data overwrites codewords and reaches the output; ``trst_n`` drops enables mid-element; ``rst_n`` reruns BIST from a stale level
      - high
@@ -93,3 +93,50 @@ The findings are given in the following table.
      - medium
      - Macro clock pins on a tap about 0.75 ns early
      - Placed report: read path +0.820 ns, macro-input hold +0.081 ns slow and +0.479 ns fast; clock tree not built (open)
+
+2. Second review
+================
+
+A second reading of the plan against the requirements gave the cases in the
+following table. Each was tested on the design as it stood, and the cover
+names the test that fails on the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R14
+     - After an odd number of BIST runs the TAP's request toggle is 1. ``trst_n`` alone returns it to 0, and ``rst_n`` alone clears the core's copy, and either change looks like a request during traffic
+     - high
+     - The start detector only copies the synchronized request for four cycles after either reset, and the core's copy of ``trst_n`` blocks it. The design already had this; no change
+     - TAP and BIST unit bench and TAP-to-core bench (resets after odd and even run counts, overlapping resets; fail with the arming removed)
+   * - R15
+     - W lowered from 32 to 8 between gapless bursts: reading each energy twice (window and impulse flag) needs six history accesses in a slot of four
+     - high
+     - Impulse flag formed in the LLR unit from the energy read with the sample, and a running window sum per burst with its own ``W``, so a slot takes one write and three reads. The design already had this; no change
+     - Front-end check, the window-change streams (``wc_*``) against the model with a port assertion
+   * - R16
+     - A ring reset meets the core's load of a transfer: the register changes bit by bit, the core can load 0 iterations or a mix, and nothing resends
+     - high
+     - Transfer data without reset, loaded by an enable register of its own a ring cycle before a four-phase request rises; the core loads only on a rising request; the ring sends its defaults after its reset
+     - Ring unit bench, reset sweep over a transfer (96 resets; 69 failures before the fix)
+   * - R17
+     - A burst with no signal decodes to zeros, which a CRC with initial value 0 accepts
+     - medium
+     - CRC-16 with initial value 0xFFFF, bits in index order, no final inversion (specification, section 4.3). The design already had this; no change
+     - Model self-check; testbench case of a silent burst
+   * - R18
+     - BIST waits for the datapath to drain: a codeword cut at symbol 200 never completes, and with ``dec_ready`` held low the output never empties, so the run never starts
+     - high
+     - Entry takes a fixed 8 cycles under clear, output-buffer reads stop, an offered word stays offered and a begun codeword is closed by a cut status word
+     - TAP-to-core bench (request after 200 symbols, with ``dec_ready`` low, with a status word held); output unit bench drains
+   * - R19
+     - ``trst_n`` released through a two-stage synchronizer: the TAP misses the first two ``tck`` edges and ends in Run-Test/Idle instead of Shift-IR
+     - medium
+     - The TAP's registers are reset straight from ``trst_n``; ``tms`` is 1 while ``trst_n`` rises
+     - TAP-to-core bench, release with ``tms`` = 1 and Shift-IR at once

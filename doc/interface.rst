@@ -56,6 +56,11 @@ Port               Dir    Width  Clock     Function
 In functional use ``scan_mode`` and ``scan_en`` are held low. The scan chains
 are stitched after placement, so the RTL drives ``scan_out`` low.
 
+The west edge carries the 77 pins from ``clk`` to ``dec_data`` in the
+table's order from north to south, each bus with bit 0 northmost, which is
+the demodulator's order. The ring, TAP and scan pins lie on the south edge.
+The order was fixed at RTL freeze and is checked on every layout.
+
 The parameter ``IDCODE`` (32 bits, bit 0 set) is chosen at integration. The
 parameter ``NUM_ENGINES`` (1 or 2, default 2) sets the number of decoding
 engines.
@@ -441,3 +446,24 @@ Ring update against a burst                         The value applies from the n
 Ring update during a transfer                       Held and sent after it (section 6.3)
 ``sym_last`` and ``sym_first`` together             A one-symbol burst (section 3.3)
 ==================================================  =====================================================================
+
+9. Scan
+=======
+
+Full scan runs with ``scan_mode`` high. The clock gates are then open and
+the three resets come straight from their ports, so the tester holds
+``rst_n``, ``ring_rst_n`` and ``trst_n`` high while it shifts. With
+``scan_en`` high every chain shifts by one register at each rising edge of
+``clk``, with ``ring_clk`` running in phase with it at the shift period of
+40 ns. ``scan_in`` is sampled at the rising edge of ``clk`` and ``scan_out``
+changes after it. Capture takes one ``clk`` pulse with ``scan_en`` low.
+
+The 16 chains are stitched in placement order, so their membership is a
+result of the layout. The flow writes the scan access description beside
+the final netlist: ``scan_chains.rpt`` gives each chain's ports, length and
+lockup latches, and ``scan_chains.tcl`` its registers and latches in shift
+order from ``scan_in``. Chain lengths differ by at
+most 8 registers. A lockup latch stands wherever a chain passes between
+``clk`` and ``ring_clk`` registers, and adds no shift cycle. The TAP's
+registers are on no chain.
+

@@ -527,10 +527,17 @@ Front-end latency                              144 cycles           Front-end un
 Static IR drop per rail, workload power        1.6%                 Sign-off
 Starting utilization                           62%                  Floorplan check
 Chain lengths                                  within 8 flops       Scan check
-Scan nets                                      under 3% of wire     Scan check
-Hold buffers                                   under 2% of area     Hold check
+Scan nets                                      under 3% of wire     Layout check
+Hold buffers                                   under 2% of area     Layout check
 Signal layers                                  Metal1 to Metal5     Floorplan check
 =============================================  ===================  ==============================
+
+Scan nets are the routed wire that the chains add: every net that only the
+chains use, and on a net that a chain shares with the logic, the wire that
+serves only the scan pins. The enable and mode trees are not counted, as
+they are needed with or without chains. Hold buffers are the cells that hold
+repair inserts in every mode, scan shift included, against the area of the
+standard cells without fill.
 
 Two engines share one 8PSK codeword every 1,024 cycles, so each has 2,048
 cycles per codeword. The engine's budget, for both codes at eight
