@@ -154,6 +154,48 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         -output_drc $build/${stage}.drc -verbose 1
 }
 
+# Nets in a violation that the router left lose their wires and are routed
+# again, since a second pass over a few nets finds another way round.
+proc violation_nets {path} {
+    set names {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[string match net:* $source]} {
+                    dict set names [string range $source 4 end] 1
+                }
+            }
+        }
+    }
+    close $handle
+    return [dict keys $names]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set names {}
+    foreach name [violation_nets $build/${stage}.drc] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend names $name
+        }
+    }
+    if {![llength $names]} {
+        break
+    }
+    puts "reroute round $round: [join $names { }]"
+    global_route -start_incremental
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $build/${stage}.drc -verbose 1
+}
+
 check_antennas -report_file $build/${stage}.antenna
 
 # Extraction drops the router's patches, so the layout is saved first.

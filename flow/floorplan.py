@@ -139,14 +139,15 @@ def place_engines(roles, settings, core):
     upright_width, upright_height = sample["height"], sample["width"]
     channel = settings["channel"]
     pair_width = 2 * upright_width + channel
-    row_width = len(settings["pairs"]) * pair_width
+    pair_pitch = pair_width + settings["back_gap"]
+    row_width = len(settings["pairs"]) * pair_pitch - settings["back_gap"]
     x_start = on_grid(core[2] - row_width)
     engines = sorted({role[1] for role in roles if role[0] in ("posterior", "edge")})
     for engine in engines:
         north = engine == settings["north"]
         y = on_grid(core[3] - upright_height) if north else core[1]
         for index, (kind_a, slice_a, kind_b, slice_b) in enumerate(settings["pairs"]):
-            x = on_grid(x_start + index * pair_width)
+            x = on_grid(x_start + index * pair_pitch)
             for kind, slice_index, x_macro, pin_side in (
                     (kind_a, slice_a, x, "east"),
                     (kind_b, slice_b, on_grid(x + upright_width + channel), "west")):

@@ -45,6 +45,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+
+# The kit's extra DRC rules are left out, as a release run leaves them out
+# above 10,000 cells; they take over an hour on this die.
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
