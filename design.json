@@ -81,8 +81,8 @@
       "+test=impulse +seed=7",
       "+test=backpressure +seed=8",
       "+test=bist +seed=9",
-      "+test=bist_abort +seed=10",
-      "+test=resets +seed=11",
+      "+test=bist_abort +seed=10 +sram_fault=even:B:5:1,odd:A:9:0",
+      "+test=resets +seed=11 +sram_fault=even:A:12:0,odd:B:2:1",
       "+test=reset_sweep +seed=12"
     ]
   },

@@ -204,6 +204,14 @@ class Stream:
                                              last=(last and s == count - 1), desc=desc,
                                              gap=(gap if s == 0 else 0)))
 
+    def silent(self, mod_8psk, code_r34, codewords):
+        """Append a scheduled burst that carries no signal: I = Q = 0 on every symbol."""
+        desc = model.descriptor(mod_8psk, code_r34, codewords, self.tag)
+        self.tag = (self.tag + 1) & 0x3FF
+        count = codewords * frontend.SYMBOLS_PER_CODEWORD[mod_8psk]
+        for s in range(count):
+            self.symbols.append(model.Symbol(0, 0, first=(s == 0), last=(s == count - 1), desc=desc))
+
     def stray(self, count, gap=0):
         for s in range(count):
             self.symbols.append(model.Symbol(int(self.rng.integers(-300, 300)), int(self.rng.integers(-300, 300)),
@@ -333,6 +341,8 @@ def top_cases():
     top_case("window_w1", 304, frontend.pack_config(window=0), window)
     top_case("window_w16", 305, frontend.pack_config(window=15), window)
     top_case("window_w64", 306, frontend.pack_config(window=63), window)
+    top_case("window_w32", 310, frontend.pack_config(window=31), window)
+    top_case("window_w8", 311, frontend.pack_config(window=7), window)
 
     def early(stream):
         stream.burst(1, 0, 6, 0, sigmas=[15, 95])
@@ -353,6 +363,67 @@ def top_cases():
         stream.burst(1, 1, 1, 40, impulses=20, impulse_size=300)
 
     top_case("impulse", 309, default, impulse)
+
+    def silent(stream):
+        stream.silent(0, 0, 1)
+        stream.silent(0, 1, 1)
+
+    detail = top_case("silent", 312, default, silent)
+    if any(c["crc_ok"] for d in detail for c in d["codewords"]):
+        raise SystemExit("silent: a burst without signal passed its CRC")
+
+    ring_cut_cases()
+
+
+# ----------------------------------------------------------------------------
+# Ring reset during a transfer
+# ----------------------------------------------------------------------------
+# One stream under three configurations: the one in the core before the
+# update (old), the one being sent (new) and the defaults. Old and new differ
+# in every field, and both differ from the defaults in every field but the
+# one-bit early termination, where new and the defaults agree. A burst
+# decoded with a mix of two of them must match none of the three, so each
+# mix is decoded here and the case is refused if one is not told apart.
+
+RING_CUT = dict(
+    old=dict(window=15, iter_limit=5, early_term=1, impulse_k=14, erase_shift=1, llr_shift=1, offset=2),
+    new=dict(window=3, iter_limit=3, early_term=0, impulse_k=16, erase_shift=2, llr_shift=2, offset=0),
+    default=dict(frontend.DEFAULTS),
+)
+
+
+def ring_cut_cases():
+    seed = 315
+
+    def build(stream):
+        stream.burst(1, 0, 2, 0, sigmas=[30, 150], impulses=16, impulse_size=700)
+
+    outputs = {}
+    for name, fields in RING_CUT.items():
+        top_case(f"ringcut_{name}", seed, frontend.pack_config(**fields), build)
+        stream = Stream(seed)
+        build(stream)
+        outputs[name] = tuple(model.run_stream(stream.symbols, lambda k, f=fields: frontend.pack_config(**f),
+                                               CODES)[0])
+    if len(set(outputs.values())) != len(outputs):
+        raise SystemExit("ringcut: two configurations give the same output")
+
+    stream = Stream(seed)
+    build(stream)
+    names = [f[0] for f in frontend.FIELDS]
+    mixes = set()
+    for first, second in (("old", "new"), ("old", "default"), ("new", "default")):
+        for mask in range(1, (1 << len(names)) - 1):
+            mix = {n: RING_CUT[first if (mask >> k) & 1 else second][n] for k, n in enumerate(names)}
+            if mix in (RING_CUT[first], RING_CUT[second]):
+                continue
+            mixes.add(tuple(mix[n] for n in names))
+    for values in sorted(mixes):
+        config = frontend.pack_config(**dict(zip(names, values)))
+        output = tuple(model.run_stream(stream.symbols, lambda k: config, CODES)[0])
+        if output in outputs.values():
+            raise SystemExit(f"ringcut: the mix {dict(zip(names, values))} matches a whole configuration")
+    print(f"ringcut: {len(mixes)} mixes of two configurations, each told apart from all three")
 
 
 def main():

@@ -38,11 +38,15 @@ sdc  = ["constraints/bist.sdc", "constraints/rhone_ldpc.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 
+# The bench's models add fault injection on the BIST ports to the kit's
+# behaviour, so the BIST runs can see every fail bit.
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/models/sram_2p_bist_model.sv", "tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tests/models/sram_2p_bist_model.sv", "tests/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 # ---------------------------------------------------------------------------
 # Decks

@@ -4,12 +4,28 @@
 //
 // Each check was seen to fail once. +inject=NAME makes the bench expect a
 // wrong value (word, idcode, ircapture, bypass, readback, probe, bist,
-// bistlong), change its dec_ready (stall, throttle), read a missing case
-// (nofile) or shorten the watchdog (watchdog). The case-file checks failed on
-// scratch copies of the cases with a codeword removed or added, no terminator
-// and an empty file. The protocol, reset and unknown-value monitors failed
-// against a scratch behavioural model of the top with one fault switched in,
-// the unknown-value ones in a four-state simulator.
+// bistlong, fault, aim, cutword, ringmix, silentcrc), change its dec_ready
+// (stall, throttle), read a missing case (nofile), shorten the watchdog
+// (watchdog), miss the slot that BIST takes from sym_ready (nocut), aim its
+// timed requests wrongly (sweep, hold) or leave a gap where a window change
+// must fall between gapless bursts (gap). The case-file checks failed on
+// scratch copies of the cases with a codeword removed or added, no
+// terminator and an empty file. The protocol, reset and unknown-value
+// monitors failed against a scratch behavioural model of the top with one
+// fault switched in, the unknown-value ones in a four-state simulator. The
+// macro models' BIST enable rule failed the BIST runs against a mutant of the
+// controller without its enable guard, and the status capture after a TCK
+// stop against a mutant of the TAP that captures one edge early.
+//
+// The checks of BIST entry (sym_ready, the word on offer, the cut status
+// word, the run's bound with dec_ready held low or inside an 8PSK codeword),
+// of the TAP from the first TCK edge after trst_n, and of busy after trst_n
+// alone failed on the design before its BIST entry and TAP reset were
+// reworked. The busy checks after rst_n alone failed against a copy of the
+// BIST controller without its start arming, the whole-configuration check
+// after a ring reset against a copy of the ring that reloads the window
+// field as the request falls, and the CRC of a burst without signal against
+// a copy of the unload that starts its CRC at zero.
 
 `timescale 1ns/1ps
 
@@ -101,6 +117,15 @@ module rhone_ldpc_tb;
   localparam int CROSSING_CYCLES = 16;
   localparam int FLUSH_CYCLES    = 128;
   localparam int STALL_CYCLES    = 5000;
+  localparam int SWEEP_LEAD      = 18;
+  localparam int SWEEP_STEPS     = 10;
+  localparam int READY_CYCLES    = 5;
+  localparam int CUT_CYCLES      = 14;
+  localparam int DONE_CYCLES     = 10270;
+  localparam int POLL_SLACK      = 100;
+
+  // Status word that closes a codeword cut by BIST: burst_end alone
+  localparam logic [31:0] CUT_STATUS = 32'h0000_0400;
 
   localparam int MAX_SYM = 65536;
   localparam int MAX_EXP = 16384;
@@ -115,7 +140,7 @@ module rhone_ldpc_tb;
     SELIR, CAPIR, SHIR, EX1IR, PSIR, EX2IR, UPIR
   } tap_state_t;
 
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW, READY_COUNT} ready_mode_t;
 
   typedef struct {
     logic [47:0] word;
@@ -125,7 +150,7 @@ module rhone_ldpc_tb;
   typedef struct {
     logic [31:0] data;
     bit          last;
-    bit          optional;
+    bit          cuttable;
     int          source;
     int          index;
   } exp_item_t;
@@ -147,6 +172,7 @@ module rhone_ldpc_tb;
   real    tck_period  = 50.0;
   longint watchdog_ns = 0;
   bit     ring_clock_stopped = 1'b0;
+  bit     tck_stopped        = 1'b0;
 
   // Traffic
   sym_item_t sym_fifo [$];
@@ -253,6 +279,7 @@ module rhone_ldpc_tb;
           #(tck_period / 2.0);
           tck = 1'b0;
           #(tck_period / 2.0);
+          wait (!tck_stopped);
         end
       end
     join_none
@@ -419,6 +446,8 @@ module rhone_ldpc_tb;
   longint    flush_end;
   bit        full_rate_failed;
   bit        stall_seen;
+  longint    burst_start_cycle;
+  longint    cut_cycle;
 
   // Queue the loaded case, or bursts of it
   task automatic queue_case(input int first_burst, input int burst_count, input bit full_rate);
@@ -454,12 +483,12 @@ module rhone_ldpc_tb;
     end
 
     source = source_names.size();
-    source_names.push_back($sformatf("%s[%0d+%0d]", case_name, first_burst, burst_count));
+    source_names.push_back($sformatf("%s[%0d+%0d] (queue %0d)", case_name, first_burst, burst_count, source));
 
     for (int k = exp_lo; k < exp_hi; k++) begin
       word.data     = case_exps[k][31:0];
       word.last     = case_exps[k][32];
-      word.optional = 1'b0;
+      word.cuttable = 1'b0;
       word.source   = source;
       word.index    = k;
       if (inject == "word" && source == 0 && k == 2)
@@ -542,6 +571,12 @@ module rhone_ldpc_tb;
       fail($sformatf("sym_ready held symbol %0d of a burst, inside a codeword", burst_length));
     end
 
+    // The first slot that a BIST request takes from a burst at full rate
+    if (sym_valid && !ready && sym_gap(sym_cur.word) == 0 && last_accept_valid
+        && cycle - last_accept_cycle >= 2 && burst_open && !sym_first
+        && burst_length % codeword_symbols != 0 && bist_requested && cut_cycle == 0 && inject != "nocut")
+      cut_cycle = cycle;
+
     // Input stall under backpressure
     if (!sym_valid || ready)
       valid_since = cycle;
@@ -555,6 +590,7 @@ module rhone_ldpc_tb;
                        cycle - (flush_end - FLUSH_CYCLES)));
       flush_end = 0;
       if (sym_first) begin
+        burst_start_cycle = cycle;
         burst_open       = 1'b1;
         burst_length     = 0;
         codeword_symbols = sym_desc[0] ? 512 : 768;
@@ -579,29 +615,57 @@ module rhone_ldpc_tb;
 
   ready_mode_t ready_mode;
   int          ready_percent;
+  int          ready_budget;
   bit          in_codeword;
   longint      status_cycles [$];
+  longint      start_cycles [$];
   logic [1:0]  status_kinds [$];
+  logic [31:0] status_words [$];
+
+  // A BIST request may end the stream at any word that was queued before
+  // it. The word then on offer stays until taken, and a codeword left
+  // without its status word is closed by CUT_STATUS.
+  bit          cut_scope;
+  bit          taking_cuttable;
+  longint      cut_deadline;
+  int          cut_closings;
+
+  // Output words kept in order instead of checked, for a burst whose
+  // configuration is one of several
+  bit          capture_on;
+  logic [32:0] captured [$];
+
+  function automatic logic [31:0] cut_status_expected();
+    return (inject == "cutword") ? CUT_STATUS ^ 32'd1 : CUT_STATUS;
+  endfunction
 
   function automatic void take_word(input logic [31:0] data, input logic last);
     exp_item_t expected;
     words_taken++;
     checks++;
-    if (exp_fifo.size() == 0) begin
-      fail($sformatf("unexpected output word %08h last=%0b", data, last));
+    if (capture_on) begin
+      captured.push_back({last, data});
       in_codeword = !last;
       return;
     end
-    expected = exp_fifo.pop_front();
 
-    // A codeword that started leaving must be completed
-    if (expected.optional && !expected.last)
-      for (int k = 0; k < exp_fifo.size(); k++) begin
-        exp_fifo[k].optional = 1'b0;
-        if (exp_fifo[k].last)
-          break;
-      end
+    if (cut_scope && in_codeword && taking_cuttable && last && data === cut_status_expected()) begin
+      while (exp_fifo.size() > 0 && exp_fifo[0].cuttable)
+        void'(exp_fifo.pop_front());
+      words_matched++;
+      cut_closings++;
+      in_codeword = 1'b0;
+      return;
+    end
 
+    if (exp_fifo.size() == 0) begin
+      fail($sformatf("unexpected output word %08h last=%0b", data, last));
+      in_codeword     = !last;
+      taking_cuttable = 1'b0;
+      return;
+    end
+    expected        = exp_fifo.pop_front();
+    taking_cuttable = expected.cuttable;
     if (data !== expected.data || last !== expected.last)
       fail($sformatf("%s word %0d: got %08h last=%0b, expected %08h last=%0b",
                      source_names[expected.source], expected.index, data, last,
@@ -612,39 +676,39 @@ module rhone_ldpc_tb;
     if (last) begin
       status_cycles.push_back(cycle);
       status_kinds.push_back(data[7:6]);
+      status_words.push_back(data);
     end
   endfunction
 
-  // A BIST request completes the codeword that is leaving and discards the rest
-  function automatic void cut_after_leaving();
-    int keep;
-    keep = 0;
-    if (in_codeword) begin
-      while (keep < exp_fifo.size() && !exp_fifo[keep].last)
-        keep++;
-      keep++;
-    end else begin
-      while (keep < exp_fifo.size()) begin
-        exp_fifo[keep].optional = 1'b1;
-        if (exp_fifo[keep].last)
-          break;
-        keep++;
-      end
-      keep++;
-    end
-    while (exp_fifo.size() > keep)
-      void'(exp_fifo.pop_back());
+  // Called before the request's Update-DR edge
+  function automatic void open_cut();
+    foreach (exp_fifo[k])
+      exp_fifo[k].cuttable = 1'b1;
+    cut_scope    = 1'b1;
+    cut_deadline = 0;
+    cut_cycle    = 0;
   endfunction
 
-  function automatic void drop_optional();
-    while (exp_fifo.size() > 0 && exp_fifo[0].optional)
+  // Called once the consumer has had time to take what was on offer
+  function automatic void close_cut(input string label);
+    if (cut_scope)
+      check(!(in_codeword && taking_cuttable),
+            $sformatf("%s: a codeword cut by BIST was left without a status word", label));
+    while (exp_fifo.size() > 0 && exp_fifo[0].cuttable)
       void'(exp_fifo.pop_front());
+    cut_scope    = 1'b0;
+    cut_deadline = 0;
+    cut_cycle    = 0;
   endfunction
 
   // A core reset loses every codeword in flight
   function automatic void cut_all();
+    cut_scope       = 1'b0;
+    taking_cuttable = 1'b0;
+    cut_deadline    = 0;
+    cut_cycle       = 0;
+    in_codeword     = 1'b0;
     exp_fifo.delete();
-    in_codeword = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -655,6 +719,7 @@ module rhone_ldpc_tb;
   bit          core_reset_seen  = 1'b0;
   bit          core_reset_event = 1'b0;
   bit          bist_window      = 1'b0;
+  longint      bist_window_start;
   longint      bist_window_end;
   int          ring_edges_after_reset;
   longint      core_release_cycle;
@@ -717,19 +782,36 @@ module rhone_ldpc_tb;
           if (valid !== 1'b1 || data !== previous_data || last !== previous_last)
             fail("dec_valid, dec_data or dec_last changed before the word was taken");
 
-        if (bist_window && cycle < bist_window_end && ready === 1'b1)
-          fail("sym_ready high while a BIST run is pending or in progress");
+        if (bist_window && cycle >= bist_window_start && cycle < bist_window_end && ready === 1'b1)
+          fail($sformatf("sym_ready high %0d cycles after a BIST request left Update-DR",
+                         cycle - bist_request_leave));
       end
 
       drive_symbols(ready === 1'b1 && rst_n === 1'b1);
 
+      // Once the core has acted on a BIST request, no word queued before it
+      // may be offered, except the status word that closes a cut codeword
+      if (valid === 1'b1 && !(previous_valid === 1'b1 && !previous_taken) && rst_n) begin
+        if (!in_codeword)
+          start_cycles.push_back(cycle);
+        if (cut_scope && exp_fifo.size() > 0 && exp_fifo[0].cuttable
+            && !(in_codeword && taking_cuttable && last === 1'b1 && data === cut_status_expected())
+            && ((cut_cycle > 0 && cycle >= cut_cycle) || (cut_deadline > 0 && cycle > cut_deadline)))
+          fail($sformatf("word %08h offered at cycle %0d, after the core took the BIST request (sym_ready fell at %0d, deadline %0d)",
+                         data, cycle, cut_cycle, cut_deadline));
+      end
+
       case (ready_mode)
         READY_HIGH:   dec_ready = 1'b1;
         READY_RANDOM: dec_ready = ($urandom_range(0, 99) < ready_percent);
+        READY_COUNT:  dec_ready = ready_budget > 0;
         default:      dec_ready = 1'b0;
       endcase
-      if (valid === 1'b1 && dec_ready && rst_n)
+      if (valid === 1'b1 && dec_ready && rst_n) begin
         take_word(data, last);
+        if (ready_mode == READY_COUNT)
+          ready_budget--;
+      end
 
       previous_ready   = ready;
       previous_valid   = valid;
@@ -813,12 +895,12 @@ module rhone_ldpc_tb;
   // ==========================================================================
 
   bit         tap_reset_seen = 1'b0;
-  logic       tap_sync_1;
-  logic       tap_sync_2;
   tap_state_t tap_model;
   logic       tap_sample;
   longint     dr_capture_cycle;
   longint     dr_update_cycle;
+  longint     dr_leave_cycle;
+  longint     bist_request_leave;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
     case (state)
@@ -841,18 +923,12 @@ module rhone_ldpc_tb;
     endcase
   endfunction
 
-  // Reference controller, released through two stages like the TAP
+  // Reference controller, acting from the first rising edge after trst_n
   always @(posedge tck or negedge trst_n)
-    if (!trst_n) begin
-      tap_sync_1 <= 1'b0;
-      tap_sync_2 <= 1'b0;
-      tap_model  <= TLR;
-    end else begin
-      tap_sync_1 <= 1'b1;
-      tap_sync_2 <= tap_sync_1;
-      if (tap_sync_2)
-        tap_model <= tap_next(tap_model, tms);
-    end
+    if (!trst_n)
+      tap_model <= TLR;
+    else
+      tap_model <= tap_next(tap_model, tms);
 
   always @(negedge trst_n)
     tap_reset_seen = 1'b1;
@@ -931,6 +1007,8 @@ module rhone_ldpc_tb;
     @(posedge tck);
     dr_update_cycle = cycle;
     tap_step(1'b0, 1'b0);
+    @(posedge tck);
+    dr_leave_cycle = cycle;
   endtask
 
   task automatic check_idcode(input string label);
@@ -990,19 +1068,132 @@ module rhone_ldpc_tb;
     check(!$isunknown(status), "BIST status holds unknown bits");
   endtask
 
-  task automatic request_bist(output longint request_cycle);
+  // The macro models take +sram_fault=MACROS:PORT:BIT[:VALUE],... and hold
+  // that DOUT bit in BIST reads of every macro that MACROS names (a number,
+  // even, odd or all). The bench reads only MACROS, in the numbering of the
+  // BIST status, and expects exactly those fail bits.
+  logic [22:0] fault_mask;
+
+  task automatic read_fault_plan();
+    string list;
+    string macros;
+    int    start;
+    int    value;
+    fault_mask = '0;
+    if (!$value$plusargs("sram_fault=%s", list))
+      return;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k < list.len() && list.getc(k) != ",")
+        continue;
+      macros = list.substr(start, k - 1);
+      for (int j = 0; j < macros.len(); j++)
+        if (macros.getc(j) == ":") begin
+          macros = macros.substr(0, j - 1);
+          break;
+        end
+      start = k + 1;
+      value = macros.atoi();
+      if (macros == "all")
+        fault_mask = '1;
+      else if (macros == "even")
+        fault_mask |= 23'h555555;
+      else if (macros == "odd")
+        fault_mask |= 23'h2AAAAA;
+      else if (macros.len() > 0 && value < 23 && $sformatf("%0d", value) == macros)
+        fault_mask[value] = 1'b1;
+      else
+        fail($sformatf("+sram_fault names no macro in %s", list));
+    end
+    $display("stuck bits expected in macros %06h", fault_mask);
+  endtask
+
+  // Status of a run that finished
+  task automatic check_bist_result(input logic [25:0] status, input string label);
+    logic [22:0] expected;
+    expected = fault_mask;
+    if (inject == "fault")
+      expected[0] = ~expected[0];
+    check(status[0] === 1'b0, $sformatf("BIST busy after done (%s)", label));
+    check(status[1] === 1'b1, $sformatf("BIST done not set (%s)", label));
+    check(status[2] === ((inject == "bist") ? 1'b0 : (expected == '0)),
+          $sformatf("BIST pass is %b with stuck bits in macros %06h (%s)", status[2], expected, label));
+    check(status[25:3] === expected,
+          $sformatf("BIST fail bits %06h, expected %06h (%s)", status[25:3], expected, label));
+  endtask
+
+  // TCK held low in Run-Test/Idle for a number of clk cycles, then the
+  // shortest path to the status capture. The status crosses into the TCK
+  // domain through two synchronizer stages, so a change made while TCK was
+  // held must show at the third rising edge, which leaves Capture-DR.
+  task automatic read_status_after_stop(input longint hold_cycles, output logic [25:0] status);
+    tap_instruction(IR_BIST_STATUS);
+    @(negedge tck);
+    tms         = 1'b1;
+    tck_stopped = 1'b1;
+    wait_cycles(hold_cycles);
+    tck_stopped = 1'b0;
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int k = 0; k < 26; k++) begin
+      tap_step(k == 25, 1'b0);
+      status[k] = tap_sample;
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  // Timing of a request that the core acts on, counted from the rising
+  // edge of TCK that leaves Update-DR: sym_ready low after READY_CYCLES,
+  // no word queued before the request newly offered after CUT_CYCLES
+  // (the BIST enables are up and the datapath clear by then), and done
+  // set after at most DONE_CYCLES.
+  function automatic void note_request(input longint leave_cycle);
+    bist_request_leave = leave_cycle;
+    cut_deadline       = leave_cycle + CUT_CYCLES;
+    bist_window        = 1'b1;
+    bist_window_start  = leave_cycle + READY_CYCLES;
+    bist_window_end    = leave_cycle + MARCH_CYCLES;
+  endfunction
+
+  // A request that the core must act on cuts what is queued. One made
+  // while a run is in progress is ignored, so it cuts nothing.
+  task automatic request_bist(output longint request_cycle, input bit cut = 1'b1);
     logic [63:0] value;
+    if (cut)
+      open_cut();
     bist_requested = 1'b1;
     tap_instruction(IR_BIST_START);
     tap_dr(1, 64'd1, value);
     request_cycle = dr_update_cycle;
+    if (cut)
+      note_request(dr_leave_cycle);
   endtask
 
-  // The march alone outlasts this window, so sym_ready must stay low in it
-  function automatic void open_bist_window(input longint request_cycle);
-    bist_window     = 1'b1;
-    bist_window_end = request_cycle + MARCH_CYCLES;
-  endfunction
+  // BIST request whose Update-DR edge comes at a chosen clk cycle. TCK is
+  // held low in Exit1-DR until then, so the request lands to a fraction of a
+  // clk cycle whatever the phase of the two clocks.
+  task automatic request_bist_at(input longint release_cycle, output longint request_cycle);
+    open_cut();
+    tap_instruction(IR_BIST_START);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b1);
+    @(negedge tck);
+    tms         = 1'b1;
+    tck_stopped = 1'b1;
+    check(cycle < release_cycle, $sformatf("BIST request at cycle %0d could not be held for cycle %0d",
+                                           cycle, release_cycle));
+    while (cycle < release_cycle)
+      @(negedge clk);
+    bist_requested = 1'b1;
+    request_cycle  = cycle;
+    tck_stopped    = 1'b0;
+    tap_step(1'b0, 1'b0);
+    @(posedge tck);
+    note_request(cycle);
+  endtask
 
   // Poll busy, done and pass until done; returns the capture cycle
   task automatic wait_bist_done(input longint request_cycle, input longint repeat_after,
@@ -1026,13 +1217,16 @@ module rhone_ldpc_tb;
         break;
       end
       if (repeat_after > 0 && repeated == 0 && dr_capture_cycle > request_cycle + repeat_after) begin
-        request_bist(repeated);
+        request_bist(repeated, 1'b0);
         tap_instruction(IR_BIST_STATUS);
       end
     end
     done_cycle     = dr_capture_cycle;
     bist_requested = 1'b0;
     check(busy_seen, "BIST never read busy");
+    check(done_cycle <= bist_request_leave + DONE_CYCLES + POLL_SLACK,
+          $sformatf("BIST done first read %0d cycles after the request left Update-DR",
+                    done_cycle - bist_request_leave));
     read_status(status);
   endtask
 
@@ -1079,8 +1273,9 @@ module rhone_ldpc_tb;
         trst_n = 1'b1;
       end
       begin
-        repeat (4)
+        repeat (3)
           tap_step(1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)));
+        tap_step(1'b1, 1'b0);
       end
     join
     repeat (3)
@@ -1113,29 +1308,31 @@ module rhone_ldpc_tb;
     ring_value = CFG_DEFAULT;
   endtask
 
-  // TAP reset with an IDCODE read from the first edge the TAP can act on. The
-  // release lands before a rising edge, which the two-stage synchronizer must
-  // ignore, so that edge gets TMS low. The next gets TMS high, which leaves the
-  // TAP in Test-Logic-Reset whether it acts or not, and the third starts the
-  // access.
+  // trst_n at its minimum length from a falling edge of TCK, with TMS at
+  // random while it is low. TMS is high while trst_n rises and low at the
+  // next rising edge, which must already take the TAP into Run-Test/Idle.
+  task automatic tap_reset_from_first_edge();
+    @(negedge tck);
+    #(tck_period * 0.2);
+    assert_tap_reset();
+    repeat (3) begin
+      @(negedge tck);
+      tms = 1'($urandom_range(0, 1));
+      tdi = 1'($urandom_range(0, 1));
+    end
+    @(negedge tck);
+    tms = 1'b1;
+    #(tck_period * 0.2);
+    trst_n = 1'b1;
+    #(tck_period * 0.1);
+    tms = 1'b0;
+  endtask
+
+  // IDCODE read from the first rising edge of TCK after trst_n
   task automatic tap_reset_first_access();
     logic [31:0] value;
     logic [31:0] expected;
-    @(negedge tck);
-    fork
-      begin
-        #(tck_period * 0.2);
-        assert_tap_reset();
-        #(4.0 * tck_period);
-        trst_n = 1'b1;
-      end
-    join_none
-    tms = 1'($urandom_range(0, 1));
-    repeat (3)
-      tap_step(1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)));
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
+    tap_reset_from_first_edge();
     tap_step(1'b1, 1'b0);
     tap_step(1'b0, 1'b0);
     tap_step(1'b0, 1'b0);
@@ -1150,6 +1347,30 @@ module rhone_ldpc_tb;
       expected[1] = ~expected[1];
     check(value === expected,
           $sformatf("IDCODE from the first TAP cycle after trst_n: got %08h, expected %08h", value, expected));
+  endtask
+
+  // BIST_START loaded through Shift-IR from the first rising edge after
+  // trst_n, with no Test-Logic-Reset cycle in between, then written with 1
+  task automatic request_bist_after_trst(output longint request_cycle);
+    logic [3:0]  captured;
+    logic [63:0] value;
+    bist_requested = 1'b1;
+    tap_reset_from_first_edge();
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      tap_step(k == 3, IR_BIST_START[k]);
+      captured[k] = tap_sample;
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    check(captured === 4'b0001,
+          $sformatf("Shift-IR from the first TCK edge after trst_n captured %04b, expected 0001", captured));
+    tap_dr(1, 64'd1, value);
+    request_cycle = dr_update_cycle;
+    note_request(dr_leave_cycle);
   endtask
 
   // Ring reset with a shift on the first edge after release, which the
@@ -1238,7 +1459,7 @@ module rhone_ldpc_tb;
     for (int k = 0; k <= info_words; k++) begin
       word.data     = (k == info_words) ? status : 32'd0;
       word.last     = (k == info_words);
-      word.optional = 1'b0;
+      word.cuttable = 1'b0;
       word.source   = source;
       word.index    = k;
       exp_fifo.push_back(word);
@@ -1371,33 +1592,53 @@ module rhone_ldpc_tb;
     run_case(name, 1'b0);
   endtask
 
-  // Window widths with the ring reprogrammed during each case's last burst
+  // Impulses, then bursts without signal, which must fail their CRC
+  task automatic test_impulse();
+    int first;
+    test_case("impulse");
+    first = status_words.size();
+    run_case("silent", 1'b0);
+    check(status_words.size() - first == 2, $sformatf("%0d status words from the silent case", status_words.size() - first));
+    for (int k = first; k < status_words.size(); k++)
+      check(status_words[k][0] === ((inject == "silentcrc") ? 1'b1 : 1'b0),
+            $sformatf("burst without signal reported crc_ok = %b", status_words[k][0]));
+  endtask
+
+  // Window widths raised and lowered between gapless bursts. The ring is
+  // reprogrammed during each case's last burst, and the next case follows
+  // that burst with no gap.
   task automatic test_window();
-    string       names [3];
+    string       names [6];
     logic [22:0] next_cfg;
     longint      base;
     int          last_start;
     names[0] = "window_w1";
     names[1] = "window_w16";
     names[2] = "window_w64";
+    names[3] = "window_w1";
+    names[4] = "window_w32";
+    names[5] = "window_w8";
     ready_mode    = READY_RANDOM;
     ready_percent = 80;
 
     load_case(names[0]);
     program_ring(case_cfg);
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 6; n++) begin
       base       = accepted;
       last_start = burst_symbol_start(case_bursts() - 1);
       queue_case(0, 0, 1'b0);
-      if (n == 2)
+      if (n == 5)
         break;
       wait_accepted(base + last_start + 1, case_limit(), names[n]);
       load_case(names[n + 1]);
       next_cfg = case_cfg;
       ring_write(next_cfg);
-      while (!symbols_idle())
-        @(negedge clk);
       ring_idle(12);
+      if (inject == "gap")
+        while (!symbols_idle())
+          @(negedge clk);
+      check(!symbols_idle(), $sformatf("the last burst of %s ended before the ring had sent %s's window",
+                                       names[n], names[n + 1]));
     end
     wait_drained(case_limit(), "window");
   endtask
@@ -1481,13 +1722,20 @@ module rhone_ldpc_tb;
     wait_drained(3 * case_limit(), "backpressure");
   endtask
 
-  // IDCODE, bypass, a BIST run, and a burst after it
+  // BIST from the first TCK edge after trst_n; IDCODE, bypass, a BIST run,
+  // and a burst after it
   task automatic test_bist();
     longint      request_cycle;
     longint      done_cycle;
     longint      figure;
     logic [25:0] status;
     ready_mode = READY_HIGH;
+
+    request_bist_after_trst(request_cycle);
+    wait_bist_done(request_cycle, 0, done_cycle, status);
+    check(done_cycle - request_cycle <= MARCH_CYCLES + BIST_OVERHEAD,
+          $sformatf("BIST loaded from the first TCK edge after trst_n took %0d cycles", done_cycle - request_cycle));
+    check_bist_result(status, "run loaded from the first TCK edge after trst_n");
 
     tap_reset();
     check_idcode("after reset");
@@ -1504,12 +1752,12 @@ module rhone_ldpc_tb;
     fork
       begin
         wait_cycles(CROSSING_CYCLES);
-        open_bist_window(request_cycle);
         queue_case(0, 0, 1'b0);
       end
     join_none
     wait_bist_done(request_cycle, MARCH_CYCLES / 2, done_cycle, status);
     bist_window = 1'b0;
+    close_cut("run during a queued burst");
 
     figure = done_cycle - request_cycle;
     $display("BIST request at cycle %0d, done seen at the status capture of cycle %0d",
@@ -1518,14 +1766,19 @@ module rhone_ldpc_tb;
     check(figure >= MARCH_CYCLES, $sformatf("BIST done after %0d cycles, shorter than the march", figure));
     check(figure <= ((inject == "bistlong") ? MARCH_CYCLES : MARCH_CYCLES + BIST_OVERHEAD),
           $sformatf("BIST took %0d cycles, over the march and its entry and exit", figure));
-    check(status[0] === 1'b0, "BIST busy after done");
-    check(status[1] === 1'b1, "BIST done not set");
-    check(status[2] === ((inject == "bist") ? 1'b0 : 1'b1), "BIST pass not set on fault-free memories");
-    check(status[25:3] === 23'd0, $sformatf("BIST fail bits %06h on fault-free memories", status[25:3]));
+    check_bist_result(status, "first run");
 
     wait_drained(case_limit(), "burst after BIST");
     read_status(status);
     check(status[0] === 1'b0, "BIST busy again after the repeated request");
+
+    // A second run that ends while TCK is held low in Run-Test/Idle
+    request_bist(request_cycle);
+    wait_cycles(CROSSING_CYCLES);
+    read_status_after_stop(MARCH_CYCLES + BIST_OVERHEAD, status);
+    bist_window = 1'b0;
+    close_cut("run that ends while TCK is held");
+    check_bist_result(status, "first capture after TCK restarted");
   endtask
 
   // BIST against traffic: completed, aborted by trst_n, stopped by rst_n
@@ -1533,6 +1786,14 @@ module rhone_ldpc_tb;
     longint      request_cycle;
     longint      done_cycle;
     longint      base;
+    longint      burst_cycle;
+    longint      first_start;
+    longint      second_start;
+    int          lead;
+    int          closest;
+    int          closings;
+    logic [31:0] held_data;
+    logic        held_last;
     logic [25:0] status;
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
@@ -1553,14 +1814,12 @@ module rhone_ldpc_tb;
       request_bist(request_cycle);
       wait_cycles(CROSSING_CYCLES);
       abort_symbols();
-      cut_after_leaving();
-      open_bist_window(request_cycle);
 
       case (phase)
         0: begin
           wait_bist_done(request_cycle, 0, done_cycle, status);
           bist_window = 1'b0;
-          check(status[2:0] === 3'b110, $sformatf("BIST status %03b after a run that cut a burst", status[2:0]));
+          check_bist_result(status, "run that cut a burst");
         end
         1: begin
           wait_cycles(3000);
@@ -1573,7 +1832,7 @@ module rhone_ldpc_tb;
         end
       endcase
 
-      drop_optional();
+      close_cut($sformatf("BIST phase %0d", phase));
       base = accepted;
       queue_case(0, 0, 1'b0);
       // After an abort this is well inside the time the march would take
@@ -1584,11 +1843,166 @@ module rhone_ldpc_tb;
       if (phase == 1)
         check(status[1] === 1'b0, "BIST done set after a run aborted by trst_n");
     end
+
+    // A request after 200 of the 512 symbols of an 8PSK codeword
+    load_case("workload");
+    program_ring(case_cfg);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    base = accepted;
+    queue_case(0, 1, 1'b0);
+    wait_accepted(base + 1, 4000, "8PSK codeword before BIST");
+    request_bist_at(burst_start_cycle + 400, request_cycle);
+    $display("BIST request after %0d symbols of an 8PSK codeword", accepted - base);
+    wait_cycles(CROSSING_CYCLES);
+    abort_symbols();
+    wait_bist_done(request_cycle, 0, done_cycle, status);
+    bist_window = 1'b0;
+    check(done_cycle - request_cycle <= MARCH_CYCLES + BIST_OVERHEAD,
+          $sformatf("BIST requested inside an 8PSK codeword took %0d cycles", done_cycle - request_cycle));
+    check(accepted - base < 512, $sformatf("%0d symbols of the cut codeword were accepted", accepted - base));
+    check_bist_result(status, "run that cut an 8PSK codeword");
+    wait_cycles(300);
+    close_cut("run that cut an 8PSK codeword");
+    base = accepted;
+    queue_case(0, 0, 1'b0);
+    wait_accepted(base + 1, 4000, "first symbol after the cut 8PSK codeword");
+    wait_drained(case_limit(), "case after the cut 8PSK codeword");
+
+    // Requests while dec_ready is held low with decoded words waiting. The
+    // run must not wait for the consumer. The word on offer is a status
+    // word in the first pass and a data word in the second, whose codeword
+    // then needs the closing status word.
+    for (int held = 0; held < 2; held++) begin
+      ready_mode   = READY_COUNT;
+      ready_budget = (held == 0) ? 24 : 5;
+      queue_case(0, 1, 1'b0);
+      base = cycle;
+      while ((ready_budget > 0 || dec_valid !== 1'b1) && cycle - base < 20000)
+        @(negedge clk);
+      wait_cycles(2000);
+      held_data = dec_data;
+      held_last = dec_last;
+      check(dec_valid === 1'b1 && ready_budget == 0 && held_last === (held == 0),
+            $sformatf("pass %0d: the word on offer before the BIST request is not the one aimed at", held));
+      request_bist(request_cycle);
+      wait_cycles(CROSSING_CYCLES);
+      abort_symbols();
+      wait_bist_done(request_cycle, 0, done_cycle, status);
+      bist_window = 1'b0;
+      check(done_cycle - request_cycle <= MARCH_CYCLES + BIST_OVERHEAD,
+            $sformatf("BIST with dec_ready held low took %0d cycles", done_cycle - request_cycle));
+      check_bist_result(status, "run with dec_ready held low");
+      check(dec_valid === 1'b1 && dec_data === held_data && dec_last === held_last,
+            "the word on offer did not stay through the run with dec_ready held low");
+      closings      = cut_closings;
+      ready_mode    = READY_RANDOM;
+      ready_percent = 50;
+      wait_cycles(300);
+      close_cut("run with dec_ready held low");
+      check(cut_closings == closings + held,
+            $sformatf("%0d closing status words after a run with word %0d of a codeword on offer",
+                      cut_closings - closings, (held == 0) ? 24 : 5));
+    end
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    base = accepted;
+    queue_case(0, 0, 1'b0);
+    wait_accepted(base + 1, 4000, "first symbol after the runs with dec_ready held low");
+    wait_drained(case_limit(), "case after the runs with dec_ready held low");
+
+    // Requests stepped one cycle at a time across the start of a codeword on
+    // the decoded stream. A burst without a request gives that start, counted
+    // from the burst's first symbol, and each later burst must repeat it.
+    ready_mode = READY_HIGH;
+    load_case("workload");
+    if (ring_value !== case_cfg)
+      program_ring(case_cfg);
+    base = accepted;
+    start_cycles.delete();
+    queue_case(0, 1, 1'b0);
+    wait_accepted(base + 1, 4000, "burst that times the sweep");
+    burst_cycle = burst_start_cycle;
+    wait_drained(case_limit(), "burst that times the sweep");
+    first_start  = -1;
+    second_start = -1;
+    if (start_cycles.size() >= 2) begin
+      first_start  = start_cycles[0] - burst_cycle;
+      second_start = start_cycles[1] - burst_cycle;
+    end
+
+    if (inject == "aim")
+      first_start++;
+    lead = SWEEP_LEAD;
+    if (inject == "sweep")
+      lead -= 40;
+    else if (inject == "hold")
+      lead = int'(second_start) + 100;
+    closest = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      base = accepted;
+      start_cycles.delete();
+      queue_case(0, 1, 1'b0);
+      wait_accepted(base + 1, 4000, "swept burst");
+      burst_cycle = burst_start_cycle;
+      request_bist_at(burst_cycle + second_start - lead + step, request_cycle);
+      check(start_cycles.size() > 0 && start_cycles[0] - burst_cycle == first_start,
+            "a swept burst did not repeat the timing of its first codeword");
+      while (cut_cycle == 0 && cycle < request_cycle + 4 * CROSSING_CYCLES)
+        @(negedge clk);
+      check(cut_cycle > 0, "sym_ready did not fall for a BIST request within a burst at full rate");
+      abort_symbols();
+      wait_cycles(300);
+      $display("request %0d cycles before a codeword start: sym_ready fell %0d cycles before it, %0d codewords began",
+               burst_cycle + second_start - request_cycle, burst_cycle + second_start - cut_cycle,
+               start_cycles.size());
+      if (cut_cycle > 0 && cut_cycle - burst_cycle >= second_start - 2 && cut_cycle - burst_cycle <= second_start)
+        closest++;
+      bist_window = 1'b0;
+      tap_reset_first_access();
+      close_cut($sformatf("swept request %0d", step));
+    end
+    check(closest > 0, "no swept request made sym_ready fall within two cycles before a codeword start");
+    $display("codewords closed by a cut status word: %0d", cut_closings);
+  endtask
+
+  // A whole run with nothing queued
+  task automatic run_bist_idle(input string label);
+    longint      request_cycle;
+    longint      done_cycle;
+    logic [25:0] status;
+    request_bist(request_cycle);
+    wait_cycles(CROSSING_CYCLES);
+    wait_bist_done(request_cycle, 0, done_cycle, status);
+    bist_window = 1'b0;
+    close_cut(label);
+    check_bist_result(status, label);
+  endtask
+
+  // Busy polled until a run that a reset had started would have ended.
+  // After rst_n, busy may read 1 for 4 TCK periods while the core's
+  // acknowledge is held, so captures that early are not judged.
+  task automatic watch_no_run(input longint since, input bit done_expected, input string label);
+    logic [63:0] value;
+    longint      settle;
+    settle = longint'(4.0 * tck_period / clk_period) + 1;
+    tap_instruction(IR_BIST_STATUS);
+    while (cycle < since + MARCH_CYCLES + BIST_OVERHEAD) begin
+      tap_dr(3, 64'd0, value);
+      if (dr_capture_cycle <= since + settle)
+        continue;
+      check(value[0] === 1'b0,
+            $sformatf("BIST busy %0d cycles after %s", dr_capture_cycle - since, label));
+      if (done_expected)
+        check(value[1] === 1'b1,
+              $sformatf("BIST done cleared %0d cycles after %s", dr_capture_cycle - since, label));
+    end
   endtask
 
   // Each reset alone mid-traffic, all together, and the first access after each
   task automatic test_resets();
     longint      base;
+    longint      reset_cycle;
     logic [25:0] status;
     ready_mode    = READY_RANDOM;
     ready_percent = 80;
@@ -1597,11 +2011,18 @@ module rhone_ldpc_tb;
     program_ring(case_cfg);
     tap_reset();
 
+    // After a finished run the TAP's request and the core's copy of it both
+    // differ from their reset values, so a reset of either alone must still
+    // start nothing
+    run_bist_idle("run before trst_n");
+
     // trst_n: traffic goes on
     base = accepted;
     queue_case(0, 0, 1'b0);
     wait_midway(base, "before trst_n");
+    reset_cycle = cycle;
     tap_reset_first_access();
+    watch_no_run(reset_cycle, 1'b1, "trst_n alone mid-traffic");
     wait_drained(case_limit(), "traffic across trst_n");
 
     // ring_rst_n: the burst keeps its configuration
@@ -1614,6 +2035,7 @@ module rhone_ldpc_tb;
     ring_check(case_cfg, "after ring_rst_n and a rewrite");
 
     // rst_n: a new burst is offered from the first cycle after release
+    run_bist_idle("run before rst_n");
     base = accepted;
     queue_case(0, 0, 1'b0);
     wait_midway(base, "before rst_n");
@@ -1621,9 +2043,13 @@ module rhone_ldpc_tb;
       pulse_core_reset();
       begin
         @(negedge rst_n);
+        base = accepted;
         queue_case(0, 0, 1'b0);
       end
     join
+    reset_cycle = cycle;
+    wait_accepted(base + 1, 4000, "first symbol after rst_n");
+    watch_no_run(reset_cycle, 1'b0, "rst_n alone mid-traffic");
     wait_drained(case_limit(), "case after rst_n");
 
     // With ring_clk stopped the configuration cannot come back, so rst_n
@@ -1676,6 +2102,11 @@ module rhone_ldpc_tb;
     // No reset starts a BIST run
     read_status(status);
     check(status[0] === 1'b0, "a reset started a BIST run");
+
+    // A whole run after the resets, then traffic again
+    run_bist_idle("run after the resets");
+    queue_case(0, 0, 1'b0);
+    wait_drained(case_limit(), "case after BIST");
   endtask
 
   // Core reset pulse at its minimum length, at the current time
@@ -1724,6 +2155,7 @@ module rhone_ldpc_tb;
         if (tap_domain) begin
           assert_tap_reset();
           #(4.0 * tck_period);
+          tms    = 1'b1;
           trst_n = 1'b1;
         end else
           core_reset_now();
@@ -1734,6 +2166,89 @@ module rhone_ldpc_tb;
       tap_step(1'b1, 1'b0);
     tap_step(1'b0, 1'b0);
     bist_requested = 1'b0;
+  endtask
+
+  // One stream under three configurations: before the update, sent by it,
+  // and the defaults (the case generator checks that every mix of two of
+  // them decodes differently from all three)
+  string       ring_cut_names [3] = '{"ringcut_old", "ringcut_new", "ringcut_default"};
+  logic [22:0] ring_cut_cfg [3];
+  logic [47:0] ring_cut_syms [$];
+  logic [35:0] ring_cut_exp_old [$];
+  logic [35:0] ring_cut_exp_new [$];
+  logic [35:0] ring_cut_exp_default [$];
+  int          ring_cut_seen [4];
+
+  task automatic load_ring_cut();
+    for (int n = 0; n < 3; n++) begin
+      load_case(ring_cut_names[n]);
+      ring_cut_cfg[n] = case_cfg;
+      if (inject == "ringmix")
+        case_exps[0][0] = ~case_exps[0][0];
+      case (n)
+        0:       ring_cut_exp_old     = case_exps;
+        1:       ring_cut_exp_new     = case_exps;
+        default: ring_cut_exp_default = case_exps;
+      endcase
+      if (n == 0)
+        ring_cut_syms = case_syms;
+      else begin
+        bit same;
+        same = case_syms.size() == ring_cut_syms.size();
+        foreach (case_syms[k])
+          same &= case_syms[k] === ring_cut_syms[k];
+        check(same, $sformatf("case %s does not carry the symbols of %s", ring_cut_names[n], ring_cut_names[0]));
+      end
+    end
+    foreach (ring_cut_seen[k])
+      ring_cut_seen[k] = 0;
+    check(ring_cut_cfg[0] != ring_cut_cfg[1] && ring_cut_cfg[1] != CFG_DEFAULT && ring_cut_cfg[2] == CFG_DEFAULT,
+          "the ring cut cases do not carry an old, a new and the default configuration");
+  endtask
+
+  function automatic bit captured_is(input logic [35:0] expected [$]);
+    if (captured.size() != expected.size())
+      return 1'b0;
+    foreach (expected[k])
+      if (captured[k] !== expected[k][32:0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One burst of the ring cut stream; any_whole accepts any of the three
+  task automatic run_ring_cut(input bit any_whole, input string label);
+    sym_item_t item;
+    longint    start;
+    int        match;
+    check(exp_fifo.size() == 0, $sformatf("%s: words of an earlier case outstanding", label));
+    captured.delete();
+    capture_on = 1'b1;
+    foreach (ring_cut_syms[k]) begin
+      item.word      = ring_cut_syms[k];
+      item.full_rate = 1'b0;
+      sym_fifo.push_back(item);
+    end
+    start = cycle;
+    while (captured.size() < ring_cut_exp_default.size() && cycle - start < 20000)
+      @(negedge clk);
+    wait_cycles(50);
+    capture_on = 1'b0;
+    match = -1;
+    if (any_whole && captured_is(ring_cut_exp_old))
+      match = 0;
+    else if (any_whole && captured_is(ring_cut_exp_new))
+      match = 1;
+    else if (captured_is(ring_cut_exp_default))
+      match = 2;
+    if (verbose || match < 0)
+      $display("%s: %0d words, %s", label, captured.size(), (match < 0) ? "no whole configuration" :
+               ring_cut_names[match]);
+    if (any_whole)
+      check(match >= 0, $sformatf("%s decoded with none of the old, new and default configurations", label));
+    else
+      check(match >= 0, $sformatf("%s decoded with other than the defaults", label));
+    if (any_whole)
+      ring_cut_seen[(match < 0) ? 3 : match]++;
   endtask
 
   // Resets placed at every cycle of the transfers between clocks
@@ -1756,22 +2271,27 @@ module rhone_ldpc_tb;
       run_probe(value, 4000, $sformatf("probe after rst_n %0.1f ns into a transfer", offset));
     end
 
-    // ring_rst_n across a ring-to-core transfer: the core ends with the defaults
+    // ring_rst_n across a ring-to-core transfer. The burst sent at once runs
+    // on the value before the update, the value sent or the defaults, whole;
+    // the next one runs on the defaults.
+    load_ring_cut();
     for (int step = 0; step < 12; step++) begin
-      value      = CFG_DEFAULT;
-      value[9:6] = 4'(1 + step % 2);
-      offset     = step * 20.0 + $urandom_range(0, 99) / 100.0;
-      update_with_reset(value, offset, 1'b1);
+      program_ring(ring_cut_cfg[0]);
+      offset = step * 20.0 + $urandom_range(0, 99) / 100.0;
+      update_with_reset(ring_cut_cfg[1], offset, 1'b1);
+      wait_cycles(8 * ((5 * step) % 12));
+      run_ring_cut(1'b1, $sformatf("burst just after ring_rst_n %0.1f ns into a transfer", offset));
       ring_idle(12);
-      if (step % 2 == 0)
-        run_probe(CFG_DEFAULT, 4000, $sformatf("probe after ring_rst_n %0.1f ns into a transfer", offset));
-      else begin
+      run_ring_cut(1'b0, $sformatf("second burst after ring_rst_n %0.1f ns into a transfer", offset));
+      if (step % 2 == 1) begin
         other      = CFG_DEFAULT;
         other[9:6] = 4'd3;
         program_ring(other);
         run_probe(other, 4000, $sformatf("probe after ring_rst_n %0.1f ns into a transfer and an update", offset));
       end
     end
+    $display("bursts just after ring_rst_n: %0d on the old value, %0d on the new, %0d on the defaults, %0d on none",
+             ring_cut_seen[0], ring_cut_seen[1], ring_cut_seen[2], ring_cut_seen[3]);
 
     // A second rst_n, or a ring_rst_n, across the resend that follows rst_n
     value      = CFG_DEFAULT;
@@ -1863,6 +2383,9 @@ module rhone_ldpc_tb;
     flush_end         = 0;
     full_rate_failed  = 1'b0;
     stall_seen        = 1'b0;
+    burst_start_cycle = 0;
+    cut_cycle         = 0;
+    tck_stopped       = 1'b0;
     codeword_symbols  = 512;
     bist_requested    = 1'b0;
     inner_stall_failed = 1'b0;
@@ -1871,12 +2394,22 @@ module rhone_ldpc_tb;
     words_taken       = 0;
     words_matched     = 0;
     in_codeword       = 1'b0;
+    cut_scope         = 1'b0;
+    taking_cuttable   = 1'b0;
+    cut_deadline      = 0;
+    cut_closings      = 0;
+    capture_on        = 1'b0;
+    ready_budget      = 0;
     ring_value        = CFG_DEFAULT;
     ring_sample       = 1'b0;
     tap_sample        = 1'b0;
     tdo_before_rise   = 1'b0;
     dr_capture_cycle  = 0;
     dr_update_cycle   = 0;
+    dr_leave_cycle    = 0;
+    bist_request_leave = 0;
+    bist_window_start = 0;
+    bist_window_end   = 0;
 
     // Options
     if (!$value$plusargs("test=%s", test_name))
@@ -1899,6 +2432,7 @@ module rhone_ldpc_tb;
       $display("inject=%s", inject);
     if (inject == "nofile")
       clean_case = "missing_case";
+    read_fault_plan();
 
     watchdog_ns = (inject == "watchdog") ? 20000 : 2500000;
     start_clocks();
@@ -1915,7 +2449,7 @@ module rhone_ldpc_tb;
       "mixed":        test_mixed();
       "framing":      test_case("framing");
       "early":        test_case("early");
-      "impulse":      test_case("impulse");
+      "impulse":      test_impulse();
       "window":       test_window();
       "ring":         test_ring();
       "backpressure": test_backpressure();

@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # Usage: tests/run_bench.sh [TEST ...]
+# BUILD, THREADS, DESIGN (default design.json) and SOURCES may be set.
 
 set -u
 
@@ -11,7 +12,6 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BUILD:-$ROOT/build/bench/sim}
 THREADS=${THREADS:-2}
 RUN_ROOT=${RUN_ROOT:-$ROOT}
-SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 PERIOD_NS=6.43
 
@@ -20,21 +20,22 @@ mkdir -p "$BUILD"
 BUILD=$(cd "$BUILD" && pwd)
 
 # Sources and runs as the design description gives them
-if [ ! -f design.json ]; then
-  echo "design.json is missing"
+DESIGN=${DESIGN:-design.json}
+if [ ! -f "$DESIGN" ]; then
+  echo "$DESIGN is missing"
   echo "0 passed, 1 failed"
   exit 1
 fi
 if [ -z "${SOURCES:-}" ]; then
-  SOURCES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  SOURCES="$SOURCES $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  SOURCES="$SOURCES $SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
-  SOURCES="$SOURCES $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  SOURCES=$(python3 -c 'import json; print(" ".join(json.load(open("'"$DESIGN"'"))["files"]))')
+  SOURCES="$SOURCES tests/models/sram_2p_bist_model.sv"
+  SOURCES="$SOURCES tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
+  SOURCES="$SOURCES tests/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"
   SOURCES="$SOURCES $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v"
 fi
-mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("'"$DESIGN"'"))["bench"]["plusargs"]))')
 if [ ${#RUNS[@]} -eq 0 ]; then
-  echo "design.json lists no bench run"
+  echo "$DESIGN lists no bench run"
   echo "0 passed, 1 failed"
   exit 1
 fi
