@@ -88,11 +88,12 @@ groute:    $(FLOW_BUILD)/6_route.def
 .PHONY: floorplan-check
 floorplan-check: $(FLOW_PLACED_DEF) $(FLOW_BUILD)/6_route.guide
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	    --lef $(FLOW_LEF) --guide $(FLOW_BUILD)/6_route.guide --wire $(FLOW_BUILD)/routed.wire
+	    --lef $(FLOW_LEF) --guide $(FLOW_BUILD)/6_route.guide --wire $(FLOW_BUILD)/routed.wire \
+	    --congestion $(FLOW_BUILD)/6_congestion.rpt
 
 .PHONY: flow-pictures
-flow-pictures: $(FLOW_ROUTED_DEF)
-	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(FLOW_ROUTED_DEF) \
+flow-pictures: $(FLOW_ROUTED_DEF) $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(FINAL_DEF) \
 	    PICTURE_PNG=$(CURDIR)/$(FLOW_BUILD)/layout.png PICTURE_WIDTH=700 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	    > $(FLOW_BUILD)/picture.log 2>&1 || { tail -30 $(FLOW_BUILD)/picture.log; exit 1; }

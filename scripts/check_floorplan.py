@@ -6,6 +6,7 @@
                              [--settings flow/floorplan.toml]
                              [--interface doc/interface.rst] [--guide ROUTE.guide]
                              [--wire WIRE_REPORT] [--pending signoff/pending] [--routed]
+                             [--congestion CONGESTION_REPORT]
 
 Reads the placed DEF, the LEF files it was made with and the synthesized
 netlist, and fails (exit 1) on any of these: a starting utilization off the
@@ -20,7 +21,8 @@ synchronizer's first stage or spread over more than one region. With the router'
 that the chains add (whole scan-only nets, and a branch from the nearest pin
 on nets they share) and fails when that exceeds the plan's share, unless
 signoff/pending lists the key scan_wire_share. A missing file or an unread
-section fails too. With --routed, for a layout after the tree and repairs,
+section fails too. With the global router's congestion report it fails on
+any overflowing gcell in an engine channel (R6). With --routed, for a layout after the tree and repairs,
 the channels' density is printed and not judged, since its limit holds for
 global placement.
 
@@ -310,6 +312,22 @@ def check_macros(layout, masters, settings, core, judge_channels=True):
     engine_count = sum(1 for name in boxes if role_of(name, settings["match"])[0] == "engine")
     print(f"macros: {len(boxes)}, {engine_count} upright in pairs, keep-outs "
           f"{len(layout['blockages'])}")
+    return [[box[0] - halo["pin_side"], box[1], box[2] + halo["pin_side"], box[3]]
+            for box in channels]
+
+
+def check_overflow(channels, path):
+    """Global-route overflow from the router's congestion report, none allowed in a channel."""
+    text = Path(path).read_text()
+    boxes = [[float(v) for v in m] for m in re.findall(
+        r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)]
+    if len(boxes) != len(re.findall(r"^violation type", text, re.M)):
+        stop(f"unread congestion entries in {path}")
+    inside = [box for box in boxes if any(overlaps(box, channel) for channel in channels)]
+    print(f"overflow: {len(boxes)} gcells over capacity, {len(inside)} in the channels")
+    if inside:
+        fail(f"{len(inside)} overflowing gcells in the channels, first at "
+             f"({inside[0][0]:.1f}, {inside[0][1]:.1f}) um")
 
 
 def check_channels(layout, masters, channels, density, judge=True):
@@ -648,6 +666,7 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--guide")
     parser.add_argument("--wire", help="the router's wire length report")
+    parser.add_argument("--congestion", help="the global router's congestion report")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--routed", action="store_true",
                         help="print the channels' density without judging it")
@@ -662,7 +681,9 @@ def main():
     layout = read_def(args.def_file)
 
     core = check_utilization(layout, masters, args.netlist, settings)
-    check_macros(layout, masters, settings, core, judge_channels=not args.routed)
+    channels = check_macros(layout, masters, settings, core, judge_channels=not args.routed)
+    if args.congestion:
+        check_overflow(channels, args.congestion)
     check_pins(layout, args.interface)
     check_layers(layout, args.guide)
     scan_wire = check_scan(layout, masters, settings, core)

@@ -1624,7 +1624,9 @@ module rhone_ldpc_tb;
     load_case(names[0]);
     program_ring(case_cfg);
     for (int n = 0; n < 6; n++) begin
-      base       = accepted;
+      // Symbols of the previous case still queued are accepted before this
+      // case's first one.
+      base       = accepted + sym_fifo.size() + int'(sym_have);
       last_start = burst_symbol_start(case_bursts() - 1);
       queue_case(0, 0, 1'b0);
       if (n == 5)

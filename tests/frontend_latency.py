@@ -161,6 +161,16 @@ WINDOW_CHANGES = (
     ("wc_w8_w32_short", [(8, 0, 1, 1, 70, True, 1), (32, 1, 0, 1, 40, True, 1)]),
     ("wc_w32_w8_w64", [(32, 1, 0, 1, None, True, 2), (8, 0, 0, 1, 200, True, 2), (64, 1, 1, 1, None, True, 2)]),
     ("wc_w64_w63_w62", [(64, 1, 0, 1, None, True, 2), (63, 1, 1, 1, 300, True, 1), (62, 0, 1, 1, None, True, 2)]),
+    ("wc_w64_w1_w32", [(64, 1, 0, 1, 300, True, 2), (1, 1, 0, 1, 300, True, 4), (32, 1, 0, 1, None, True, 4)]),
+    ("wc_w8_w1_w32", [(8, 1, 0, 1, 300, True, 2), (1, 1, 0, 1, 300, True, 4), (32, 1, 0, 1, None, True, 4)]),
+    ("wc_w64_w1_w16", [(64, 1, 0, 1, 300, True, 2), (1, 1, 0, 1, 300, True, 4), (16, 1, 0, 1, None, True, 4)]),
+    ("wc_w32_w8_w1", [(32, 1, 0, 1, 300, True, 2), (8, 1, 0, 1, 300, True, 4), (1, 1, 0, 1, None, True, 4)]),
+    ("wc_w64_w1_w1", [(64, 1, 0, 1, 300, True, 2), (1, 1, 0, 1, 300, True, 4), (1, 1, 0, 1, None, True, 4)]),
+    ("wc_w64_w8_w32", [(64, 1, 0, 1, 300, True, 2), (8, 1, 0, 1, 300, True, 4), (32, 1, 0, 1, None, True, 4)]),
+    ("wc_w64_w1_w32_w8", [(64, 0, 1, 1, None, True, 2), (1, 1, 0, 1, 300, True, 4), (32, 1, 0, 1, 300, True, 4),
+                          (8, 1, 0, 1, None, True, 2)]),
+    ("wc_w1_w64_w1_w32", [(1, 1, 0, 1, 300, True, 2), (64, 1, 0, 1, 300, True, 2), (1, 0, 1, 1, None, True, 4),
+                          (32, 1, 0, 1, None, True, 2)]),
 )
 
 
@@ -407,6 +417,7 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build/frontend/latency"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--verbose", action="store_true", help="show the coverage lines of each run")
+    parser.add_argument("--select", default="", help="run only the cases whose name contains this text")
     args = parser.parse_args()
 
     build_root = Path(args.build)
@@ -414,10 +425,11 @@ def main():
     if not cases:
         cases = sorted((ROOT / "tests/cases").glob("*.sym")) + stress_cases(build_root / "streams") \
             + window_change_cases(build_root / "streams")
+    cases = [c for c in cases if args.select in c.stem]
     full_rate_names = {name for name, _ in WINDOW_CHANGES}
     failed = 0
     passed = 0
-    if not args.cases:
+    if not args.cases and not args.select:
         names = {c.stem for c in cases}
         for name in WINDOW_CASES:
             if name not in names:
