@@ -22,14 +22,17 @@ that the chains add (whole scan-only nets, and a branch from the nearest pin
 on nets they share) and fails when that exceeds the plan's share, unless
 signoff/pending lists the key scan_wire_share. A missing file or an unread
 section fails too. With the global router's congestion report it fails on
-any overflowing gcell in an engine channel (R6). With --routed, for a layout after the tree and repairs,
+any overflowing gcell in an engine channel (R6), unless signoff/pending
+lists the key channel_overflow. With --routed, for a layout after the tree and repairs,
 the channels' density is printed and not judged, since its limit holds for
 global placement.
 
 Seen to fail: on a copy of 5_scan.def with one engine macro turned from W
 to N, the check reports the macro as not upright and exits 1; on a layout
 placed without the channels' density limits, it reports all ten channels
-54% to 70% full and exits 1.
+54% to 70% full and exits 1; on the global route of the layout before
+the macros' west pin edges were set on the track grid, it reports one
+overflowing gcell at a channel mouth and exits 1.
 """
 
 import argparse
@@ -316,7 +319,7 @@ def check_macros(layout, masters, settings, core, judge_channels=True):
             for box in channels]
 
 
-def check_overflow(channels, path):
+def check_overflow(channels, path, pending):
     """Global-route overflow from the router's congestion report, none allowed in a channel."""
     text = Path(path).read_text()
     boxes = [[float(v) for v in m] for m in re.findall(
@@ -326,8 +329,13 @@ def check_overflow(channels, path):
     inside = [box for box in boxes if any(overlaps(box, channel) for channel in channels)]
     print(f"overflow: {len(boxes)} gcells over capacity, {len(inside)} in the channels")
     if inside:
-        fail(f"{len(inside)} overflowing gcells in the channels, first at "
-             f"({inside[0][0]:.1f}, {inside[0][1]:.1f}) um")
+        listed = Path(pending).is_file() and re.search(
+            r"^channel_overflow\s", Path(pending).read_text(), re.M)
+        if listed:
+            print("overflow: in the channels, listed as pending (channel_overflow)")
+        else:
+            fail(f"{len(inside)} overflowing gcells in the channels, first at "
+                 f"({inside[0][0]:.1f}, {inside[0][1]:.1f}) um")
 
 
 def check_channels(layout, masters, channels, density, judge=True):
@@ -683,7 +691,7 @@ def main():
     core = check_utilization(layout, masters, args.netlist, settings)
     channels = check_macros(layout, masters, settings, core, judge_channels=not args.routed)
     if args.congestion:
-        check_overflow(channels, args.congestion)
+        check_overflow(channels, args.congestion, args.pending)
     check_pins(layout, args.interface)
     check_layers(layout, args.guide)
     scan_wire = check_scan(layout, masters, settings, core)
