@@ -133,6 +133,12 @@ def outline(summary, settings):
 PIN_SIDE = {"east": "R90", "west": "R270", "south": "R0", "north": "MX"}
 
 
+def west_pin_edge(x, settings):
+    """The nearest x at or west of x whose offset past a vertical track is the plan's."""
+    pitch = settings["track_pitch"]
+    return on_grid(x - (x - settings["pin_track_offset"]) % pitch)
+
+
 def place_engines(roles, settings, core):
     placements = []
     sample = next(m for role, m in roles.items() if role[0] in ("posterior", "edge"))
@@ -150,7 +156,8 @@ def place_engines(roles, settings, core):
             x = on_grid(x_start + index * pair_pitch)
             for kind, slice_index, x_macro, pin_side in (
                     (kind_a, slice_a, x, "east"),
-                    (kind_b, slice_b, on_grid(x + upright_width + channel), "west")):
+                    (kind_b, slice_b, west_pin_edge(x + upright_width + channel, settings),
+                     "west")):
                 macro = roles.get((kind, engine, slice_index))
                 if macro is None:
                     fail(f"no macro for {kind} {slice_index} of engine {engine}")
