@@ -23,6 +23,11 @@ an IEEE 1149.1 TAP runs the memory BIST.
 The ports, registers and protocols are given in the interface document. This
 document gives the arithmetic, the architecture and the physical plan.
 
+The RTL is frozen at commit 1ec8db6, with 90,577 cells synthesized. The
+outline of section 9.1 and the west pin order of the interface document
+were fixed then. A later RTL change needs a reason from a report, a review
+finding or a failing test, named with the change.
+
 2. Units
 ========
 
@@ -448,13 +453,19 @@ pins and compares the registered read data, keeping a sticky fail bit.
 
 The core is sized from the synthesized cell area at 62% starting
 utilization (cells and macros over the core), with the west edge long at
-5:4. With about 1.6 mm2 of cells and 2.18 mm2 of macros::
+5:4. At RTL freeze synthesis gave 1.973 mm2 of standard cells and the 23
+macros take 2.175 mm2::
 
-    core   = (1.6 + 2.18) / 0.62 = 6.1 mm2
-    width  = sqrt(6.1 * 4 / 5) = 2.21 mm
-    height = 2.21 * 5 / 4      = 2.76 mm
+    core   = (1.973 + 2.175) / 0.62 = 6.690 mm2
+    width  = sqrt(6.690 * 4 / 5)    = 2.3136 mm
+    height = 2.3136 * 5 / 4         = 2.8917 mm
 
-The outline is fixed at RTL freeze from the synthesized area.
+Width and height are whole sites (0.48 um) and rows (3.78 um), so the core
+is 2,313.6 x 2,891.7 um. With a margin of 9.6 um east and west and 11.34 um
+north and south, the die is 2,332.8 x 2,914.38 um, an area of
+6,798,666 um2. This outline is fixed from RTL freeze on, and the floorplan
+check fails if a later netlist moves the starting utilization outside
+62 +- 1%.
 
 9.2 Regions
 -----------

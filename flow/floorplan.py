@@ -118,6 +118,8 @@ def outline(summary, settings):
     height = settings["aspect"] * width
     width = round(width / SITE_WIDTH) * SITE_WIDTH
     height = round(height / ROW_HEIGHT) * ROW_HEIGHT
+    if "core" in settings:
+        width, height = settings["core"]
     margin_x, margin_y = settings["margin"]
     core = [margin_x, margin_y, round(margin_x + width, 3), round(margin_y + height, 3)]
     die = [0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3)]
