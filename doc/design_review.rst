@@ -11,8 +11,7 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below gives the failing case, its severity, the fix
-now in the specification and the test or run that covers it. A cover marked
-"open" has not been run yet.
+now in the specification and the test or run that covers it.
 
 1. Findings
 ===========
@@ -57,7 +56,7 @@ The findings are given in the following table.
      - 60 um channels: one posterior pair needs about 171 north-south wires at its mouth and 744 pins line it
      - high
      - Channels of about 100 um, engine macros alone in the rows, history, variance and output macros flat at the west end of the band
-     - Global route in the test target: 481 edges over the adjusted capacity, none over the tracks (open)
+     - Floorplan check on the global route (fails on an overflowing gcell in a channel): 11 gcells over capacity, none in a channel, run signoff-1
    * - R7
      - W = 16 and limit 4 programmed, then ``rst_n`` alone: the core returns to defaults while ``ring_sdo`` reads back the programmed values
      - medium
@@ -82,17 +81,17 @@ The findings are given in the following table.
      - About 12,000 flops at 12 to 15 um a hop plus runs to the south edge give 5 to 6% of 4.3 m of wire
      - medium
      - Chains kept to one region, following the Q FIFOs, scan ports spread along the south edge, stitching after detailed placement
-     - Floorplan check: 3.45% of the wire (open)
+     - Layout check on the routed wire: 3.60% against 3%, not met (signoff/pending, scan_wire_share), run signoff-1
    * - R12
      - ``VDDARRAY!`` left out of the grid on all 23 macros: the grid and LVS checks fail
      - medium
      - ``VDDARRAY!`` joins ``VDD``; Metal5 straps across the macro's full width over both bars
-     - Grid built with VDDARRAY! joined to VDD; sign-off grid and macros checks not run (open)
+     - Sign-off grid, macros, ir and lvs checks pass, run signoff-1
    * - R13
      - ``DIN`` hold up to 1.03 ns at the slow corner with flops and macros on one balanced tree
      - medium
      - Macro clock pins on a tap about 0.75 ns early
-     - Placed report: read path +0.820 ns, macro-input hold +0.081 ns slow and +0.479 ns fast; clock tree not built (open)
+     - Routed report with the built trees: macros 0.88 ns early at the slow corner, read path +0.666 ns, macro-input hold +0.403 ns slow and +0.139 ns fast; sign-off slack passes in every mode, run signoff-1
 
 2. Second review
 ================

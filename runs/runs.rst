@@ -7,9 +7,11 @@
 Rhone-LDPC runs
 ###############
 
-Each row is one run of the flow, named by the commit that it built. Slack is
-at the slow corner with ideal clocks and the macros' clock pins 0.75 ns
-early, with 5% derates and 0.2 ns of setup uncertainty. Overflow counts the
+Each row is one run of the flow, named by the commit that it built. Up to
+flow-2, slack is at the slow corner with ideal clocks and the macros' clock
+pins 0.75 ns early, with 5% derates and 0.2 ns of setup uncertainty; from
+signoff-1 on it is the sign-off's, on the built trees and extracted wires,
+over every mode and corner. Overflow counts the
 global router's gcell edges over their adjusted capacity, and in brackets
 those over their physical tracks. A dash marks a figure that the run did
 not reach. The records named in the last column give cause and fix.
@@ -61,3 +63,14 @@ not reach. The records named in the last column give cause and fix.
      - --
      - 2.49
      - groute_2.rst
+   * - signoff-1
+     - eadf312
+     - GDS, sign-off passed
+     - 90,554
+     - +0.200 (sign-off, worst mode)
+     - 0
+     - +0.099 (sign-off)
+     - 11 (none in a channel)
+     - 0 (router), 0 (kit's deck)
+     - 2.60
+     - signoff_1.rst
