@@ -14,7 +14,7 @@ SIM     := poppy
 EQUIV   := eqcheck
 
 SYNTH_THREADS ?= 4
-PNR_THREADS   ?= 4
+PNR_THREADS   ?= 8
 EQUIV_THREADS ?= 4
 
 PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
