@@ -17,7 +17,9 @@ FLOW_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
             $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
             $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
 
-FLOW_ENV := FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) \
+# The scan script walks sets of names, whose order follows Python's string
+# hashing; a fixed seed makes the chains, and so the layout, repeat exactly.
+FLOW_ENV := PYTHONHASHSEED=0 FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) \
             PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PYTHON=$(PYTHON) \
             NETLIST=$(CURDIR)/$(SYNTH_NETLIST) INTERFACE_DOC=$(CURDIR)/doc/interface.rst \
             FLOW_SDC="$(addprefix $(CURDIR)/,$(FUNC_SDC))"
