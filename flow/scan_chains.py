@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import itertools
 import json
 import math
 import sys
@@ -45,8 +46,13 @@ class Place:
 class Node:
     """Registers that stay together in a chain, in their order."""
 
+    # Nodes are numbered as they are made, so that sets of them iterate in
+    # the same order in every run, unlike sets of object addresses.
+    serials = itertools.count()
+
     def __init__(self, registers):
         self.registers = registers
+        self.serial = next(Node.serials)
 
     @property
     def head(self):
@@ -55,6 +61,10 @@ class Node:
     @property
     def tail(self):
         return self.registers[-1]
+
+
+def key(node):
+    return node.serial
 
 
 def distance(a, b):
@@ -197,12 +207,12 @@ class Tour:
             bx, by = bucket(place)
             for dx in range(-radius, radius + 1):
                 for dy in range(-radius, radius + 1):
-                    found.update(id(n) for n in self.heads.get((bx + dx, by + dy), ()))
+                    found.update(key(n) for n in self.heads.get((bx + dx, by + dy), ()))
         return found
 
     def build(self):
         """Nearest-neighbour order: each step takes the cheapest register left."""
-        by_id = {id(node): node for node in self.nodes}
+        by_id = {key(node): node for node in self.nodes}
         left = set(by_id)
         current = self.start
         order = []
@@ -222,41 +232,41 @@ class Tour:
             order.append(current)
         chain = [self.start] + order + [self.end]
         for a, b in zip(chain, chain[1:]):
-            self.next[id(a)] = b
-            self.previous[id(b)] = a
+            self.next[key(a)] = b
+            self.previous[key(b)] = a
 
     def relocate(self, passes=8):
         """Moves each run of one to three nodes to the link where it adds least."""
-        by_id = {id(node): node for node in self.nodes}
+        by_id = {key(node): node for node in self.nodes}
         for _ in range(passes):
             gained = 0.0
             for first in self.nodes:
                 for length in (1, 2, 3):
                     run = [first]
-                    while len(run) < length and self.next[id(run[-1])] is not self.end:
-                        run.append(self.next[id(run[-1])])
+                    while len(run) < length and self.next[key(run[-1])] is not self.end:
+                        run.append(self.next[key(run[-1])])
                     if len(run) < length:
                         break
                     last = run[-1]
-                    before, after = self.previous[id(first)], self.next[id(last)]
+                    before, after = self.previous[key(first)], self.next[key(last)]
                     saving = link_cost(before, first) + link_cost(last, after) - link_cost(before, after)
                     if saving <= 1e-6:
                         continue
-                    inside = {id(n) for n in run}
+                    inside = {key(n) for n in run}
                     # Links (x, y) where x reaches near the run's head or y
                     # lies near what the run's tail reaches
                     candidates = set()
                     bx, by = bucket(point(first.head))
                     for dx in (-1, 0, 1):
                         for dy in (-1, 0, 1):
-                            candidates.update(id(n) for n in self.reaches.get((bx + dx, by + dy), ()))
+                            candidates.update(key(n) for n in self.reaches.get((bx + dx, by + dy), ()))
                     for identity in self.near_heads(last, 1):
                         previous = self.previous.get(identity)
                         if previous is not None:
-                            candidates.add(id(previous))
+                            candidates.add(key(previous))
                     best = (saving - 1e-6, None)
                     for identity in candidates:
-                        if identity in inside or identity == id(before):
+                        if identity in inside or identity == key(before):
                             continue
                         x = by_id.get(identity, None)
                         if x is None:
@@ -268,13 +278,13 @@ class Tour:
                     if best[1] is None:
                         continue
                     x = best[1]
-                    y = self.next[id(x)]
-                    self.next[id(before)] = after
-                    self.previous[id(after)] = before
-                    self.next[id(x)] = first
-                    self.previous[id(first)] = x
-                    self.next[id(last)] = y
-                    self.previous[id(y)] = last
+                    y = self.next[key(x)]
+                    self.next[key(before)] = after
+                    self.previous[key(after)] = before
+                    self.next[key(x)] = first
+                    self.previous[key(first)] = x
+                    self.next[key(last)] = y
+                    self.previous[key(y)] = last
                     gained += saving - best[0]
                     break
             if gained < 1.0:
@@ -285,7 +295,7 @@ class Tour:
         the stretch's own links lose by running backwards."""
         sequence = [self.start] + self.order() + [self.end]
         for _ in range(passes):
-            position = {id(node): index for index, node in enumerate(sequence)}
+            position = {key(node): index for index, node in enumerate(sequence)}
             gained = 0.0
             for i in range(len(sequence) - 2):
                 a, b = sequence[i], sequence[i + 1]
@@ -307,21 +317,21 @@ class Tour:
                     if new < old - 1e-6:
                         sequence[i + 1:j + 1] = stretch[::-1]
                         for index in range(i + 1, j + 1):
-                            position[id(sequence[index])] = index
+                            position[key(sequence[index])] = index
                         gained += old - new
                         b = sequence[i + 1]
             if gained < 1.0:
                 break
         for a, b in zip(sequence, sequence[1:]):
-            self.next[id(a)] = b
-            self.previous[id(b)] = a
+            self.next[key(a)] = b
+            self.previous[key(b)] = a
 
     def order(self):
         result = []
-        node = self.next[id(self.start)]
+        node = self.next[key(self.start)]
         while node is not self.end:
             result.append(node)
-            node = self.next[id(node)]
+            node = self.next[key(node)]
         return result
 
 
