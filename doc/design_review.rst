@@ -56,7 +56,7 @@ The findings are given in the following table.
      - 60 um channels: one posterior pair needs about 171 north-south wires at its mouth and 744 pins line it
      - high
      - Channels of about 100 um, engine macros alone in the rows, history, variance and output macros flat at the west end of the band
-     - Floorplan check on the global route (fails on an overflowing gcell in a channel): 11 gcells over capacity, none in a channel, run signoff-1
+     - Floorplan check on the global route (fails on an overflowing gcell in a channel): 10 gcells over capacity, none in a channel, run signoff-2
    * - R7
      - W = 16 and limit 4 programmed, then ``rst_n`` alone: the core returns to defaults while ``ring_sdo`` reads back the programmed values
      - medium
@@ -81,17 +81,17 @@ The findings are given in the following table.
      - About 12,000 flops at 12 to 15 um a hop plus runs to the south edge give 5 to 6% of 4.3 m of wire
      - medium
      - Chains kept to one region, following the Q FIFOs, scan ports spread along the south edge, stitching after detailed placement
-     - Layout check on the routed wire: 3.60% against 3%, not met (signoff/pending, scan_wire_share), run signoff-1
+     - Layout check on the routed wire: 3.60% against 3%, not met (signoff/pending, scan_wire_share), run signoff-2
    * - R12
      - ``VDDARRAY!`` left out of the grid on all 23 macros: the grid and LVS checks fail
      - medium
      - ``VDDARRAY!`` joins ``VDD``; Metal5 straps across the macro's full width over both bars
-     - Sign-off grid, macros, ir and lvs checks pass, run signoff-1
+     - Sign-off grid, macros, ir and lvs checks pass, run signoff-2
    * - R13
      - ``DIN`` hold up to 1.03 ns at the slow corner with flops and macros on one balanced tree
      - medium
      - Macro clock pins on a tap about 0.75 ns early
-     - Routed report with the built trees: macros 0.88 ns early at the slow corner, read path +0.666 ns, macro-input hold +0.403 ns slow and +0.139 ns fast; sign-off slack passes in every mode, run signoff-1
+     - Routed report with the built trees: macros 0.89 ns early at the slow corner, read path +0.815 ns, macro-input hold +0.416 ns slow and +0.136 ns fast; sign-off slack passes in every mode, run signoff-2
 
 2. Second review
 ================

@@ -74,3 +74,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.60
      - signoff_1.rst
+   * - signoff-2
+     - e3e0bf9
+     - GDS, sign-off passed
+     - 90,554
+     - +0.102 (sign-off, worst mode)
+     - 0
+     - +0.097 (sign-off)
+     - 10 (none in a channel)
+     - 0 (router), 0 (kit's deck)
+     - 2.60
+     - signoff_2.rst
