@@ -108,3 +108,10 @@ max    = 1024
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 50000
+
+# Die of the outline fixed at RTL freeze: 62% starting utilization of the
+# synthesized cells and macros, core 5:4 with the west edge long,
+# 2,332.8 x 2,914.38 um (6,798,666 um2), rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 6800000
