@@ -111,6 +111,80 @@ Likewise the ring accepts a shift in the first ``ring_clk`` cycle after
 ``ring_clk`` after ``ring_rst_n`` rises; an earlier shift is ignored. The TAP
 takes ``tms`` at the first rising edge of ``tck`` after ``trst_n`` rises.
 
+2.1 Stopped ring and test clocks
+--------------------------------
+
+``ring_clk`` and ``tck`` can stop at either level for any time and start
+again, as long as no high or low phase is shorter than half the nominal
+period. No logic on ``clk`` waits for either clock, except for the resend of
+the configuration after a core reset. Decoding therefore goes on with the
+configuration that the core last took, and a BIST run that has been
+requested ends on ``clk`` alone. The registers on a stopped clock hold their
+state, and a shift, a transfer or a TAP scan goes on from it after the
+restart. Every bound below counts rising edges of the stopped clock, however
+far apart they are, and so do those of section 6.3.
+
+The following table gives the outcome of a stop of ``ring_clk``. Edges are
+counted from the rising edge that takes the update, or from the restart.
+
+=====================================  =====================================================================
+Stop of ``ring_clk``                   Outcome
+=====================================  =====================================================================
+Between transfers                      The core keeps its configuration and decodes with it.
+In mid-shift                           The shift and update registers and ``ring_sdo`` hold, and the core
+                                       is not affected. The shift goes on with the next bit after the
+                                       restart.
+Before the third edge after an update  The core keeps its previous value while the clock is stopped. It
+                                       takes the new value within 4 ``clk`` cycles after the third edge,
+                                       never before.
+From the third edge after an update    The core has taken the new value within 4 ``clk`` cycles after the
+                                       third edge, with the clock stopped or not. The handshake ends after
+                                       the restart, and the value is taken once.
+During a held update (section 6.3)     The core holds its previous value, the first value or the held one,
+                                       and the held one within 4 ``clk`` cycles after the twelfth edge after
+                                       the first update.
+``rst_n`` pulsed while stopped         The core asks for the resend, and ``sym_ready`` stays low until the
+                                       clock restarts. The resend arrives within 4 ``clk`` cycles after the
+                                       fifth edge after the restart. A transfer whose request is still high
+                                       (a stop after the third to fifth edge after an update) is taken as
+                                       the resend at once, with the clock stopped.
+``ring_rst_n`` pulsed while stopped    The shift and update registers take their defaults and ``ring_sdo``
+                                       falls at once. The core keeps its value until the restart, and has
+                                       the defaults within 4 ``clk`` cycles after the ninth edge after it.
+=====================================  =====================================================================
+
+An update therefore reaches the core only if ``ring_clk`` gives it three
+rising edges, or twelve for an update held during a transfer, and the block
+accepts no symbol after a core reset until ``ring_clk`` has run.
+
+The following table gives the outcome of a stop of ``tck``.
+
+=====================================  =====================================================================
+Stop of ``tck``                        Outcome
+=====================================  =====================================================================
+In any state, with no run              The symbol and decoded streams are not affected. The TAP goes on
+                                       from its state after the restart.
+After the edge that requests a run     The run starts, ends on time (section 7.4) and keeps its result,
+                                       and traffic resumes after it, all with ``tck`` stopped. The request
+                                       is made at the edge that leaves Update-DR with ``BIST_START``.
+In Shift-DR of a status read           The bits still to shift are those captured at Capture-DR. The end
+                                       of a run during the stop shows at the next capture.
+In Select-DR-Scan or Capture-DR        A status capture after the restart gives ``busy`` and ``done`` as
+                                       they were before the stop. The next capture is current.
+``rst_n`` pulsed while stopped         After a stop in Select-DR-Scan or Capture-DR, the first status
+                                       capture is not valid (section 7.2). The next capture is current.
+``trst_n`` pulsed while stopped        The TAP enters Test-Logic-Reset and a run is aborted (section 7.4)
+                                       without a ``tck`` edge.
+=====================================  =====================================================================
+
+``busy`` and ``done`` reach the status register through a two-stage
+synchronizer on ``tck``, so a capture gives them as they were at the second
+rising edge before the capture edge. Only a stop in Select-DR-Scan or
+Capture-DR leaves fewer than two edges between the restart and the next
+capture. ``trst_n`` can rise while ``tck`` is stopped, with ``tms`` at either
+level. ``tms`` must then be valid at the first rising edge of ``tck``, which
+must come at least one ``tck`` period after ``trst_n`` rises.
+
 3. Symbol stream
 ================
 
@@ -352,6 +426,18 @@ Bits      Field          Meaning
 since. While ``rst_n`` is asserted, and for up to 4 cycles of ``tck`` after
 it rises, ``busy`` can read 1 after an odd number of requests, because the
 core's acknowledge of the request is then held at 0. No run is pending then.
+
+``rst_n`` clears ``done``, ``pass`` and ``fail`` in the core at once.
+``pass`` and ``fail`` are not synchronized into ``tck`` but qualified by
+``done``, which reaches the TAP through its two-stage synchronizer and so
+falls there at the second rising edge of ``tck``. A status capture is
+therefore valid from the third rising edge of ``tck`` after ``rst_n`` falls,
+however far apart the edges are. From that edge on it reads ``done``,
+``pass`` and every ``fail`` bit as 0 until a new run ends. A capture at the
+first or second edge can read ``done`` = 1 with ``pass`` = 0 and no ``fail``
+bit, which looks like a failed run with no faulty macro, and must be
+discarded. The capture edge is the rising edge at which the TAP leaves
+Capture-DR.
 
 7.3 Macro numbering
 -------------------

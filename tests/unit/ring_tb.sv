@@ -8,8 +8,9 @@ module ring_tb;
 
   import rhone_pkg::*;
 
-  logic ring_clk = 1'b0;
-  logic clk      = 1'b0;
+  logic ring_clk     = 1'b0;
+  logic clk          = 1'b0;
+  logic ring_running = 1'b1;
   logic ring_rst_n;
   logic rst_n;
   logic core_rst_n;
@@ -31,7 +32,9 @@ module ring_tb;
 
   int   errors = 0;
 
-  always #20 ring_clk = ~ring_clk;
+  localparam realtime CLK_PERIOD = 6.43;
+
+  always #20 if (ring_running) ring_clk = ~ring_clk;
   always #3.215 clk = ~clk;
 
   reset_sync u_core_reset (
@@ -75,14 +78,35 @@ module ring_tb;
   realtime update_time;
   realtime first_update_time;
   realtime load_time;
+  realtime seen_time;
+  realtime edge_time [int];
+  int      edge_count   = 0;
+  int      shift_count  = 0;
+  int      update_count = 0;
+  int      update_edge  = 0;
+  int      core_changes = 0;
 
   always @(cfg_pending) begin
     load_time = $realtime;
+    core_changes++;
   end
 
+  always @(posedge cfg_seen) begin
+    seen_time = $realtime;
+  end
+
+  // Rising edges of ring_clk are numbered and timed, so that a bound can be
+  // counted in edges across a stopped clock.
   always @(posedge ring_clk) begin
+    edge_count++;
+    edge_time[edge_count] = $realtime;
+    if (ring_shift && !ring_update) begin
+      shift_count++;
+    end
     if (ring_update && !ring_shift && ring_rst_n) begin
       update_time = $realtime;
+      update_edge = edge_count;
+      update_count++;
     end
   end
 
@@ -227,14 +251,88 @@ module ring_tb;
     return cfg_t'($urandom);
   endfunction
 
+  // A value that differs from the one given and from the defaults
+  function automatic cfg_t new_cfg(input cfg_t previous);
+    cfg_t candidate;
+    do begin
+      candidate = random_cfg();
+    end while (candidate == previous || candidate == CFG_DEFAULT);
+    return candidate;
+  endfunction
+
+  // ==========================================================================
+  // Stopped ring clock
+  // ==========================================================================
+
+  cfg_t stopped_value;
+  logic stopped_seen;
+  int   restart_edge;
+
+  // Stop ring_clk after rising edge edge_index, at the high level of that
+  // cycle or at the low level after it, and restart it after about
+  // duration. A core or ring reset can be pulsed while it is stopped. The
+  // core's value is sampled just before the restart.
+  task automatic stop_ring(input int edge_index, input logic stop_high, input realtime duration,
+                           input logic reset_core, input logic reset_ring);
+    wait (edge_count >= edge_index);
+    check(edge_count == edge_index, $sformatf("stop after edge %0d, already at %0d", edge_index, edge_count));
+    if (!stop_high) begin
+      @(negedge ring_clk);
+    end
+    #1;
+    ring_running = 1'b0;
+
+    if (reset_core) begin
+      #100;
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk);
+      #0.5;
+      rst_n = 1'b1;
+    end
+
+    if (reset_ring) begin
+      #100;
+      ring_rst_n = 1'b0;
+      #1;
+      check(ring_sdo === 1'b0 && u_ring.shift_reg == CFG_DEFAULT && u_ring.update_reg == CFG_DEFAULT,
+            "ring reset acts with ring_clk stopped");
+      #200;
+      ring_rst_n = 1'b1;
+    end
+
+    #(duration + 7.5);
+    check(edge_count == edge_index, "no ring_clk edge while stopped");
+    stopped_value = cfg_pending;
+    stopped_seen  = cfg_seen;
+    restart_edge  = edge_count;
+    ring_running  = 1'b1;
+  endtask
+
+  // The core took its last value after rising edge first, and within 4 clk
+  // cycles after rising edge last, both counted from edge reference
+  task automatic check_arrival(input int reference, input int first, input int last, input string message);
+    logic in_window;
+    wait (edge_count >= reference + last);
+    in_window = edge_time.exists(reference + last) && load_time > edge_time[reference + first]
+             && load_time <= edge_time[reference + last] + 4 * CLK_PERIOD;
+    check(in_window, $sformatf("%s: value taken %0.1f ns after edge %0d, expected after edge %0d and by edge %0d",
+                            message, load_time - edge_time[reference], reference, reference + first, reference + last));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
   cfg_t value;
+  cfg_t previous;
+  cfg_t held;
   cfg_t read_back;
   int   cycles;
   int   offset;
+  int   changes;
+  int   shifts_before;
+  int   updates_before;
+  int   first_edge;
 
   initial begin
     scan_mode        = 1'b0;
@@ -406,6 +504,140 @@ module ring_tb;
       ring_idle(3);
       last_updated = CFG_DEFAULT;
       wait_core(CFG_DEFAULT, 400, cycles);
+    end
+
+    // Stop in mid-shift after 1, 6, 11, 16 and 21 bits: the core keeps its
+    // value, and the shift goes on from the same bit
+    value = new_cfg(CFG_DEFAULT);
+    ring_write(value);
+    wait_core(value, 200, cycles);
+    for (int stop_bit = 1; stop_bit < CFG_BITS; stop_bit += 5) begin
+      previous = value;
+      value    = new_cfg(previous);
+      changes  = core_changes;
+      shifts_before = shift_count;
+      fork
+        ring_write(value);
+        begin
+          wait (shift_count == shifts_before + stop_bit);
+          stop_ring(edge_count, stop_bit[1], 1000.0 + 40.0 * stop_bit, 1'b0, 1'b0);
+          check(stopped_seen && stopped_value == previous && core_changes == changes,
+                $sformatf("core keeps %h while stopped after %0d shifts", previous, stop_bit));
+        end
+      join
+      wait_core(value, 200, cycles);
+      check_arrival(update_edge, 3, 3, $sformatf("update after a stop at shift %0d", stop_bit));
+      ring_read(read_back);
+      check(read_back == value, $sformatf("stop at shift %0d: read back %h, expected %h", stop_bit, read_back, value));
+    end
+
+    // Stop after each rising edge of a transfer, from the update edge on, at
+    // both levels. The core takes the value after the third edge, whether
+    // the clock stops before it or after it, and takes it once. The next
+    // write's transfer is timed the same way, which shows that the stopped
+    // handshake ended.
+    for (int stop_edge = 0; stop_edge <= 12; stop_edge++) begin
+      for (int level = 0; level < 2; level++) begin
+        previous = value;
+        value    = new_cfg(previous);
+        changes  = core_changes;
+        updates_before = update_count;
+        fork
+          ring_write(value);
+          begin
+            wait (update_count == updates_before + 1);
+            stop_ring(update_edge + stop_edge, level[0], 2000.0, 1'b0, 1'b0);
+            check(stopped_seen && stopped_value == (stop_edge >= 3 ? value : previous),
+                  $sformatf("stopped after edge %0d of a transfer: core holds %h", stop_edge, stopped_value));
+          end
+        join
+        wait_core(value, 400, cycles);
+        check_arrival(update_edge, 3, 3, $sformatf("transfer stopped after edge %0d", stop_edge));
+        check(core_changes == changes + 1,
+              $sformatf("transfer stopped after edge %0d: %0d changes in the core", stop_edge, core_changes - changes));
+      end
+    end
+
+    // An update held during a transfer, with the clock stopped after each
+    // edge from the first update on: the core ends on the held value, by
+    // 4 clk cycles after the twelfth edge after the first update edge
+    for (int stop_edge = 1; stop_edge <= 14; stop_edge++) begin
+      previous = value;
+      value    = new_cfg(previous);
+      ring_write(value);
+      first_edge = update_edge;
+      fork
+        begin
+          ring_step(1'b1, 1'b0, 1'b1);
+          held          = {1'b1, value[CFG_BITS-1:1]};
+          updated[held] = 1'b1;
+          last_updated  = held;
+          ring_step(1'b0, 1'b1, 1'b0);
+          ring_idle(1);
+        end
+        begin
+          stop_ring(first_edge + stop_edge, stop_edge[0], 1500.0, 1'b0, 1'b0);
+          check(stopped_value == previous || stopped_value == value || stopped_value == held,
+                $sformatf("held update stopped after edge %0d: core holds %h", stop_edge, stopped_value));
+        end
+      join
+      wait_core(held, 400, cycles);
+      wait (edge_count >= first_edge + 11);
+      $display("held update, stop after edge %0d: taken %0.1f ns after edge %0d", stop_edge,
+               load_time - edge_time[first_edge + 11], first_edge + 11);
+      check_arrival(first_edge, 2, 12, $sformatf("held update stopped after edge %0d", stop_edge));
+      value = held;
+    end
+
+    // Core reset while the clock is stopped after each edge of a transfer. A
+    // request still high, which is the case from the third to the fifth
+    // edge, is taken as the resend without ring_clk. Otherwise the core waits
+    // and has the value by 4 clk cycles after the fifth edge after restart.
+    for (int stop_edge = 0; stop_edge <= 12; stop_edge++) begin
+      previous = value;
+      value    = new_cfg(previous);
+      updates_before = update_count;
+      fork
+        ring_write(value);
+        begin
+          wait (update_count == updates_before + 1);
+          stop_ring(update_edge + stop_edge, stop_edge[0], 2000.0, 1'b1, 1'b0);
+          if (stop_edge >= 3 && stop_edge <= 5) begin
+            check(stopped_seen && stopped_value == value,
+                  $sformatf("core reset, stop after edge %0d: open request taken with ring_clk stopped", stop_edge));
+          end else begin
+            check(!stopped_seen, $sformatf("core reset, stop after edge %0d: core waits for ring_clk", stop_edge));
+          end
+        end
+      join
+      wait_core(value, 400, cycles);
+      wait (edge_count >= restart_edge + 5);
+      $display("core reset, stop after edge %0d: configured %0.1f ns after restart edge %0d", stop_edge,
+               seen_time - edge_time[restart_edge + 1], restart_edge + 1);
+      check(seen_time <= edge_time[restart_edge + 5] + 4 * CLK_PERIOD,
+            $sformatf("core reset, stop after edge %0d: resend by the fifth edge after restart", stop_edge));
+    end
+
+    // Ring reset while the clock is stopped, at both levels: the ring's
+    // registers take their defaults at once, the core keeps its value until
+    // the restart, and the defaults arrive by the ninth edge after it
+    for (int level = 0; level < 2; level++) begin
+      value = new_cfg(value);
+      ring_write(value);
+      wait_core(value, 200, cycles);
+      ring_idle(10);
+      changes = core_changes;
+      stop_ring(edge_count + 1, level[0], 2000.0, 1'b0, 1'b1);
+      check(stopped_seen && stopped_value == value && core_changes == changes,
+            "core keeps its value through a ring reset with ring_clk stopped");
+      last_updated = CFG_DEFAULT;
+      wait_core(CFG_DEFAULT, 400, cycles);
+      $display("ring reset while stopped: defaults %0.1f ns after restart edge %0d",
+               load_time - edge_time[restart_edge + 1], restart_edge + 1);
+      check_arrival(restart_edge, 9, 9, "defaults after a ring reset with ring_clk stopped");
+      ring_read(read_back);
+      check(read_back == CFG_DEFAULT, "defaults read back after a ring reset with ring_clk stopped");
+      value = CFG_DEFAULT;
     end
 
     // In scan mode the reset comes straight from the port

@@ -34,6 +34,7 @@ RUNS=(
   "out_tb"
   "tap_top_tb"
   "tap_top_tb -G NUM_ENGINES=1"
+  "clock_stop_tb"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
