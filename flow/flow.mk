@@ -36,7 +36,7 @@ flow_run = @echo "flow: $(1)" && mkdir -p $(FLOW_BUILD) && \
 # Stages
 # ---------------------------------------------------------------------------
 
-$(STAMPS)/flow_floorplan.hash: FORCE
+$(STAMPS)/flow_floorplan.hash: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) doc/interface.rst flow/floorplan.tcl \
 	    flow/floorplan.py flow/grid.tcl flow/scan_swap.tcl,$(TOOL_VERSIONS))
 
