@@ -156,3 +156,10 @@ test:
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(STAMPS) $(BUILD)/signoff_sources $(BUILD)/signoff_early
+
+# Picture of the scan chains over the floorplan
+.PHONY: scan-picture
+scan-picture: $(FLOW_PLACED_DEF)
+	$(PYTHON) flow/scan_map.py --registers $(FLOW_BUILD)/scan_registers.txt \
+	    --chains $(FLOW_BUILD)/scan_chains.tcl --plan $(FLOW_BUILD)/floorplan_plan.json \
+	    --png $(FLOW_BUILD)/scan_chains.png

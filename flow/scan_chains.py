@@ -7,6 +7,7 @@ import argparse
 import itertools
 import json
 import math
+import multiprocessing
 import sys
 import tomllib
 from collections import Counter, defaultdict
@@ -29,10 +30,19 @@ class Register:
         self.domain = words[4]
         self.first_stage = words[5] == "1"
         self.source = words[6] if words[6] != "-" else None
-        coordinates = [float(value) for value in words[7:]]
-        # The register and the sinks of its output, where a scan connection
-        # can branch off the net that is already there
-        self.reach = [(self.x, self.y)] + list(zip(coordinates[0::2], coordinates[1::2]))
+        # The register and the sinks of its output and of that output's
+        # buffers, where a scan connection can branch off a net that is
+        # already there, with the cell that drives each of those nets
+        self.reach = [(self.x, self.y)]
+        self.feeds = ["-"]
+        for index in range(7, len(words), 3):
+            self.reach.append((float(words[index]), float(words[index + 1])))
+            self.feeds.append(words[index + 2])
+
+    def feed(self, target):
+        """Driver of the net that reaches the target point first."""
+        best = min(range(len(self.reach)), key=lambda i: (distance(self.reach[i], target), i))
+        return self.feeds[best]
 
 
 class Place:
@@ -41,6 +51,7 @@ class Place:
         self.y = y
         self.name = "port"
         self.reach = [(x, y)]
+        self.feeds = ["-"]
 
 
 class Node:
@@ -137,19 +148,8 @@ def shift_paths(registers, longest_hop):
 # Regions
 # ---------------------------------------------------------------------------
 
-def split(items, count):
-    """Cuts items (register or node, weight, x, y) into count regions of equal weight.
-
-    Every chain starts and ends on the south edge, so the cuts run north-south
-    until two regions are left, and these two are then cut east-west. Each
-    column of two chains then reaches the south edge, and only its northern
-    chain has to go out to its region and back.
-    """
-    if count == 1:
-        return [items]
-    axis = 2 if count > 2 else 3
-    items = sorted(items, key=lambda item: (item[axis], item[5 - axis]))
-    left_count = count // 2
+def balanced_cut(items, left_count, count):
+    """Cuts sorted items where the weight on the left is left_count / count."""
     target = sum(item[1] for item in items) * left_count / count
     running = 0
     best = (math.inf, 0)
@@ -171,7 +171,33 @@ def split(items, count):
         index = min(i for i, item in enumerate(right) if item[1] == 1)
         left.append(right.pop(index))
         excess += 1
-    return split(left, left_count) + split(right, count - left_count)
+    return left, right
+
+
+def split(items, count, mouths):
+    """Cuts items (register or node, weight, x, y) into count regions of equal
+    weight, each with the mouth on the south edge where its chain leaves.
+
+    The cuts run north-south into columns of two chains, and each column
+    goes to its nearest mouth. A column is then cut into two sectors by the
+    angle seen from its mouth, so that both chains start and end among
+    their own registers and neither crosses the column with an empty leg.
+    """
+    if count == 2:
+        weight = sum(item[1] for item in items)
+        x = sum(item[2] * item[1] for item in items) / weight
+        mouth = min(mouths, key=lambda place: abs(place - x))
+        items = sorted(items, key=lambda item: (math.atan2(item[3], item[2] - mouth), item[2]))
+        low, high = balanced_cut(items, 1, 2)
+        return [(low, mouth), (high, mouth)]
+    if count == 1:
+        weight = sum(item[1] for item in items)
+        x = sum(item[2] * item[1] for item in items) / weight
+        return [(items, min(mouths, key=lambda place: abs(place - x)))]
+    items = sorted(items, key=lambda item: (item[2], item[3]))
+    left_count = count // 2
+    left, right = balanced_cut(items, left_count, count)
+    return split(left, left_count, mouths) + split(right, count - left_count, mouths)
 
 
 # ---------------------------------------------------------------------------
@@ -378,12 +404,144 @@ def polish(order, port):
 
 
 # ---------------------------------------------------------------------------
+# Refinement on single registers
+# ---------------------------------------------------------------------------
+
+NEIGHBOURS = 12
+
+
+def link_costs(sequence):
+    """Cost of every link between the nodes of a sequence."""
+    heads = numpy.array([point(node.head) for node in sequence])
+    cost = numpy.empty((len(sequence), len(sequence)))
+    for index, node in enumerate(sequence):
+        reach = numpy.array(node.tail.reach)
+        cost[index] = numpy.abs(reach[:, None, :] - heads[None, :, :]).sum(axis=2).min(axis=0)
+    numpy.fill_diagonal(cost, numpy.inf)
+    return cost
+
+
+def reverse_stretches(chain, cost, fixed, successors):
+    """Two-opt on the asymmetric link costs: reverses a stretch where the two
+    new end links and the stretch's links run backwards cost less. A node
+    of several registers never runs backwards."""
+    count = len(chain)
+    gained = 0.0
+
+    # The ends' links never lie inside a stretch, so their barred reverse
+    # costs count as zero in the running sums.
+    finite = numpy.where(numpy.isfinite(cost), cost, 0.0)
+
+    def sums():
+        order = numpy.array(chain)
+        forward = numpy.concatenate(([0.0], numpy.cumsum(finite[order[:-1], order[1:]])))
+        backward = numpy.concatenate(([0.0], numpy.cumsum(finite[order[1:], order[:-1]])))
+        held = numpy.concatenate(([0], numpy.cumsum(fixed[order])))
+        return forward, backward, held
+
+    position = {node: index for index, node in enumerate(chain)}
+    forward, backward, held = sums()
+    for i in range(count - 2):
+        a, b = chain[i], chain[i + 1]
+        best = (-1e-6, None)
+        for c in successors[a]:
+            j = position[c]
+            if j <= i + 1 or j >= count - 1 or held[j + 1] - held[i + 1] > 0:
+                continue
+            d = chain[j + 1]
+            change = (cost[a, c] + cost[b, d] - cost[a, b] - cost[c, d]
+                      + backward[j] - backward[i + 1] - forward[j] + forward[i + 1])
+            if change < best[0]:
+                best = (change, j)
+        if best[1] is not None:
+            j = best[1]
+            chain[i + 1:j + 1] = chain[i + 1:j + 1][::-1]
+            for index in range(i + 1, j + 1):
+                position[chain[index]] = index
+            forward, backward, held = sums()
+            gained -= best[0]
+    return gained
+
+
+def move_runs(chain, cost, fixed, successors, predecessors):
+    """Or-opt: moves runs of one to three nodes, either way round, next to
+    their cheapest neighbours."""
+    gained = 0.0
+    for length in (1, 2, 3):
+        i = 1
+        while i + length < len(chain):
+            run = chain[i:i + length]
+            before, after = chain[i - 1], chain[i + length]
+            saving = cost[before, run[0]] + cost[run[-1], after] - cost[before, after]
+            position = {node: index for index, node in enumerate(chain)}
+            places = {position[p] for p in predecessors[run[0]]}
+            places |= {position[q] - 1 for q in successors[run[-1]] if position[q] > 0}
+            turnable = length > 1 and not any(fixed[node] for node in run)
+            best = (saving - 1e-6, None, False)
+            for p in sorted(places):
+                if i - 1 <= p <= i + length - 1 or p >= len(chain) - 1:
+                    continue
+                x, y = chain[p], chain[p + 1]
+                added = cost[x, run[0]] + cost[run[-1], y] - cost[x, y]
+                if added < best[0]:
+                    best = (added, p, False)
+                if turnable:
+                    added = cost[x, run[-1]] + cost[run[0], y] - cost[x, y]
+                    for k in range(length - 1):
+                        added += cost[run[k + 1], run[k]] - cost[run[k], run[k + 1]]
+                    if added < best[0]:
+                        best = (added, p, True)
+            if best[1] is not None:
+                piece = run[::-1] if best[2] else run
+                rest = chain[:i] + chain[i + length:]
+                place = best[1] if best[1] < i else best[1] - length
+                chain[:] = rest[:place + 1] + piece + rest[place + 1:]
+                gained += saving - best[0]
+            i += 1
+    return gained
+
+
+def refine(order, port):
+    """Improves a chain one register at a time. Shift-path runs then stay
+    together only where that is shorter, since their links cost nothing
+    anyway. Another clock's segment stays whole."""
+    start = Node([Place(*port)])
+    end = Node([Place(*port)])
+    sequence = [start] + order + [end]
+    count = len(sequence)
+    cost = link_costs(sequence)
+    cost[:, 0] = numpy.inf
+    cost[count - 1, :] = numpy.inf
+    cost[0, count - 1] = numpy.inf
+    fixed = numpy.array([len(node.registers) > 1 for node in sequence])
+    fixed[0] = fixed[count - 1] = True
+    ranked = numpy.argsort(cost, axis=1, kind="stable")[:, :NEIGHBOURS]
+    successors = [[int(j) for j in row if numpy.isfinite(cost[i, j])] for i, row in enumerate(ranked)]
+    ranked = numpy.argsort(cost, axis=0, kind="stable")[:NEIGHBOURS, :]
+    predecessors = [[int(i) for i in ranked[:, j] if numpy.isfinite(cost[i, j])] for j in range(count)]
+    chain = list(range(count))
+    for _ in range(10):
+        gained = reverse_stretches(chain, cost, fixed, successors)
+        gained += move_runs(chain, cost, fixed, successors, predecessors)
+        if gained < 1.0:
+            break
+    return [sequence[index] for index in chain[1:-1]]
+
+
+# ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------
 
 def build_chain(region, port, main_domain):
     nodes = [Node([item[0]]) if isinstance(item[0], Register) else item[0] for item in region]
     order = tour(nodes, port)
+    singles = []
+    for node in order:
+        if node.head.domain == main_domain:
+            singles += [Node([register]) for register in node.registers]
+        else:
+            singles.append(node)
+    order = refine(singles, port)
 
     # The scan ports are timed by the core clock, so another clock's segment
     # never starts or ends a chain.
@@ -407,13 +565,20 @@ def build_chain(region, port, main_domain):
     return [register for node in order for register in node.registers]
 
 
+def build_chain_numbered(index, region, port, main_domain):
+    Node.serials = itertools.count(1_000_000 * (index + 1))
+    return build_chain(region, port, main_domain)
+
+
 def scan_wire(chain, port_in, port_out):
-    """Wire the chain adds, and the links that cost next to nothing."""
-    wire = distance(port_in, point(chain[0])) + distance(point(chain[-1]), port_out)
+    """Wire the chain adds by kind, and the links that cost next to nothing."""
+    wire = Counter()
+    wire["legs"] = distance(port_in, point(chain[0])) + distance(point(chain[-1]), port_out)
     shared = 0
     for previous, register in zip(chain, chain[1:]):
         cost = link_cost(Node([previous]), Node([register]))
-        wire += cost
+        kind = "runs" if register.source == previous.name else "links"
+        wire[kind] += cost
         if cost < 5.0:
             shared += 1
     return wire, shared
@@ -437,6 +602,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     settings = tomllib.loads(Path(args.settings).read_text())
@@ -476,15 +642,14 @@ def main():
             y = sum(r.y for r in members) / len(members)
             items.append((segment, len(members), x, y))
 
-    regions = split(items, scan["chains"])
     places = mouths(plan)
+    regions = split(items, scan["chains"], places)
     pin_layer = settings["pins"]["south_layer"]
     pitch = settings["pins"]["south_pitch"]
     chains = []
-    for region in regions:
+    for region, mouth in regions:
         weight = sum(item[1] for item in region)
         x = sum(item[2] * item[1] for item in region) / weight
-        mouth = min(places, key=lambda place: abs(place - x))
         chains.append({"region": region, "mouth": mouth, "x": x})
     chains.sort(key=lambda chain: (chain["mouth"], chain["x"]))
 
@@ -505,23 +670,33 @@ def main():
              f"set scan_port_layer {pin_layer}", "", "set scan_chains {"]
     report = []
     port_plan = []
-    total_wire = 0.0
+    total_wire = Counter()
     lengths = []
+    # Chains are built side by side. Each numbers its nodes from its own
+    # base, so that the result does not depend on which worker builds it.
+    tasks = [(index, chain["region"], (chain["pin_in"], plan["die"][1]), main_domain)
+             for index, chain in enumerate(chains)]
+    with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        built = pool.starmap(build_chain_numbered, tasks)
     for index, chain in enumerate(chains):
         port_in = (chain["pin_in"], plan["die"][1])
         port_out = (chain["pin_out"], plan["die"][1])
-        ordered = build_chain(chain["region"], port_in, main_domain)
+        ordered = built[index]
         members = []
         lockups = 0
         for position, register in enumerate(ordered):
+            feed = "-"
             if position and register.domain != ordered[position - 1].domain:
                 members.append("{lockup -}")
                 lockups += 1
-            members.append(f"{{register {{{register.name}}}}}")
+            elif position:
+                feed = ordered[position - 1].feed(point(register))
+            members.append(f"{{register {{{register.name}}} {{{feed}}}}}")
         lines.append(f"    {{scan_in[{index}] scan_out[{index}] {{" + " ".join(members) + "}}")
         port_plan += [f"scan_in[{index}] {chain['pin_in']}", f"scan_out[{index}] {chain['pin_out']}"]
-        wire, shared = scan_wire(ordered, port_in, port_out)
-        total_wire += wire
+        kinds, shared = scan_wire(ordered, port_in, port_out)
+        wire = sum(kinds.values())
+        total_wire += kinds
         lengths.append(len(ordered))
         xs = [r.x for r in ordered]
         ys = [r.y for r in ordered]
@@ -542,7 +717,10 @@ def main():
     summary = [f"chains {len(chains)}, registers {sum(lengths)}, lengths {min(lengths)} to "
                f"{max(lengths)} (spread {spread}, limit {scan['max_spread']})",
                f"shift paths {len(joined)}, holding {sum(len(s) for s in joined)} registers",
-               f"scan wire estimate {total_wire / 1000:.2f} mm"]
+               f"scan wire estimate {sum(total_wire.values()) / 1000:.2f} mm: legs "
+               f"{total_wire['legs'] / 1000:.2f} mm, links inside shift-path runs "
+               f"{total_wire['runs'] / 1000:.2f} mm, links between runs and single registers "
+               f"{total_wire['links'] / 1000:.2f} mm"]
     Path(args.report).write_text("\n".join(summary + [""] + header + report) + "\n")
     print("scan: " + "; ".join(summary))
     if spread > scan["max_spread"]:

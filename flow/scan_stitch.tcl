@@ -82,6 +82,9 @@ foreach inst [$block getInsts] {
     if {$driver ne "NULL"} {
         set driver [driver_of $driver]
     }
+    while {$driver ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
     if {$driver ne "NULL"} {
         set source [$driver getInst]
         set source_master [[$source getMaster] getName]
@@ -98,18 +101,32 @@ foreach inst [$block getInsts] {
         }
     }
 
-    # Places that the register's output net already reaches, where a scan
-    # connection can branch off it
+    # Places that the register's output already reaches, where a scan
+    # connection can branch off, each with the cell that drives the net
+    # there: the register itself (-) or a buffer of its output.
     set reach {}
+    set nets {}
     set output [[$inst findITerm Q] getNet]
     if {$output ne "NULL"} {
-        foreach iterm [$output getITerms] {
+        lappend nets [list $output -]
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets entry]
+        lassign $entry net feed
+        foreach iterm [$net getITerms] {
             set sink [$iterm getInst]
-            if {$sink ne $inst && [$iterm isInputSignal]} {
-                set box [$sink getBBox]
-                lappend reach [format "%.2f %.2f" \
-                    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            if {$sink eq $inst || ![$iterm isInputSignal]} {
+                continue
+            }
+            set box [$sink getBBox]
+            lappend reach [format "%.2f %.2f %s" \
+                [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $feed]
+            if {[regexp {^sg13g2_buf_\d+$} [[$sink getMaster] getName]]} {
+                set buffered [[$sink findITerm X] getNet]
+                if {$buffered ne "NULL"} {
+                    lappend nets [list $buffered [$sink getName]]
+                }
             }
         }
     }
@@ -160,8 +177,11 @@ foreach chain $scan_chains {
     set previous NULL
 
     foreach member $members {
-        lassign $member kind name
+        lassign $member kind name feed
         set inst [$block findInst $name]
+        if {$kind eq "register" && $feed ne "-"} {
+            set net [[[$block findInst $feed] findITerm X] getNet]
+        }
         if {$kind eq "lockup"} {
             # The latch is open while the launching clock is low, so it
             # holds the launched bit through the other clock's rising edge.

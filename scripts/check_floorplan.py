@@ -17,7 +17,10 @@ macro without its keep-out, a channel filled beyond its density limit, a
 port on the wrong edge, west ports out of the interface's order, a signal
 pin or wire above Metal5, and scan chains that are missing, unbalanced
 beyond the plan's spread, cross clocks without a lockup latch, end on a
-synchronizer's first stage or spread over more than one region. With the router's wire length report it also measures the wire
+synchronizer's first stage or occupy more than two regions' share of the
+core in 50 um bins. A chain's region is a strip or sector that runs the
+core's height, so its bounding box says nothing of locality; the bins that
+its registers occupy do. With the router's wire length report it also measures the wire
 that the chains add (whole scan-only nets, and a branch from the nearest pin
 on nets they share) and fails when that exceeds the plan's share, unless
 signoff/pending lists the key scan_wire_share. A missing file or an unread
@@ -32,7 +35,9 @@ to N, the check reports the macro as not upright and exits 1; on a layout
 placed without the channels' density limits, it reports all ten channels
 54% to 70% full and exits 1; on the global route of the layout before
 the macros' west pin edges were set on the track grid, it reports one
-overflowing gcell at a channel mouth and exits 1.
+overflowing gcell at a channel mouth and exits 1; on a copy of 5_scan.def
+in which half of chain 0's registers trade places with registers of the
+other chains, it reports chain 0 over 1.81 mm2 against 0.84 mm2 and exits 1.
 """
 
 import argparse
@@ -49,6 +54,9 @@ WEST_PREFIXES = ("clk", "rst_n", "sym_", "dec_")
 
 failures = []
 
+
+# Bin size for the area that a chain's registers occupy, um
+CHAIN_BIN = 50.0
 
 def fail(message):
     failures.append(message)
@@ -505,6 +513,7 @@ def check_scan(layout, masters, settings, core):
     on_chain = set()
     lengths = []
     region_limit = 2 * (core[2] - core[0]) * (core[3] - core[1]) / scan["chains"]
+    largest = 0.0
     dbu = layout["dbu"]
     for index in range(scan["chains"]):
         net = port_nets.get(f"scan_in[{index}]")
@@ -560,12 +569,13 @@ def check_scan(layout, masters, settings, core):
                     source[0] in registers and clock_of(source[0]) != clock_of(last)):
                 fail(f"chain {index} ends on the synchronizer stage {last}")
 
-        xs = [components[n]["x"] / dbu for n in chain]
-        ys = [components[n]["y"] / dbu for n in chain]
-        region = (max(xs) - min(xs)) * (max(ys) - min(ys))
-        if region > region_limit:
-            fail(f"chain {index} spreads over {region / 1e6:.2f} mm2, more than one region "
-                 f"({region_limit / 1e6:.2f} mm2)")
+        bins = {(components[n]["x"] // (CHAIN_BIN * dbu), components[n]["y"] // (CHAIN_BIN * dbu))
+                for n in chain}
+        occupied = len(bins) * CHAIN_BIN ** 2
+        largest = max(largest, occupied)
+        if occupied > region_limit:
+            fail(f"chain {index} occupies {occupied / 1e6:.2f} mm2 of {CHAIN_BIN:.0f} um bins, "
+                 f"more than two regions' share ({region_limit / 1e6:.2f} mm2)")
 
     scan_wire = measure_scan_wire(layout, masters, scan, components, pins_of, loads, port_of_net)
 
@@ -575,7 +585,8 @@ def check_scan(layout, masters, settings, core):
     if lengths and max(lengths) - min(lengths) > scan["max_spread"]:
         fail(f"chain lengths {min(lengths)} to {max(lengths)} spread more than {scan['max_spread']}")
     if lengths:
-        print(f"scan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} registers")
+        print(f"scan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} registers, "
+              f"occupying at most {largest / 1e6:.2f} mm2 (limit {region_limit / 1e6:.2f} mm2)")
     return scan_wire
 
 

@@ -404,7 +404,43 @@ def scan_nets(layout, masters, scan):
                     output = pins_of[inst].get("Y", pins_of[inst].get("X"))
                     if output is not None:
                         queue.append(output)
-    return chain, control, shared
+    # Kind of each counted net: the legs to and from the scan ports, links
+    # inside shift-path runs (the scan pin on the net of its own data
+    # input), other links, and the scan-only nets behind hold buffers and
+    # lockup latches
+    kinds = {}
+    legs = set()
+    queue = [pin["net"] for name, pin in layout["pins"].items()
+             if floorplan.plain(name).startswith("scan_in")]
+    while queue:
+        net = queue.pop()
+        if net in legs or net not in chain:
+            continue
+        legs.add(net)
+        for inst, pin in loads.get(net, []):
+            if BUFFER_CELL.search(components[inst]["master"]) and pin == "A":
+                queue.append(pins_of[inst].get("Y", pins_of[inst].get("X")))
+    def to_port(net):
+        if any(p.startswith("scan_out") for p in ports_of.get(net, [])):
+            return True
+        return any(BUFFER_CELL.search(components[inst]["master"]) and pin == "A"
+                   and to_port(pins_of[inst].get("Y", pins_of[inst].get("X")))
+                   for inst, pin in loads.get(net, []))
+
+    for net in chain:
+        if net in legs or to_port(net):
+            kinds[net] = "legs"
+        else:
+            kinds[net] = "hold buffers and lockups"
+    for net, (scan_pins, _) in shared.items():
+        inst, pin = scan_pins[0]
+        if pin == "A" and to_port(pins_of[inst].get("Y", pins_of[inst].get("X"))):
+            kinds[net] = "legs"
+        elif pins_of[inst].get("D") == net:
+            kinds[net] = "links inside shift-path runs"
+        else:
+            kinds[net] = "links between runs and single registers"
+    return chain, control, shared, kinds
 
 
 def lef_pin_shapes(paths):
@@ -526,7 +562,7 @@ def check_scan_wire(args):
     settings = tomllib.loads(Path(args.settings).read_text())
     masters = floorplan.read_lef(args.lef)
     layout = floorplan.read_def(args.def_file)
-    chain, control, shared = scan_nets(layout, masters, settings["scan"])
+    chain, control, shared, kinds = scan_nets(layout, masters, settings["scan"])
     routing = read_routing(args.def_file, keep=set(shared))
     dbu = layout["dbu"]
 
@@ -559,6 +595,9 @@ def check_scan_wire(args):
     ports = {pin["net"]: pin for pin in layout["pins"].values() if pin["x"] is not None}
     routed = estimated = 0.0
     fallback = []
+    by_kind = defaultdict(float)
+    for net in chain:
+        by_kind[kinds[net]] += length[net]
     for net, (scan_pins, estimate) in shared.items():
         terminals = []
         for inst, pin in layout["nets"][net]:
@@ -578,8 +617,10 @@ def check_scan_wire(args):
         if branch is None:
             fallback.append(net)
             estimated += estimate
+            by_kind[kinds[net]] += estimate
         else:
             routed += branch / dbu
+            by_kind[kinds[net]] += branch / dbu
 
     scan_length = sum(length[net] for net in chain)
     control_length = sum(length[net] for net in control)
@@ -596,8 +637,12 @@ def check_scan_wire(args):
     share = (scan_length + routed + estimated) / total
     print(f"scan wire: {(scan_length + routed + estimated) / 1000:.1f} mm, {100 * share:.2f}% "
           f"of the routed wire (limit {100 * limit:.0f}%)")
-    print(f"scan wire: clock nets {clock_length / 1000:.1f} mm, scan_en and scan_mode trees "
-          f"{control_length / 1000:.1f} mm ({100 * control_length / total:.2f}%), not counted")
+    for kind in ("legs", "links inside shift-path runs", "links between runs and single registers",
+                 "hold buffers and lockups"):
+        print(f"scan wire: {kind} {by_kind[kind] / 1000:.1f} mm")
+    print(f"scan wire: scan_en and scan_mode trees {control_length / 1000:.1f} mm, "
+          f"{100 * control_length / total:.2f}% of the routed wire, reported beside the stitching")
+    print(f"scan wire: clock nets {clock_length / 1000:.1f} mm")
     if len(fallback) > 0.02 * max(len(shared), 1):
         fail(f"the wire of {len(fallback)} shared scan nets was not traced to their pins, "
              f"such as {fallback[0]}")
