@@ -18,6 +18,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# One limit holds at every corner, so it is the SRAM clock pins' range at the
+# fast corner, the narrowest of any cell on the trees.
+set_max_transition 0.38 -clock_path [get_clocks clk]
+set_max_transition 0.38 -clock_path [get_clocks ring_clk]
+set_max_transition 0.38 -clock_path [get_clocks tck]
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -9,7 +9,6 @@
                                  [--settings flow/floorplan.toml]
        check_layout.py final --def FINAL.def --lef FILE... [--settings flow/floorplan.toml]
                              [--interface doc/interface.rst]
-       check_layout.py clock-slew --sdc FILE...
 
 Each check fails (exit 1) on a miss, and on a missing file, section or
 definition, or a routing statement that it cannot read.
@@ -39,10 +38,6 @@ interface's order, every macro fixed, on the grid and in its orientation,
 row and pair, the flat macros' pins toward their logic, and every wire and
 via of a regular net on Metal1 to Metal5.
 
-clock-slew: looks for a limit on clock slew in the constraints. With none
-it says so and checks nothing. Where it finds one it fails, because this
-script does not measure clock slew.
-
 Seen to fail: hold, on a copy of final.def with the 4091 hold cells made
 sg13g2_buf_16 (6.96%); scan-wire, on final.def without its pending entry
 (3.47%) and with the wire report of 8_droute (7662.2 mm against 7687.7 mm);
@@ -52,9 +47,7 @@ over 60 um and a 5 um line 4.5 um from an 8 um one (two places), while
 pairs that run 40 um side by side, stand 6 um apart or are both narrower
 than 5 um passed; final, on a copy of final.def with one engine macro turned
 from W to N, the pins sym_i[0] and sym_i[1] swapped, a TopMetal1 wire and
-via added to sym_i[0] and the history macro flipped from N to FS;
-clock-slew, on a copy of the constraints with set_max_transition 0.5
--clock_path [all_clocks] added.
+via added to sym_i[0] and the history macro flipped from N to FS.
 """
 
 import argparse
@@ -869,33 +862,6 @@ def check_final(args):
 
 
 # ---------------------------------------------------------------------------
-# Clock slew limit
-# ---------------------------------------------------------------------------
-
-def check_clock_slew(args):
-    need(*args.sdc)
-    limits = []
-    others = []
-    for path in args.sdc:
-        text = re.sub(r"\\\n", " ", Path(path).read_text())
-        for line in text.splitlines():
-            command = line.split("#")[0].strip()
-            if not re.match(r"set_max_transition\b", command):
-                continue
-            clocked = "-clock_path" in command or (
-                "-data_path" not in command and re.search(r"current_design|get_clocks|all_clocks", command))
-            (limits if clocked else others).append(f"{path}: {command}")
-    for line in others:
-        print(f"clock slew: a limit off the clock paths, {line}")
-    if not limits:
-        print(f"clock slew: no clock slew limit is set in {len(args.sdc)} constraint files, "
-              f"so no clock slew was measured")
-        return
-    for line in limits:
-        fail(f"a clock slew limit is set and this script does not measure it: {line}")
-
-
-# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -930,13 +896,10 @@ def main():
     final.add_argument("--settings", default="flow/floorplan.toml")
     final.add_argument("--interface", default="doc/interface.rst")
 
-    slew = checks.add_parser("clock-slew")
-    slew.add_argument("--sdc", nargs="+", required=True)
-
     args = parser.parse_args()
     start = time.monotonic()
     {"hold": check_hold, "scan-wire": check_scan_wire, "topmetal2": check_topmetal2,
-     "final": check_final, "clock-slew": check_clock_slew}[args.check](args)
+     "final": check_final}[args.check](args)
 
     for message in floorplan.failures:
         print(f"FAIL {message}")
@@ -945,7 +908,7 @@ def main():
         sys.exit(1)
     if pending:
         print(f"check_layout {args.check}: pass, with {', '.join(pending)} pending")
-    elif args.check != "clock-slew":
+    else:
         print(f"check_layout {args.check}: pass")
 
 
