@@ -37,6 +37,17 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# The tree stage times each net as drawn straight across the flat macros,
+# which no vertical signal layer crosses. The global routes go round them,
+# so setup is repaired again on those routes before the detailed route.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/8_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+
 # ---------------------------------------------------------------------------
 # Antennas and fill
 # ---------------------------------------------------------------------------

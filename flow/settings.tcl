@@ -43,7 +43,9 @@ set clock_layers  Metal2-Metal5
 set place_density     0.72
 set macro_latency     -0.75
 set repair_max_util   85
-set setup_margin      0.0
+# Repair aims above zero, so that the routed-stage check keeps clear of the
+# changes that a new netlist or chain order brings.
+set setup_margin      0.05
 
 # ---------------------------------------------------------------------------
 # Global routing
