@@ -85,3 +85,36 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.60
      - signoff_2.rst
+   * - scan-1
+     - working tree after 7c392f1
+     - global route
+     - 90,554
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - --
+     - --
+     - scan_1.rst
+   * - scan-2
+     - working tree after 7c392f1
+     - global route
+     - 90,554
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - --
+     - --
+     - scan_2.rst
+   * - scan-3
+     - f780664
+     - GDS, flow checks passed
+     - 90,577
+     - +0.460 (flow, slow)
+     - 0
+     - +0.100 (flow, fast)
+     - 9 (none in a channel)
+     - 0 (router)
+     - 2.57
+     - scan_3.rst
