@@ -35,6 +35,22 @@ four-state:
 	done
 
 # ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+
+SCAN_CHAIN_DEF   ?= $(or $(FINAL_DEF),$(BUILD)/flow/final.def)
+SCAN_CHAIN_TCL   ?= $(or $(FLOW_BUILD),$(BUILD)/flow)/scan_chains.tcl
+SCAN_CHAIN_FILE  ?= $(BUILD)/handoff/rhone_ldpc_chains.txt
+SCAN_CHAIN_TABLE ?=
+
+# Chains traced through the final layout's nets, held to the stitched order.
+# SCAN_CHAIN_TABLE=doc/scan_chains.inc renews the document's table too.
+.PHONY: scan-chain-file
+scan-chain-file:
+	$(PYTHON) scripts/scan_chains_report.py --def $(SCAN_CHAIN_DEF) --lef $(FLOW_LEF) \
+	    --stitched $(SCAN_CHAIN_TCL) --out $(SCAN_CHAIN_FILE) $(if $(SCAN_CHAIN_TABLE),--table $(SCAN_CHAIN_TABLE))
+
+# ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
 
