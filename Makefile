@@ -60,6 +60,7 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # The flow's include sets FLOW_PLACED_DEF, FLOW_NETLIST and the layout targets
 -include flow/flow.mk
+-include flow/handoff.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
 

@@ -142,3 +142,49 @@ reason = "the scan chains are stitched after placement, so the RTL ties scan_out
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and ring_clk registers, clocked by the launching clock"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The block's LEF and timing views, made by make handoff from the final
+# layout and copied into views/ by make views
+[[rebuilt]]
+committed = "views/rhone_ldpc.lef"
+built     = "build/handoff/rhone_ldpc.lef"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_func_slow.lib"
+built     = "build/handoff/rhone_ldpc_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_func_fast.lib"
+built     = "build/handoff/rhone_ldpc_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_shift_slow.lib"
+built     = "build/handoff/rhone_ldpc_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_shift_fast.lib"
+built     = "build/handoff/rhone_ldpc_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_capture_slow.lib"
+built     = "build/handoff/rhone_ldpc_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_capture_fast.lib"
+built     = "build/handoff/rhone_ldpc_capture_fast.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_bist_slow.lib"
+built     = "build/handoff/rhone_ldpc_bist_slow.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_bist_fast.lib"
+built     = "build/handoff/rhone_ldpc_bist_fast.lib"
+
+[[rebuilt]]
+committed = "views/rhone_ldpc_func_typical.lib"
+built     = "build/handoff/rhone_ldpc_func_typical.lib"
