@@ -63,6 +63,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
+include scripts/integration.mk
 
 FLOW_TEST_TARGETS   ?= groute floorplan-check
 FLOW_NETLIST        ?= $(SYNTH_NETLIST)

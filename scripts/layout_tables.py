@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# layout_tables.py   Outline, top-metal grid and supply tap tables
+# ---------------------------------------------------------------------------
+"""Usage: layout_tables.py --def FINAL.def --config signoff/rhone_ldpc.toml
+                          --outline OUTLINE.inc --taps TAPS.inc [--run NAME]
+
+Reads the die and the TopMetal1 and TopMetal2 lines of the supply nets from
+the final DEF, and the supply taps at which the sign-off feeds the grid from
+its configuration, and writes two tables for the integration notes: the
+outline with the grid lines that the chip's own wires must clear, and each
+tap with the line it lies on and how the chip can reach it. A line is
+reachable on TopMetal2 from its edge when no line of the other net lies
+between it and that edge. Otherwise the chip must come in on TopMetal1, and
+the table names the gap between the block's TopMetal1 lines nearest the tap,
+in which the chip's wire can pass under the other net's line.
+
+Fails (exit 1) when a tap lies on no TopMetal2 line of its net, when an edge
+lacks three taps of each rail, or when the DEF or the configuration cannot
+be read. Seen to fail on a copy of the configuration with the VDD and VSS
+taps exchanged, where every tap lies on a line of the other net.
+"""
+
+import argparse
+import sys
+import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from def_geometry import Unreadable, read_supply_wires, sections  # noqa: E402
+from rst_table import banner, paragraph, table  # noqa: E402
+
+TOP_LAYERS = ("TopMetal1", "TopMetal2")
+RAILS = ("VDD", "VSS")
+TAPS_PER_EDGE = 3
+
+
+class Failed(Exception):
+    """A finding that fails the tables."""
+
+
+# ---------------------------------------------------------------------------
+# Grid lines
+# ---------------------------------------------------------------------------
+
+def stripes(wires, layer):
+    """Full lines of a layer: {net: [box]}, vias and short pieces left out."""
+    lines = {}
+    for net in RAILS:
+        boxes = [box for on, box, shape in wires.get(net, []) if on == layer and shape == "STRIPE"]
+        if not boxes:
+            raise Failed(f"{net} has no {layer} line")
+        longest = max(max(b[2] - b[0], b[3] - b[1]) for b in boxes)
+        lines[net] = sorted(b for b in boxes if max(b[2] - b[0], b[3] - b[1]) > longest / 2)
+    return lines
+
+
+def spacing(lines, across):
+    """Width, pitch of one net, and the narrowest gap between neighbouring lines."""
+    low, high = (0, 2) if across == "x" else (1, 3)
+    every = sorted((box for boxes in lines.values() for box in boxes), key=lambda b: b[low])
+    widths = {round(b[high] - b[low], 3) for b in every}
+    gaps = [round(b[low] - a[high], 3) for a, b in zip(every, every[1:])]
+    own = sorted(b[low] for b in lines["VDD"])
+    pitches = {round(b - a, 3) for a, b in zip(own, own[1:])}
+    return widths, pitches, min(gaps), len(every)
+
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+def on_line(point, boxes):
+    x, y = point
+    return next((b for b in boxes if b[0] <= x <= b[2] and b[1] <= y <= b[3]), None)
+
+
+def nearest_gap(x, tm1):
+    """The free span between neighbouring TopMetal1 lines that holds x, or the nearest one."""
+    every = sorted((box for boxes in tm1.values() for box in boxes), key=lambda b: b[0])
+    gaps = [(a[2], b[0]) for a, b in zip(every, every[1:]) if b[0] > a[2]]
+    return min(gaps, key=lambda gap: 0 if gap[0] <= x <= gap[1] else min(abs(x - gap[0]), abs(x - gap[1])))
+
+
+def tap_rows(config, tm1, tm2, die):
+    sources = config.get("power", {}).get("sources", {})
+    middle = (die[1] + die[3]) / 2
+    rows = []
+    for net in RAILS:
+        other = RAILS[1 - RAILS.index(net)]
+        points = sources.get(net)
+        if not points:
+            raise Failed(f"the sign-off configuration gives no [power] sources for {net}")
+        edges = {"north": 0, "south": 0}
+        for layer, x, y in points:
+            if layer != "TopMetal2":
+                raise Failed(f"the {net} tap at ({x}, {y}) is on {layer}, not on TopMetal2")
+            line = on_line((x, y), tm2[net])
+            if line is None:
+                raise Failed(f"the {net} tap at ({x}, {y}) lies on no TopMetal2 line of {net}")
+            edge = "south" if y < middle else "north"
+            edges[edge] += 1
+            if edge == "south":
+                between = [b for b in tm2[other] if b[3] <= line[1] and b[0] <= x <= b[2]]
+                distance = line[1] - die[1]
+            else:
+                between = [b for b in tm2[other] if b[1] >= line[3] and b[0] <= x <= b[2]]
+                distance = die[3] - line[3]
+            if not between:
+                access = f"TopMetal2 from the {edge} edge, {distance:.2f} um in"
+            else:
+                # The chip's own TopMetal1 can pass under the other net's line
+                # in a gap between the block's TopMetal1 lines and rise to the
+                # tap's line through TopVia2.
+                gap = nearest_gap(x, tm1)
+                access = (f"TopMetal1 in the gap x = {gap[0]:.2f} to {gap[1]:.2f}, "
+                          f"then TopVia2 up to the line")
+            rows.append({"net": net, "edge": edge, "x": x, "y": y,
+                         "line": line, "width": round(line[3] - line[1], 3), "access": access})
+        for edge, count in edges.items():
+            if count != TAPS_PER_EDGE:
+                raise Failed(f"{net} has {count} taps on the {edge} edge, not {TAPS_PER_EDGE}")
+    order = {"south": 0, "north": 1}
+    return sorted(rows, key=lambda row: (order[row["edge"]], row["net"], row["x"]))
+
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+
+def outline_text(die, core, tm1, tm2, run):
+    width, height = die[2] - die[0], die[3] - die[1]
+    lines = banner("scripts/layout_tables.py") + paragraph(f"The figures below come from the final layout of {run}.")
+    rows = [["Die width", f"{width:.2f} um"], ["Die height", f"{height:.2f} um"],
+            ["Die area", f"{width * height / 1e6:.4f} mm2"],
+            ["Cell rows, x", f"{core[0]:.2f} to {core[2]:.2f} um"],
+            ["Cell rows, y", f"{core[1]:.2f} to {core[3]:.2f} um"]]
+    for layer, lines_of, across, direction in (("TopMetal1", tm1, "x", "north-south"),
+                                               ("TopMetal2", tm2, "y", "east-west")):
+        widths, pitches, gap, count = spacing(lines_of, across)
+        every = [b for boxes in lines_of.values() for b in boxes]
+        if across == "x":
+            first, last = min(b[0] for b in every) - die[0], die[2] - max(b[2] for b in every)
+            ends = f"{first:.2f} um from the west edge, {last:.2f} um from the east edge"
+        else:
+            first, last = min(b[1] for b in every) - die[1], die[3] - max(b[3] for b in every)
+            ends = f"{first:.2f} um from the south edge, {last:.2f} um from the north edge"
+        rows += [[f"{layer} lines", f"{count}, {direction}, VDD and VSS in turn"],
+                 [f"{layer} width", " and ".join(f"{w:.2f} um" for w in sorted(widths))],
+                 [f"{layer} pitch of one net", " and ".join(f"{p:.2f} um" for p in sorted(pitches))],
+                 [f"{layer} free space between lines", f"{gap:.2f} um"],
+                 [f"{layer} outermost lines", ends]]
+    lines += table(["Figure", "Value"], rows)
+    return "\n".join(lines) + "\n"
+
+
+def taps_text(rows, run):
+    lines = banner("scripts/layout_tables.py") + paragraph(
+        f"The taps below are those of the sign-off configuration, on the final layout of {run}.")
+    body = [[row["net"], row["edge"], f"{row['x']:.2f}", f"{row['y']:.2f}", f"{row['width']:.2f}",
+             f"{row['line'][1]:.2f} to {row['line'][3]:.2f}", row["access"]] for row in rows]
+    lines += table(["Rail", "Edge", "x (um)", "y (um)", "Width (um)", "TopMetal2 line, y (um)",
+                    "Reached by"], body)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--taps", required=True)
+    parser.add_argument("--run", default="this build")
+    args = parser.parse_args()
+
+    try:
+        header, statements = sections(args.def_file, ["SPECIALNETS"])
+        wires = read_supply_wires(header, statements["SPECIALNETS"], TOP_LAYERS)
+        config = tomllib.loads(Path(args.config).read_text())
+        die, core = header["die"], header["core"]
+        if core is None:
+            raise Failed(f"{args.def_file} holds fewer than two rows of cells")
+        tm1, tm2 = stripes(wires, "TopMetal1"), stripes(wires, "TopMetal2")
+        rows = tap_rows(config, tm1, tm2, die)
+    except (Unreadable, Failed, OSError, tomllib.TOMLDecodeError) as error:
+        print(f"layout_tables: {error}")
+        return 1
+
+    Path(args.outline).write_text(outline_text(die, core, tm1, tm2, args.run))
+    Path(args.taps).write_text(taps_text(rows, args.run))
+    print(f"layout_tables: die {die[2]:.2f} x {die[3]:.2f} um, {len(rows)} taps on their lines; "
+          f"wrote {args.outline} and {args.taps}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
