@@ -61,9 +61,11 @@ table's order from north to south, each bus with bit 0 northmost, which is
 the demodulator's order. The ring, TAP and scan pins lie on the south edge.
 The order was fixed at RTL freeze and is checked on every layout.
 
-The parameter ``IDCODE`` (32 bits, bit 0 set) is chosen at integration. The
-parameter ``NUM_ENGINES`` (1 or 2, default 2) sets the number of decoding
-engines.
+The parameter ``IDCODE`` (32 bits, bit 0 set) is fixed when the block is
+synthesized. The hardened block keeps the default, ``0x0000_0001``, so both
+copies on the chip report the same value, and a different code needs a new
+layout. The parameter ``NUM_ENGINES`` (1 or 2, default 2) sets the number of
+decoding engines.
 
 2. Clocks and resets
 ====================
@@ -545,10 +547,10 @@ the three resets come straight from their ports, so the tester holds
 changes after it. Capture takes one ``clk`` pulse with ``scan_en`` low.
 
 The 16 chains are stitched in placement order, so their membership is a
-result of the layout. The flow writes the scan access description beside
-the final netlist: ``scan_chains.rpt`` gives each chain's ports, length and
-lockup latches, and ``scan_chains.tcl`` its registers and latches in shift
-order from ``scan_in``. Chain lengths differ by at
+result of the layout. The hand-off writes the chain file
+``rhone_ldpc_chains.txt`` beside the final netlist, traced through the
+layout from ``scan_in`` to ``scan_out``. The test access document gives its
+format, the chains and the shift and capture sequence. Chain lengths differ by at
 most 8 registers. A lockup latch stands wherever a chain passes between
 ``clk`` and ``ring_clk`` registers, and adds no shift cycle. The TAP's
 registers are on no chain.
