@@ -127,10 +127,12 @@ signoff-early-synth: $(SYNTH_NETLIST)
 
 # The whole sign-off, on a layout built to the end, and the project's own
 # checks of what the command does not measure
+SIGNOFF_SCRIPTS += floorplan-check route-check scan-chain-file
+
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) check-power-sources $(SIGNOFF_SCRIPTS)
+	$(MAKE) -k check-power-sources $(SIGNOFF_SCRIPTS)
 
 # ----------------------------------------------------------------------------
 # Test
