@@ -173,6 +173,13 @@ class Code:
             per_iteration.append(stalled)
         return per_iteration
 
+    # Decoding cycles with the engine to itself. Two cycles lead to the first
+    # read request and two follow the last layer's last write request.
+    def engine_cycles(self, read_to_write, write_to_read, iterations):
+        stalled = sum(self.stalls(read_to_write, write_to_read, iterations))
+        reads = iterations * self.circulants + stalled
+        return 2 + (reads - 1) + read_to_write + (len(self.layers[-1]) - 1) + 2
+
 
 # ----------------------------------------------------------------------------
 # Layered offset min-sum decoder

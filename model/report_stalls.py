@@ -13,6 +13,7 @@ import ldpc
 
 ROOT = Path(__file__).resolve().parent.parent
 ENGINE = ROOT / "rtl" / "ldpc_engine.sv"
+TABLE_ITERATIONS = (1, 2, 3, 8, 15)
 
 
 def engine_timing():
@@ -69,6 +70,13 @@ def main():
         print(f"{name:6s} {code.circulants:10d} {figures['first']:12d} {figures['steady']:6d} {figures['total']:6d}")
         if figures["steady"] > args.limit or figures["first"] > args.limit:
             over = True
+
+    print()
+    print("engine cycles per codeword, early termination off")
+    print(f"{'code':6s} " + " ".join(f"{n:>6d}" for n in TABLE_ITERATIONS))
+    for name, code in codes.items():
+        row = [code.engine_cycles(read_to_write, write_to_read, n) for n in TABLE_ITERATIONS]
+        print(f"{name:6s} " + " ".join(f"{v:6d}" for v in row))
 
     if args.sweep:
         print()

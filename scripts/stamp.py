@@ -3,12 +3,6 @@
 # stamp.py   Content-hash stamp of a build stage's inputs
 # ============================================================================
 """Usage: stamp.py STAMP [--setting TEXT]... FILE...
-
-Writes the SHA-256 of the named files' paths and contents, and of each
-setting, into STAMP, and leaves STAMP untouched when that hash is already
-there. Make then reruns a stage only when the content of its inputs changes.
-A missing input is an error, so a stage never runs on half its inputs.
-Seen to fail: 'stamp.py /tmp/x.hash no_such_file' exits 1 and names the file.
 """
 
 import hashlib
@@ -45,6 +39,8 @@ def main(argv):
         digest.update(b"\0")
     value = digest.hexdigest() + "\n"
 
+    # An unchanged hash leaves the stamp's time alone, so make reruns a stage
+    # only when the content of its inputs changes
     try:
         with open(stamp) as handle:
             if handle.read() == value:

@@ -2,12 +2,6 @@
 # ============================================================================
 # unit_cells.py   Cell counts of a flat netlist by top-level unit
 # ============================================================================
-"""Usage: unit_cells.py NETLIST [--top NAME]
-
-Counts the cells of a flat netlist whose instance names carry their unit's
-path (u_unit.u_sub._12_), grouped by the first level of that path. Exits 1 on
-a netlist with no cells or no top module (seen with an empty file).
-"""
 
 import argparse
 import re
@@ -18,6 +12,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 
 
+# Flat instance names carry their unit's path (u_unit.u_sub._12_)
 def unit_of(name):
     name = name.lstrip("\\")
     return name.split(".", 1)[0] if "." in name else "(top level)"

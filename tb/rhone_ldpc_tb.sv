@@ -1,31 +1,6 @@
 // ============================================================================
 // rhone_ldpc_tb.sv   Self-checking top-level testbench of Rhone-LDPC
 // ============================================================================
-//
-// Each check was seen to fail once. +inject=NAME makes the bench expect a
-// wrong value (word, idcode, ircapture, bypass, readback, probe, bist,
-// bistlong, fault, aim, cutword, ringmix, silentcrc), change its dec_ready
-// (stall, throttle), read a missing case (nofile), shorten the watchdog
-// (watchdog), miss the slot that BIST takes from sym_ready (nocut), aim its
-// timed requests wrongly (sweep, hold) or leave a gap where a window change
-// must fall between gapless bursts (gap). The case-file checks failed on
-// scratch copies of the cases with a codeword removed or added, no
-// terminator and an empty file. The protocol, reset and unknown-value
-// monitors failed against a scratch behavioural model of the top with one
-// fault switched in, the unknown-value ones in a four-state simulator. The
-// macro models' BIST enable rule failed the BIST runs against a mutant of the
-// controller without its enable guard, and the status capture after a TCK
-// stop against a mutant of the TAP that captures one edge early.
-//
-// The checks of BIST entry (sym_ready, the word on offer, the cut status
-// word, the run's bound with dec_ready held low or inside an 8PSK codeword),
-// of the TAP from the first TCK edge after trst_n, and of busy after trst_n
-// alone failed on the design before its BIST entry and TAP reset were
-// reworked. The busy checks after rst_n alone failed against a copy of the
-// BIST controller without its start arming, the whole-configuration check
-// after a ring reset against a copy of the ring that reloads the window
-// field as the request falls, and the CRC of a burst without signal against
-// a copy of the unload that starts its CRC at zero.
 
 `timescale 1ns/1ps
 
@@ -124,6 +99,13 @@ module rhone_ldpc_tb;
   localparam int DONE_CYCLES     = 10270;
   localparam int POLL_SLACK      = 100;
 
+  // Lone codeword timing
+  localparam int CIRCULANTS      = 192;
+  localparam int LAST_LAYER_R12  = 8;
+  localparam int LAST_LAYER_R34  = 16;
+  localparam int ENGINE_FILL     = 10;
+  localparam int LONE_OVERHEAD   = 209;
+
   // Status word that closes a codeword cut by BIST: burst_end alone
   localparam logic [31:0] CUT_STATUS = 32'h0000_0400;
 
@@ -145,6 +127,7 @@ module rhone_ldpc_tb;
   typedef struct {
     logic [47:0] word;
     bit          full_rate;
+    bit          lone;
   } sym_item_t;
 
   typedef struct {
@@ -153,6 +136,7 @@ module rhone_ldpc_tb;
     bit          cuttable;
     int          source;
     int          index;
+    int          latency;
   } exp_item_t;
 
   // ==========================================================================
@@ -180,6 +164,9 @@ module rhone_ldpc_tb;
   longint    accepted;
   longint    words_taken;
   longint    words_matched;
+  longint    lone_accept_cycle;
+  bit        lone_accepted;
+  int        lone_checked;
 
   function automatic void fail(input string message);
     errors++;
@@ -196,6 +183,8 @@ module rhone_ldpc_tb;
   task automatic finish_run();
     if (errors == 0 && checks == 0)
       fail("the run made no check");
+    if (lone_checked > 0)
+      $display("lone codewords timed: %0d", lone_checked);
     $display("SUMMARY test=%s errors=%0d checks=%0d symbols=%0d words=%0d matched=%0d cycles=%0d",
              test_name, errors, checks, accepted, words_taken, words_matched, cycle);
     if (errors == 0)
@@ -491,6 +480,7 @@ module rhone_ldpc_tb;
       word.cuttable = 1'b0;
       word.source   = source;
       word.index    = k;
+      word.latency  = 0;
       if (inject == "word" && source == 0 && k == 2)
         word.data[0] = ~word.data[0];
       exp_fifo.push_back(word);
@@ -498,6 +488,7 @@ module rhone_ldpc_tb;
     for (int k = sym_lo; k < sym_hi; k++) begin
       item.word      = case_syms[k];
       item.full_rate = full_rate;
+      item.lone      = 1'b0;
       sym_fifo.push_back(item);
     end
   endtask
@@ -602,6 +593,10 @@ module rhone_ldpc_tb;
         if (burst_length < 64)
           flush_end = cycle + FLUSH_CYCLES;
       end
+      if (sym_cur.lone) begin
+        lone_accept_cycle = cycle;
+        lone_accepted     = 1'b1;
+      end
       accepted++;
       last_accept_cycle = cycle;
       last_accept_valid = 1'b1;
@@ -678,6 +673,23 @@ module rhone_ldpc_tb;
       status_kinds.push_back(data[7:6]);
       status_words.push_back(data);
     end
+  endfunction
+
+  // The engine's schedule has no stall in either code, so a codeword alone in
+  // the block, from its symbol to its first word, takes an exact count
+  function automatic void check_lone_latency();
+    longint latency;
+    latency = cycle - lone_accept_cycle;
+    lone_checked++;
+    check(lone_accepted, $sformatf("%s: first word offered before its symbol was seen",
+                                   source_names[exp_fifo[0].source]));
+    if (lone_accepted)
+      check(latency == exp_fifo[0].latency,
+            $sformatf("%s: first word offered %0d cycles after its symbol, expected %0d",
+                      source_names[exp_fifo[0].source], latency, exp_fifo[0].latency));
+    if (verbose)
+      $display("%s: first word %0d cycles after its symbol", source_names[exp_fifo[0].source], latency);
+    lone_accepted = 1'b0;
   endfunction
 
   // Called before the request's Update-DR edge
@@ -794,6 +806,8 @@ module rhone_ldpc_tb;
       if (valid === 1'b1 && !(previous_valid === 1'b1 && !previous_taken) && rst_n) begin
         if (!in_codeword)
           start_cycles.push_back(cycle);
+        if (!in_codeword && !capture_on && exp_fifo.size() > 0 && exp_fifo[0].latency > 0)
+          check_lone_latency();
         if (cut_scope && exp_fifo.size() > 0 && exp_fifo[0].cuttable
             && !(in_codeword && taking_cuttable && last === 1'b1 && data === cut_status_expected())
             && ((cut_cycle > 0 && cycle >= cut_cycle) || (cut_deadline > 0 && cycle > cut_deadline)))
@@ -1437,6 +1451,7 @@ module rhone_ldpc_tb;
     logic [31:0] status;
     int          info_words;
     int          source;
+    int          latency;
 
     tag        = 10'($urandom);
     info_words = code ? 36 : 24;
@@ -1454,6 +1469,12 @@ module rhone_ldpc_tb;
     status[24:15] = tag;
     status[31:25] = 7'd127;
 
+    // First word of the lone codeword
+    latency = LONE_OVERHEAD + info_words + CIRCULANTS * int'(iterations) + ENGINE_FILL
+              + (code ? LAST_LAYER_R34 : LAST_LAYER_R12);
+    if (inject == "lone")
+      latency++;
+
     source = source_names.size();
     source_names.push_back($sformatf("probe(iter %0d, early %0b)", config_value[9:6], config_value[10]));
     for (int k = 0; k <= info_words; k++) begin
@@ -1462,11 +1483,13 @@ module rhone_ldpc_tb;
       word.cuttable = 1'b0;
       word.source   = source;
       word.index    = k;
+      word.latency  = (k == 0) ? latency : 0;
       exp_fifo.push_back(word);
     end
 
     item.word      = {8'd0, 2'b00, 1'b1, 1'b1, tag, 4'd0, code, modulation, 10'd0, 10'd0};
     item.full_rate = 1'b0;
+    item.lone      = 1'b1;
     sym_fifo.push_back(item);
   endtask
 
@@ -2228,6 +2251,7 @@ module rhone_ldpc_tb;
     foreach (ring_cut_syms[k]) begin
       item.word      = ring_cut_syms[k];
       item.full_rate = 1'b0;
+      item.lone      = 1'b0;
       sym_fifo.push_back(item);
     end
     start = cycle;
@@ -2387,6 +2411,9 @@ module rhone_ldpc_tb;
     stall_seen        = 1'b0;
     burst_start_cycle = 0;
     cut_cycle         = 0;
+    lone_accept_cycle = 0;
+    lone_accepted     = 1'b0;
+    lone_checked      = 0;
     tck_stopped       = 1'b0;
     codeword_symbols  = 512;
     bist_requested    = 1'b0;

@@ -2,9 +2,6 @@
 # ============================================================================
 # run_bench.sh   Build and run the top-level testbench runs
 # ============================================================================
-#
-# Usage: tests/run_bench.sh [TEST ...]
-# BUILD, THREADS, DESIGN (default design.json) and SOURCES may be set.
 
 set -u
 

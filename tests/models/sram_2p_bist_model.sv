@@ -366,6 +366,141 @@ module sram_2p_bist_model #(
   end
 
   // ==========================================================================
+  // Slot schedule of the front-end memories
+  // ==========================================================================
+
+  // The slot phase restarts with rst_n, which this model cannot see, so
+  // accesses more than PHASE_WINDOW cycles apart are not compared. A reset
+  // leaves a longer gap, because the ring resends the configuration first.
+  localparam int PHASE_WINDOW = 16;
+  localparam int ERROR_LIMIT  = 10;
+
+  longint           edge_count;
+  longint           phase_edge;
+  bit               phase_valid;
+  bit               phase_write;
+  bit               walk_valid;
+  logic [7:0]       walk_address;
+  bit               read_valid;
+  logic [7:0]       read_address;
+  bit               variance_fresh [256];
+  bit               variance_owed  [256];
+  int               schedule_errors;
+
+  initial begin
+    edge_count      = 0;
+    phase_edge      = 0;
+    phase_valid     = 1'b0;
+    phase_write     = 1'b0;
+    walk_valid      = 1'b0;
+    walk_address    = '0;
+    read_valid      = 1'b0;
+    read_address    = '0;
+    schedule_errors = 0;
+    foreach (variance_fresh[k]) begin
+      variance_fresh[k] = 1'b0;
+      variance_owed[k]  = 1'b0;
+    end
+  end
+
+  function automatic void schedule_error(input string message);
+    schedule_errors++;
+    if (schedule_errors <= ERROR_LIMIT)
+      $error("sram model: macro %0d: %s at %0t", number, message, $time);
+  endfunction
+
+  function automatic string access_kind(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  always @(posedge a_clk) begin
+    logic a_read;
+    logic a_write;
+    logic b_read;
+    logic b_write;
+    bit   write_cycle;
+    bit   read_cycle;
+    bit   history;
+
+    history = number == 0;
+    a_read  = a_men & a_ren;
+    a_write = a_men & a_wen;
+    b_read  = b_men & b_ren;
+    b_write = b_men & b_wen;
+    edge_count++;
+
+    if (number == 0 || number == 1) begin
+      if (a_bist_en !== 1'b0 || b_bist_en !== 1'b0) begin
+        phase_valid = 1'b0;
+        walk_valid  = 1'b0;
+        read_valid  = 1'b0;
+        foreach (variance_owed[k])
+          variance_owed[k] = 1'b0;
+      end else begin
+        // Directions
+        if (history && a_write)
+          schedule_error("history port A writes");
+        if (!history && b_read)
+          schedule_error("variance port B reads");
+        if (history ? (b_read && b_write) : (a_read && a_write))
+          schedule_error($sformatf("port %s reads and writes in one access", history ? "B" : "A"));
+
+        // Slot phase
+        write_cycle = history ? b_write : (a_write || b_write);
+        read_cycle  = history ? b_read : a_read;
+        if (write_cycle && read_cycle)
+          schedule_error("a write and a read in one cycle of the slot");
+        else if (write_cycle || read_cycle) begin
+          if (phase_valid && edge_count - phase_edge <= PHASE_WINDOW
+              && (write_cycle ^ phase_write) != ((edge_count - phase_edge) % 2 == 1))
+            schedule_error($sformatf("%s %0d cycles after a %s", access_kind(write_cycle),
+                                     edge_count - phase_edge, access_kind(phase_write)));
+          phase_valid = 1'b1;
+          phase_edge  = edge_count;
+          phase_write = write_cycle;
+        end
+
+        // History writes, one per symbol
+        if (history && b_write) begin
+          if (walk_valid && b_addr !== walk_address + 8'd1 && b_addr !== 8'd0)
+            schedule_error($sformatf("history write at %0d after %0d", b_addr, walk_address));
+          walk_valid   = 1'b1;
+          walk_address = b_addr;
+        end
+
+        // Variance writes and reads, one of each per symbol
+        if (!history) begin
+          if (a_write) begin
+            variance_fresh[a_addr] = 1'b1;
+            variance_owed[a_addr]  = 1'b0;
+          end
+          if (b_write) begin
+            variance_fresh[b_addr] = 1'b1;
+            variance_owed[b_addr]  = 1'b0;
+          end
+          // A word read ahead of its write (the bypass at W = 63 and 64) must
+          // be written before the second read after it
+          if (a_read) begin
+            if (a_addr === 8'd0) begin
+              foreach (variance_owed[k])
+                variance_owed[k] = 1'b0;
+            end else if (read_valid && a_addr !== read_address + 8'd1) begin
+              schedule_error($sformatf("variance read at %0d after %0d", a_addr, read_address));
+            end else if (variance_owed[a_addr - 8'd2]) begin
+              schedule_error($sformatf("variance of address %0d read but not written", a_addr - 8'd2));
+              variance_owed[a_addr - 8'd2] = 1'b0;
+            end
+            variance_owed[a_addr]  = !variance_fresh[a_addr];
+            variance_fresh[a_addr] = 1'b0;
+            read_valid   = 1'b1;
+            read_address = a_addr;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Outputs with the stuck bit
   // ==========================================================================
 

@@ -3,10 +3,6 @@
 # gen_engine_hazard.py   Column-hazard schedule and vectors for the engine
 # ============================================================================
 
-# Takes both codes in natural layer order, in which neighbouring rows of the
-# dual-diagonal part share a column, so that the engine's hazard check must
-# stall. Writes a schedule package and engine vectors into a build folder.
-
 import argparse
 import sys
 from pathlib import Path
@@ -21,6 +17,8 @@ import gen_code_pkg
 import ldpc
 
 
+# In natural layer order neighbouring rows of the dual-diagonal part share a
+# column, so the engine's hazard check must stall
 def natural_order(code):
     rows = {row: list(entries) for row, entries in code.rows.items()}
     return ldpc.Code(code.name, code.block_rows, code.info_columns, range(code.block_rows), rows)

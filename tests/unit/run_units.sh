@@ -2,10 +2,6 @@
 # ============================================================================
 # run_units.sh   Run the control units' benches in the four-state simulator
 # ============================================================================
-#
-# Usage: tests/unit/run_units.sh [BENCH ...]
-# BUILD and THREADS may be set. Each bench ends with $error on a failed check,
-# which makes the simulator exit non-zero.
 
 set -u
 
@@ -47,6 +43,7 @@ for entry in "${RUNS[@]}"; do
   name=$(echo "$entry" | tr ' =' '__')
   log=$BUILD/$name.log
   start=$SECONDS
+  # A failed check ends its bench with $error, which sets the exit status
   # shellcheck disable=SC2086
   if tools/four_state_sim.sh --threads "$THREADS" -f "$FILES" "tests/unit/$bench.sv" \
        --top "$bench" $options > "$log" 2>&1; then
