@@ -255,6 +255,15 @@ At ``W`` = 64 the variance of ``n`` is written and read in the same slot, and
 at ``W`` = 63 one slot apart. In both cases the memory write lands after the
 read, so the read takes the value from the window sum's output registers.
 
+Both memories are addressed by a symbol's index among the symbols taken into
+bursts, modulo 256, counted from 0 after a reset or a BIST run. The symbol
+writes of the history and the LLR reads of the variance memory therefore
+step through the addresses one at a time. Each variance word is written once
+and read once, and its write comes before its read or, at ``W`` = 63 and 64,
+before the second LLR read after it. The testbench's macro models check the
+slot phase and direction of every access to both memories, these address
+steps and this order.
+
 6. Decoding
 ===========
 
@@ -298,6 +307,59 @@ first iteration (from natural order at a column's first use) and in later
 iterations (the difference from the previous use), and the unload turns each
 word's 32 sign bits back by ``32 - s_last`` of the column's last use.
 
+6.4 Timing
+----------
+
+The engine makes one posterior read request a cycle in schedule order, and
+stalls only where the hazard check finds a column not yet written back. A
+layer's first write request comes 8 cycles after its last read request
+(macro read 2, rotator 2, minimum search 2, write-back 2), and a column can
+be read 1 cycle after its write request. Both codes meet these latencies
+without a stall, because consecutive layers share no column. With the
+engine to itself, a codeword of ``n`` iterations therefore takes::
+
+    D = 2 + (192 * n - 1) + 8 + (d - 1) + 2 = 192 * n + d + 10
+
+cycles from the start of decoding to its end. That is 2 cycles to the first
+read request, one read request per circulant, 8 cycles to the first write
+request of the last layer, the other ``d - 1`` writes of that layer
+(``d`` = 8 for rate 1/2 and 16 for rate 3/4) and 2 cycles to the end. Every
+iteration after the first takes exactly 192 cycles. The load of the next
+codeword and the unload of the last one take cycles from the same ports
+and can lengthen ``D`` within the budget of section 10. With early
+termination the first write of each later iteration waits until the check
+of the previous iteration is registered, so those iterations can take
+longer.
+
+A codeword alone in the block, from a burst of one symbol with both engines
+and the output buffer idle, offers its first decoded word exactly::
+
+    T = 144 + 49 + 2 + D + 1 + (w + 13) = D + w + 209
+
+cycles after its symbol is accepted, whatever ``dec_ready`` does. Here ``w``
+is the number of information words (24 or 36). The symbol's LLRs leave the
+front end after 144 cycles (the 64 flush slots and the pipeline), the
+codeword is padded with zero LLRs and its 48 words are loaded in 49 more,
+decoding starts 2 cycles later, the unload starts 1 cycle after decoding
+ends, and the information words and status word reach the output buffer
+and the first word is offered ``w + 13`` cycles after that.
+
+The following table gives ``D`` and ``T`` without early termination for the
+iteration limits of the testbench's probe bursts and for the largest limit.
+The reference model gives the same ``D`` from the code tables and the
+engine's latencies. The testbench checks ``T`` exactly for every probe burst
+of one symbol in its runs ring, resets and reset_sweep (section 8.1).
+
+==========  ===============  ===============  ===============  ===============
+Iterations  ``D``, rate 1/2  ``T``, rate 1/2  ``D``, rate 3/4  ``T``, rate 3/4
+==========  ===============  ===============  ===============  ===============
+1           210              443              218              463
+2           402              635              410              655
+3           594              827              602              847
+8           1,554            1,787            1,562            1,807
+15          2,898            3,131            2,906            3,151
+==========  ===============  ===============  ===============  ===============
+
 7. Clocks, resets and modes
 ===========================
 
@@ -320,6 +382,40 @@ branch up each macro channel. The macros' clock pins take a tap about
 0.75 ns ahead of the flops. That covers the macros' ``DIN`` hold of up to
 1.03 ns at the slow corner and 0.40 ns at the fast one without a hold buffer
 on every input, and it lengthens the read path by the same amount.
+
+Every port and pin that a clock reaches is held to a slew of 0.38 ns, at
+every corner and in every mode. The limit is set on the clock paths of all
+three clocks, and it follows from the input-transition range over which the
+kit characterizes the clock pins on the trees, as the following table gives.
+
+==============  ======================  ===============  ===============  ===============
+Cells           Clock pins              Slow             Typical          Fast
+==============  ======================  ===============  ===============  ===============
+Registers       ``CLK``                 0.019-2.507 ns   0.019-2.507 ns   0.019-2.507 ns
+Clock gates     ``CLK``                 0.019-2.507 ns   0.019-2.507 ns   0.019-2.507 ns
+Lockup latches  ``GATE_N``              0.019-2.507 ns   0.019-2.507 ns   0.019-2.507 ns
+Tree buffers    ``A``                   0.019-2.507 ns   0.019-2.507 ns   0.019-2.507 ns
+SRAMs           ``A_CLK``, ``B_CLK``,   0.008-0.595 ns   0.006-0.476 ns   0.004-0.380 ns
+                ``A_BIST_CLK``,
+                ``B_BIST_CLK``
+==============  ======================  ===============  ===============  ===============
+
+The registers are ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbpq_2``,
+``sg13g2_dfrbpq_1`` and ``sg13g2_dfrbpq_2``, the clock gates
+``sg13g2_slgcp_1`` and the lockup latches ``sg13g2_dllrq_1``. The trees are
+built of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, with one inverter for the TAP's falling-edge register.
+The standard cells do not bind. The SRAMs' Liberty limits their clock pins to
+the top of each table, and one limit holds at all three corners, so the fast
+corner's 0.38 ns is taken. No clock pin is then timed outside its tables.
+
+At the slow corner a tree buffer gives about 0.16 ns into 23.4 fF per unit
+of drive and 0.26 ns into 39 fF (94 fF and 156 fF for ``sg13g2_buf_4``). A
+leaf buffer drives at most the kit's fanout limit of eight register clock
+pins, about 22 fF, and its local wire, and stays far below the limit. The
+limit therefore binds only on a long wire that has no buffer, such as the
+net from the ``clk`` port to the first buffers of the register and macro
+trees.
 
 7.2 Crossings
 -------------
@@ -445,6 +541,86 @@ narrow broadcast bus of enable, port, operation, address and background.
 Each collar registers the bus beside its macro, fans it out to the BIST
 pins and compares the registered read data, keeping a sticky fail bit.
 
+8.1 Testbench checks
+--------------------
+
+The top-level testbench drives the block with the reference model's case
+files and checks every decoded word and status word against them, in
+order. It also reads back the ring and TAP registers, watches the port
+protocols and resets in every cycle, and times the BIST runs and the probe
+bursts of section 6.4. The macro models add two rules of their own. No port
+may read or write in the cycle before, of or after a change of its BIST
+enable, and every access to the history and variance memories must keep the
+slot phase, direction, address steps and order of section 5.6.
+
+Each check was seen to fail once. The plusarg ``+inject=NAME`` makes the
+testbench commit one fault of its own, and the runs that the following
+table names then fail.
+
+=============  ===============================================================  =========================
+Name           Fault                                                            Runs that fail
+=============  ===============================================================  =========================
+``word``       One bit of an expected data word is inverted                     All but bist_abort and
+                                                                                reset_sweep
+``idcode``     One bit of the expected IDCODE is inverted                       bist, bist_abort, resets
+``ircapture``  The instruction register is expected to capture 0010             bist, bist_abort, resets,
+                                                                                reset_sweep
+``bypass``     The bypass register is expected to shift out a 1                 bist
+``readback``   One bit of the expected ring read-back is inverted               ring, resets
+``probe``      A probe burst expects one iteration more                         ring, resets, reset_sweep
+``lone``       A lone codeword's first word is expected one cycle later         ring, resets, reset_sweep
+``bist``       The pass bit of a BIST run is expected inverted                  bist
+``bistlong``   The BIST run is bound to the march alone (10,240 cycles)         bist
+``fault``      The fail bit of macro 0 is expected inverted                     bist, bist_abort, resets
+``cutword``    The status word of a cut codeword is expected with bit 0 set     bist_abort
+``nocut``      The slot that a BIST request takes from ``sym_ready`` is not     bist_abort
+               looked for
+``aim``        A swept burst's first codeword start is taken one cycle late     bist_abort
+``sweep``      The swept BIST requests are aimed 40 cycles early                bist_abort
+``hold``       A timed BIST request is aimed past the cycle it can be held for  bist_abort
+``ringmix``    One bit of a ring-cut case's expected word is inverted           reset_sweep
+``silentcrc``  A burst without signal is expected to pass its CRC               impulse
+``stall``      ``dec_ready`` stays high where the input must be held back       backpressure
+``throttle``   ``dec_ready`` stays low in the sustained workload                workload
+``gap``        The testbench lets a burst end before the ring sends the next    window
+               window
+``nofile``     A case is read under a name that has no file                     bist, bist_abort, resets,
+                                                                                ring
+``watchdog``   The watchdog expires after 20 us                                 All
+=============  ===============================================================  =========================
+
+The other checks were seen to fail against copies of the case files or of
+the RTL with one fault, as the following table gives.
+
+================================  =========================================================================
+Check                             Copy with the fault, and what failed
+================================  =========================================================================
+Case files                        Cases with a codeword removed or added, with no terminator, and an empty
+                                  file
+Protocol and reset monitors       A behavioural model of the top with one fault switched in
+Unknown-value monitors            The same model in a four-state simulator
+BIST enable rule                  A BIST controller without its enable guard
+Status capture after a TCK stop   A TAP that captures one edge early
+Busy after ``rst_n`` alone        A BIST controller without its start arming
+Configuration after a ring reset  A ring that reloads the window field as the request falls
+CRC of a burst without signal     An unload that starts its CRC at zero
+Lone codeword timing              Engine 1 with bit 0 of its count of open layers inverted after the
+                                  increment. Two of the 6 lone codewords of run ring and 9 of the 66 of run
+                                  reset_sweep came 1 cycle late (1,788 cycles against 1,787)
+Memory slot schedule              A tracker that reads the variance memory in its write cycles (every run,
+                                  "port A reads and writes in one access"), that skips the LLR read of
+                                  address 100 ("variance read at 101 after 99"), that drops the variance
+                                  write of address 100 ("variance of address 100 read but not written") or
+                                  that skips the history write of address 100 ("history write at 101 after
+                                  99")
+================================  =========================================================================
+
+The checks of BIST entry (``sym_ready``, the word on offer, the cut status
+word, and the run's bound with ``dec_ready`` held low or inside an 8PSK
+codeword), of the TAP from the first TCK edge after ``trst_n``, and of
+``busy`` after ``trst_n`` alone failed on the design before its BIST entry
+and TAP reset were reworked.
+
 9. Floorplan
 ============
 
@@ -540,15 +716,18 @@ Starting utilization                           62%                  Floorplan ch
 Chain lengths                                  within 8 flops       Scan check
 Scan nets                                      under 3% of wire     Layout check
 Hold buffers                                   under 2% of area     Layout check
+Clock slew, every tree pin, mode and corner    0.38 ns              Layout check
 Signal layers                                  Metal1 to Metal5     Floorplan check
 =============================================  ===================  ==============================
 
-Scan nets are the routed wire that the chains add: every net that only the
+Scan nets are the routed wire of the stitching: every net that only the
 chains use, and on a net that a chain shares with the logic, the wire that
-serves only the scan pins. The enable and mode trees are not counted, as
-they are needed with or without chains. Hold buffers are the cells that hold
-repair inserts in every mode, scan shift included, against the area of the
-standard cells without fill.
+serves only the scan pins. That is the wire which chain order and placement
+control. The ``scan_en`` and ``scan_mode`` trees exist only for test as well,
+but their length follows the register count and not the order, so the layout
+check reports their share beside the figure. Hold buffers are the cells that
+hold repair inserts in every mode, scan shift included, against the area of
+the standard cells without fill.
 
 Two engines share one 8PSK codeword every 1,024 cycles, so each has 2,048
 cycles per codeword. The engine's budget, for both codes at eight
@@ -567,3 +746,31 @@ Total, against 2,048                                  1,864
 
 The front end's latency is 64 symbols of look-ahead at two cycles each, or
 128 cycles, plus at most 16 cycles of pipeline including one SRAM read.
+
+10.1 Flow margins
+-----------------
+
+The flow repairs setup to +0.05 ns and, on the routed and extracted layout,
+hold to +0.05 ns, at the slow and fast corners respectively. The margins
+keep the flow's own routed-stage check, which continuous integration runs on
+every change, clear of the small shifts that a new netlist or chain order
+brings. The sign-off is not what they protect, because it reads setup
+better than the flow does and hold the same, as the following table of the
+two sign-off runs gives.
+
+=========  ============================  ======================  ======
+Run        Flow, setup slow / hold fast  Sign-off, setup / hold  Gap
+=========  ============================  ======================  ======
+signoff-1  +0.123 / --                   +0.200 / --             +0.077
+signoff-2  +0.014 / +0.097               +0.102 / +0.097         +0.088
+=========  ============================  ======================  ======
+
+The sign-off reads setup 0.077 to 0.088 ns above the flow, and hold within
+0.002 ns of it. With repair stopping at zero, four builds of one netlist
+with different chain orders and flow settings ended at +0.123, +0.050,
+-0.006 and +0.014 ns, so the flow's final figure fell up to 0.006 ns below
+its repair target after routing. A margin of 0.05 ns covers that shift
+several times over and costs little area, because few paths lie within it.
+Hold into the SRAMs' data and address pins is repaired to +0.10 ns at the
+clock tree, because their clock pins sit after a longer branch whose routed
+delay is not yet known there.
