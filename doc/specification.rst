@@ -621,6 +621,153 @@ codeword), of the TAP from the first TCK edge after ``trst_n``, and of
 ``busy`` after ``trst_n`` alone failed on the design before its BIST entry
 and TAP reset were reworked.
 
+8.2 Project checks
+------------------
+
+The project's own scripts check what neither the testbench nor the sign-off
+measures, and the make targets of the following table run them. Each fails
+on a finding and on an input that it cannot read. A finding whose key
+(``router_drc``, ``setup_slack``, ``hold_slack``, ``scan_wire_share`` or
+``channel_overflow``) stands on the sign-off's pending list is printed as
+pending and does not fail. The last column gives the bad input on which each
+check was seen to fail, where that was recorded.
+
+===========================  ================================  ========================  ======================================
+Target                       Judged                            Limit                     Seen to fail on, and the result
+===========================  ================================  ========================  ======================================
+``floorplan-check``          The placed layout after scan      Starting utilization,     A copy of the placed DEF with one
+                             stitching and its global route:   chain lengths, scan nets  engine macro turned from W to N (the
+                             utilization, macro rows, pairs,   and signal layers of      macro not upright). A layout placed
+                             orientation, grid, keep-outs and  sections 9.1 and 10,      without the channels' density limits
+                             overlap, channel density, pin     channel density 40%, two  (all ten channels 54% to 70% full).
+                             edges and order, signal layers,   regions' share of the     The global route before the macros'
+                             the chains' count, balance,       core for each chain, no   west pin edges were set on the track
+                             lockup latches, ends and          chain ending on a         grid (one overflowing gcell at a
+                             locality (the area of the 50 um   synchronizer's first      channel mouth). A copy of the placed
+                             bins that a chain's registers     stage and no overflowing  DEF with half of chain 0's registers
+                             occupy), scan wire and channel    gcell in a channel        traded with registers of the other
+                             overflow                                                    chains (chain 0 over 1.81 mm2 against
+                                                                                         0.84 mm2). Each exited with 1.
+``layout-check-floorplan``   The same checks on the final      As ``floorplan-check``    As ``floorplan-check``, which runs the
+                             DEF, whose chains the tree and                              same script
+                             the ECOs have lengthened.
+                             Channel density is printed and
+                             not judged, because its limit
+                             holds for global placement.
+``route-check``              The final DEF, the router's DRC   No violation, unrouted    A copy of a routed final DEF with the
+                             report and the corners table:     net or missed supply      wiring of one two-pin net deleted
+                             router violations, signal nets    pin, and no negative      (that net reported as unrouted). A
+                             of two or more connections        slack                     corners table with the slow setup WNS
+                             without routed wire, supply nets                            edited to -0.010 (the negative slack
+                             that miss a cell's or macro's                               reported). Each exited with 1.
+                             supply pin of their name, and
+                             setup and hold slack at the slow
+                             and fast corners
+``layout-check-hold``        Cells that hold repair inserted   Hold buffers, section 10  A copy of the final DEF with its 4091
+                             in every stage and in the                                   hold cells made ``sg13g2_buf_16``
+                             shift-mode ECO, which the router                            (6.96%)
+                             names ``hold<N>``, against the
+                             standard-cell area of the final
+                             DEF without fill. Delay cells
+                             under other names are printed
+                             and not counted.
+``layout-check-scan-wire``   Scan nets as section 10 defines   Scan nets of section 10,  The final DEF without its pending
+                             them, against the routed wire of  and 0.1% between the two  entry (3.47%), and with the wire
+                             every regular net. The total      totals                    report of stage 8_droute (7662.2 mm
+                             read from the DEF must agree                                against 7687.7 mm)
+                             with the router's wire report.
+``layout-check-topmetal2``   The kit's rule TM2.bR on the      Section 9.4               A copy of the final DEF with its
+                             TopMetal2 shapes of the final                               TopMetal2 stripes widened from 5 to
+                             GDS (layer 134/0, flattened) or                             22 um (114 places 3 um apart). A GDS
+                             of the DEF's special nets and                               of two 8 um lines 4 um apart over
+                             vias. A shape counts as wide                                60 um and a 5 um line 4.5 um from an
+                             where it survives an opening by                             8 um one (two places). Pairs that run
+                             half of 5 um.                                               40 um side by side, stand 6 um apart
+                                                                                         or are both narrower than 5 um passed.
+``layout-check-final``       West and south ports on their     No miss                   A copy of the final DEF with one
+                             edges, the west ports in the                                engine macro turned from W to N, the
+                             interface's order, every macro                              pins ``sym_i[0]`` and ``sym_i[1]``
+                             fixed, on the grid and in its                               swapped, a TopMetal1 wire and via
+                             orientation, row and pair, the                              added to ``sym_i[0]`` and the history
+                             flat macros' pins toward their                              macro flipped from N to FS. The result
+                             logic, and every wire and via of                            was not recorded.
+                             a regular net on Metal1 to
+                             Metal5
+``layout-check-clock-slew``  Slew at every port and pin that   The tightest              A copy of the final DEF with the
+                             a clock reaches, in the           ``set_max_transition``    buffer that drives the slowest tree
+                             functional, shift, capture and    that the mode's           net made ``sg13g2_buf_1`` (the pins on
+                             BIST modes at the slow, typical   constraints put on its    that net at 0.58 ns, slow corner).
+                             and fast corners, each with its   clocks' clock paths or    Constraints with the ``clk`` limit
+                             corner's Liberty and SPEF         the design (section 7.1)  lowered to 0.30 ns (the ``clk`` port,
+                                                                                         the roots of the register and macro
+                                                                                         trees and one leaf buffer over it,
+                                                                                         slow corner, functional mode).
+``check-power-sources``      Supply taps of the sign-off's     2 um, which keeps each    A floorplan of another outline. The
+                             configuration against those that  tap on its 5 um strap     result was not recorded.
+                             the floorplan wrote. Where they
+                             differ, the table to paste into
+                             the configuration is printed.
+``scan-chain-file``          Chains traced through the final   No miss, and the          A copy of the final DEF with the scan
+                             DEF's nets: breaks, branches, a   stitched order            data nets of two registers of chains 3
+                             register met twice, an end on                               and 9 swapped, and one with a lockup
+                             another port, a clock crossing                              latch taken out of its chain. The
+                             without a lockup latch, a scan                              result is given in the test access
+                             register on no chain, and the                               document, section 3.
+                             order against the stitched one
+``scan-shift``               Every chain of the final          Exactly the scan          Not recorded
+                             netlist, simulated in shift,      report's register count
+                             carries a random stream from its  for each chain, matched
+                             ``scan_in`` to its ``scan_out``   over at least 64 bits
+``four-state``               The synthesized and final         No unknown value once     Not recorded
+                             netlists in a four-state          each reset has been
+                             simulation: ``sym_ready``,        asserted for its minimum
+                             ``dec_valid``, ``dec_last``,      length and released
+                             ``ring_sdo`` and ``tdo`` after
+                             reset
+``frontend-check``           The front end's unit testbench    Front-end latency of      Not recorded
+                             on the model's cases, with the    section 10, and an exact
+                             input ready, stalled and cleared  match with the model
+                             midway: the words loaded into
+                             each engine, the variances, the
+                             memory accesses of section 5.6
+                             and the latency at full rate
+``integration-pins``         Pins of the final DEF against     West pins in the port     A copy of the final DEF with the pins
+                             the interface's port table, and   table's order with bit 0  ``sym_i[0]`` and ``sym_i[1]``
+                             each mode's port delays and       northmost, a pin for      exchanged. The result was not
+                             bounds as the router reads them   every port and a port     recorded.
+                                                               for every pin, every pin
+                                                               on a die edge, and a
+                                                               delay or bound on every
+                                                               signal port but the
+                                                               clocks in the functional
+                                                               mode
+``integration-layout``       The sign-off's supply taps        Every tap on a TopMetal2  A copy of the configuration with the
+                             against the TopMetal2 lines of    line of its own net, and  VDD and VSS taps exchanged, where
+                             the supply nets in the final DEF  three taps of each rail   every tap lies on a line of the other
+                                                               on each edge              net
+``integration-clocks``       Clock arrivals at the registers   Parasitics on every       A typical SPEF cut short at half its
+                             and macro clock pins at each      clock net, an arrival at  length (20 clock nets without
+                             corner, and the worst slack       every sink, a register    parasitics)
+                             between ``clk`` and ``ring_clk``  on every clock, a macro
+                             in scan shift                     on ``clk`` and a path
+                                                               for each crossing
+``integration-power``        Workload power of the final       Activity on at least 95%  A copy of the activity file with every
+                             layout at each corner, from the   of the pins, and within   toggle rate halved (typical power
+                             sign-off's activity, against the  1% of the sign-off's      139.0 mW against the sign-off's
+                             sign-off's own power              power at its corner       277.1 mW)
+``handoff-files``            Setup, hold and clock to output   Every port figure in      A copy of the functional slow view
+                             of each Liberty view's ports      both the model and the    with the setup arc of ``tms`` made
+                             against the block's own timing    block's timing            ``setup_falling`` ("the model has no
+                             of them. The asynchronous resets                            setup of tms against the rise of tck")
+                             are left out.
+===========================  ================================  ========================  ======================================
+
+The targets ``layout-check-clock-slew-bad``, ``scan-shift-bad`` and
+``four-state-bad`` run three of the checks on a copy with a fault put in, and
+pass only when the check reports it. The faults are the buffer of the
+slowest tree net made ``sg13g2_buf_1``, two scan links swapped in the final
+netlist, and ``ring_rst_n`` never asserted.
+
 9. Floorplan
 ============
 

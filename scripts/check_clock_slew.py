@@ -2,32 +2,6 @@
 # ---------------------------------------------------------------------------
 # check_clock_slew.py   Clock tree slew of the final layout
 # ---------------------------------------------------------------------------
-"""Usage: check_clock_slew.py --tool COMMAND --def FINAL.def --spef CORNER=FILE...
-                             --mode NAME SDC... [--mode NAME SDC...] [--work DIR]
-
-Times the layout once for each corner and mode in the layout tool
-(scripts/clock_slew.tcl), with the corner's Liberty files as the flow names
-them (the typical views beside the slow ones) and the corner's SPEF, and
-reads the slew at every port and pin that a clock reaches: tree buffers and
-inverters, clock gates, muxes, antenna diodes, and the register, latch and
-macro clock pins. The limit of a pin is the tightest set_max_transition that
-the mode's constraints put on its clocks' clock paths, or on the design.
-Each pin over its limit fails (exit 1).
-
-The check cannot judge (exit 2) on a missing file, a run of the tool that
-fails, a master without a timing view, a clock tree net that the SPEF does
-not annotate, a mode with no clocks or with a clock that has no limit, a
-corner and mode with no tree pins, pin counts that differ between the
-corners of a mode, and a report line that it cannot read. FLOW_DIR,
-PLATFORM_DIR and SRAM_DIR must be set as for the flow's stages.
-
-Seen to fail: on a copy of final.def with the buffer that drives the slowest
-tree net made sg13g2_buf_1 (target layout-check-clock-slew-bad), where the
-pins on that net rose to 0.58 ns at the slow corner, and on a copy of the
-constraints with the clk limit lowered to 0.30 ns, where the clk port, the
-roots of the register and macro trees and one leaf buffer exceed it at the
-slow corner in the functional mode.
-"""
 
 import argparse
 import os
@@ -194,7 +168,7 @@ def corner_files(pairs):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__.replace("%", "%%"))
+    parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True, help="the layout tool's command and flags")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", nargs="+", required=True, help="CORNER=FILE")

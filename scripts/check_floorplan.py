@@ -1,44 +1,7 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_floorplan.py   Hold a placed layout to the floorplan and scan plan
+# check_floorplan.py   Layout against the floorplan and scan plan
 # ---------------------------------------------------------------------------
-"""Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --lef FILE...
-                             [--settings flow/floorplan.toml]
-                             [--interface doc/interface.rst] [--guide ROUTE.guide]
-                             [--wire WIRE_REPORT] [--pending signoff/pending] [--routed]
-                             [--congestion CONGESTION_REPORT]
-
-Reads the placed DEF, the LEF files it was made with and the synthesized
-netlist, and fails (exit 1) on any of these: a starting utilization off the
-floorplan's figure by more than its tolerance, an engine macro that is not
-upright in its row and pair, a history, variance or output macro that is not
-flat, macros that overlap, leave the core or miss the manufacturing grid, a
-macro without its keep-out, a channel filled beyond its density limit, a
-port on the wrong edge, west ports out of the interface's order, a signal
-pin or wire above Metal5, and scan chains that are missing, unbalanced
-beyond the plan's spread, cross clocks without a lockup latch, end on a
-synchronizer's first stage or occupy more than two regions' share of the
-core in 50 um bins. A chain's region is a strip or sector that runs the
-core's height, so its bounding box says nothing of locality; the bins that
-its registers occupy do. With the router's wire length report it also measures the wire
-that the chains add (whole scan-only nets, and a branch from the nearest pin
-on nets they share) and fails when that exceeds the plan's share, unless
-signoff/pending lists the key scan_wire_share. A missing file or an unread
-section fails too. With the global router's congestion report it fails on
-any overflowing gcell in an engine channel (R6), unless signoff/pending
-lists the key channel_overflow. With --routed, for a layout after the tree and repairs,
-the channels' density is printed and not judged, since its limit holds for
-global placement.
-
-Seen to fail: on a copy of 5_scan.def with one engine macro turned from W
-to N, the check reports the macro as not upright and exits 1; on a layout
-placed without the channels' density limits, it reports all ten channels
-54% to 70% full and exits 1; on the global route of the layout before
-the macros' west pin edges were set on the track grid, it reports one
-overflowing gcell at a channel mouth and exits 1; on a copy of 5_scan.def
-in which half of chain 0's registers trade places with registers of the
-other chains, it reports chain 0 over 1.81 mm2 against 0.84 mm2 and exits 1.
-"""
 
 import argparse
 import re
@@ -55,7 +18,8 @@ WEST_PREFIXES = ("clk", "rst_n", "sym_", "dec_")
 failures = []
 
 
-# Bin size for the area that a chain's registers occupy, um
+# A chain's region runs the core's height, so its bounding box says nothing
+# of locality; the 50 um bins that its registers occupy do.
 CHAIN_BIN = 50.0
 
 def fail(message):
@@ -677,7 +641,7 @@ def read_wire_total(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

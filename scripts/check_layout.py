@@ -2,53 +2,6 @@
 # ---------------------------------------------------------------------------
 # check_layout.py   Hold the routed layout to the physical plan
 # ---------------------------------------------------------------------------
-"""Usage: check_layout.py hold --def FINAL.def --lef FILE... [--stage NAME=DEF ...]
-       check_layout.py scan-wire --def ROUTED.def --lef FILE... [--wire WIRE_REPORT]
-                                 [--settings flow/floorplan.toml] [--pending signoff/pending]
-       check_layout.py topmetal2 (--gds FINAL.gds | --def FINAL.def --lef TECH.lef)
-                                 [--settings flow/floorplan.toml]
-       check_layout.py final --def FINAL.def --lef FILE... [--settings flow/floorplan.toml]
-                             [--interface doc/interface.rst]
-
-Each check fails (exit 1) on a miss, and on a missing file, section or
-definition, or a routing statement that it cannot read.
-
-hold: the cells that hold repair inserted, in every stage and the shift-mode
-ECO too (the router names them hold<N>), against the standard-cell area of
-the final DEF without fill, under 2%. Each --stage DEF adds the count after
-that stage. Delay cells under other names are printed and not counted.
-
-scan-wire: the wire that the chains add, against the routed wire of every
-regular net, under the plan's share. That is the routed length of every net
-that carries scan data alone (from a scan input or a register's Q, through
-buffers, to scan data pins, lockup latches and scan outputs), and on a net
-that a chain shares with the logic, the routed wire that serves its scan
-pins alone. A share over the limit that signoff/pending lists under
-scan_wire_share prints as pending. With the router's wire report the total
-read from the DEF must agree with it within 0.1%.
-
-topmetal2: the kit's rule TM2.bR. TopMetal2 shapes must stand the grid's
-minimum TopMetal2 space apart where one of them is wider than 5 um (it
-survives an opening by half that width) and they face each other over more
-than 50 um. Shapes come from the GDS (134/0, flattened) or from the DEF's
-special nets and their vias.
-
-final: every west and south port on its edge, the west ports in the
-interface's order, every macro fixed, on the grid and in its orientation,
-row and pair, the flat macros' pins toward their logic, and every wire and
-via of a regular net on Metal1 to Metal5.
-
-Seen to fail: hold, on a copy of final.def with the 4091 hold cells made
-sg13g2_buf_16 (6.96%); scan-wire, on final.def without its pending entry
-(3.47%) and with the wire report of 8_droute (7662.2 mm against 7687.7 mm);
-topmetal2, on a copy of final.def with its TopMetal2 stripes widened from 5
-to 22 um (114 places 3 um apart), and on a GDS of two 8 um lines 4 um apart
-over 60 um and a 5 um line 4.5 um from an 8 um one (two places), while
-pairs that run 40 um side by side, stand 6 um apart or are both narrower
-than 5 um passed; final, on a copy of final.def with one engine macro turned
-from W to N, the pins sym_i[0] and sym_i[1] swapped, a TopMetal1 wire and
-via added to sym_i[0] and the history macro flipped from N to FS.
-"""
 
 import argparse
 import re
@@ -866,7 +819,7 @@ def check_final(args):
 # ---------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__.replace("%", "%%"))
+    parser = argparse.ArgumentParser()
     checks = parser.add_subparsers(dest="check", required=True)
 
     hold = checks.add_parser("hold")

@@ -3,11 +3,6 @@
 # check_power_sources.py   Sign-off supply taps against the floorplan's
 # ============================================================================
 """Usage: check_power_sources.py CONFIG SOURCES_JSON
-
-Compares [power] sources of the sign-off configuration with the supply taps
-that the floorplan wrote, and prints the [power] table to paste where they
-differ by more than 2 um (exit 1), which keeps each tap on its 5 um wide
-strap. Seen to fail with a floorplan of another outline.
 """
 
 import json

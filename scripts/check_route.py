@@ -2,21 +2,6 @@
 # ---------------------------------------------------------------------------
 # check_route.py   Hold a detailed-routed stage to its completion rules
 # ---------------------------------------------------------------------------
-"""Usage: check_route.py --def ROUTED.def --drc STAGE.drc --corners STAGE.corners
-                         [--pending signoff/pending]
-
-Fails (exit 1) on a router violation in the stage's DRC report, a signal
-net with two or more connections and no routed wire, a supply net that
-does not join every cell's and macro's supply pins of its name, or a negative setup or hold slack
-at either corner, unless signoff/pending lists the matching key
-(router_drc, setup_slack, hold_slack). A missing file, an empty DEF section
-or a corners table without both corners fails too.
-
-Seen to fail: on a copy of a routed final DEF with the ROUTED wiring of one
-two-pin net deleted, it reports that net as unrouted and exits 1; on a
-corners table with the slow setup WNS edited to -0.010, it reports the
-negative slack and exits 1.
-"""
 
 import argparse
 import re
@@ -142,7 +127,7 @@ def check_corners(path, pending):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--drc", required=True)
     parser.add_argument("--corners", required=True)

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_slew.tcl   Slew at every clock tree pin, one corner and mode
+# clock_slew.tcl   Clock tree pin slews, one corner and mode
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/settings.tcl

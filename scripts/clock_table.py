@@ -2,25 +2,6 @@
 # ---------------------------------------------------------------------------
 # clock_table.py   Clock insertion delays of the routed trees
 # ---------------------------------------------------------------------------
-"""Usage: clock_table.py --tool COMMAND --def FINAL.def --spef CORNER=FILE...
-                        --func SDC... --shift SDC... --work DIR --out CLOCKS.inc
-                        [--run NAME] [--parallel N]
-
-Times the final layout in the router once for each corner with only that
-corner's Liberty and SPEF loaded (scripts/clock_insertion.tcl), first with
-the functional constraints and then with the shift mode's. From the first it
-takes each clock's arrival at its registers (rising-edge flip-flops, without
-clock gates and macros) and at the macros' clock pins, from the clock's edge
-at its port, midway between the early and late arrivals of the derates. From
-the second it takes the worst setup and hold slack of the paths between clk
-and ring_clk, which run as one clock in scan shift.
-
-Fails (exit 1) when a session fails, a report stops short or holds a line
-that is not understood, a clock net lacks parasitics, a sink has no arrival, a
-clock reaches no register, no macro is clocked by clk, or a crossing has no
-path. Seen to fail on a typical SPEF cut short at half its length, which
-left 20 clock nets without parasitics.
-"""
 
 import argparse
 import sys
@@ -153,7 +134,7 @@ def corner_files(pairs):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", nargs="+", required=True)

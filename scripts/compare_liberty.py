@@ -2,44 +2,6 @@
 # ============================================================================
 # compare_liberty.py   Timing views against the block's own port timing
 # ============================================================================
-"""Usage: compare_liberty.py --view NAME LIB PORTS SDC [--view ...] --out TABLE.inc
-                            [--detail DETAIL.txt]
-
-For each view, compares the Liberty model's port figures with the block's
-own timing of the same ports (PORTS, written by flow/timing_model.tcl from
-the final layout with its SPEF, the mode's constraints, drivers and loads):
-
-- setup and hold of each input against its clock, the model's constraint
-  tables read at the clock port's and the input's slew;
-- clock to output, late and early, the model's tables read at the clock
-  port's slew and the output's load, to which the router adds the model
-  pin's capacitance when it times the model at a top.
-
-The block's figures are taken from its worst path at each port, counted
-from the clock port as the model counts them: the data path from the input
-less the capturing clock's latency plus the register's setup time (or the
-latency less the early data path plus the hold time), and the arrival at an
-output less the clock's arrival at its port. They carry the constraints'
-derates and no uncertainty. The timer's reports give a hold check's margin
-with the sign of a setup margin, so the hold time is its negative.
-
-The model's setup and hold carry the constraints' derates, but its clock to
-output carries none, and a top applies its own cell derates to those arcs.
-The comparison therefore scales the model's clock to output by the cell
-derates of the mode's stand-alone constraints (SDC), as the router does when
-it times the model at a top; the detail file gives both.
-
-Ports are grouped by bus. The table gives, for each view, the largest
-difference of each figure and its port group; the detail file lists every
-group. A port figure that the block times and the model lacks, or a port
-arc of the model that the block does not time, is an error (exit 1), and so
-is a report or model that cannot be read. The asynchronous resets, which
-the constraints bound by set_max_delay alone, are left out.
-
-Seen to fail: on a copy of the func slow view whose setup arc of tms was
-made setup_falling ("the model has no setup of tms against the rise of
-tck").
-"""
 
 import argparse
 import bisect
@@ -388,7 +350,7 @@ def rst_table(header, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--view", nargs=4, action="append", required=True,
                         metavar=("NAME", "LIB", "PORTS", "SDC"))
     parser.add_argument("--out", required=True)

@@ -2,24 +2,6 @@
 # ---------------------------------------------------------------------------
 # layout_tables.py   Outline, top-metal grid and supply tap tables
 # ---------------------------------------------------------------------------
-"""Usage: layout_tables.py --def FINAL.def --config signoff/rhone_ldpc.toml
-                          --outline OUTLINE.inc --taps TAPS.inc [--run NAME]
-
-Reads the die and the TopMetal1 and TopMetal2 lines of the supply nets from
-the final DEF, and the supply taps at which the sign-off feeds the grid from
-its configuration, and writes two tables for the integration notes: the
-outline with the grid lines that the chip's own wires must clear, and each
-tap with the line it lies on and how the chip can reach it. A line is
-reachable on TopMetal2 from its edge when no line of the other net lies
-between it and that edge. Otherwise the chip must come in on TopMetal1, and
-the table names the gap between the block's TopMetal1 lines nearest the tap,
-in which the chip's wire can pass under the other net's line.
-
-Fails (exit 1) when a tap lies on no TopMetal2 line of its net, when an edge
-lacks three taps of each rail, or when the DEF or the configuration cannot
-be read. Seen to fail on a copy of the configuration with the VDD and VSS
-taps exchanged, where every tap lies on a line of the other net.
-"""
 
 import argparse
 import sys
@@ -166,7 +148,7 @@ def taps_text(rows, run):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)

@@ -2,25 +2,6 @@
 # ---------------------------------------------------------------------------
 # pin_table.py   Port table of the integration notes
 # ---------------------------------------------------------------------------
-"""Usage: pin_table.py --tool COMMAND --def FINAL.def --interface doc/interface.rst
-                      --mode NAME SDC... [--mode NAME SDC...] --work DIR --out PIN_TABLE.inc
-                      [--run NAME] [--parallel N]
-
-Reads every pin of the final DEF (edge, layer, place) and, for each mode,
-the port delays and bounds that the mode's constraints give once read in the
-router (scripts/port_budgets.tcl writes them back out with write_sdc). The
-table lists the west edge's pins from north to south and then the south
-edge's pins from west to east, with the clock and the largest input or
-output delay of each mode, or the bound of set_max_delay on an asynchronous
-input.
-
-Fails (exit 1) when the west pins are not in the order of the interface's
-port table, bit 0 of each bus northmost; when a port of the interface has no
-pin or a pin no port; when a pin lies on no die edge; when a signal port
-other than a clock has no delay or bound in the first mode; or when a session
-fails or its report cannot be read. Seen to fail on a copy of the final DEF
-with the pins sym_i[0] and sym_i[1] exchanged.
-"""
 
 import argparse
 import re
@@ -178,7 +159,7 @@ def write_table(path, names, pins, modes, run):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--interface", required=True)

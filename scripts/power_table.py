@@ -1,37 +1,7 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# power_table.py   Workload power by corner and the share of the drop
+# power_table.py   Workload power and drop share by corner
 # ---------------------------------------------------------------------------
-"""Usage: power_table.py --tool COMMAND --def FINAL.def --spef CORNER=FILE...
-                        --ports SDC... --signoff SIGNOFF_DIR --limits LIMITS.toml
-                        --work DIR --out POWER.inc [--run NAME] [--parallel N]
-
-Runs report_power on the final layout once for each corner
-(scripts/corner_power.tcl), with that corner's Liberty and SPEF, the ports'
-drivers and loads from the constraints, and the workload activity that the
-sign-off wrote into its folder (activity/activity.tcl). The sign-off's own
-figures (report.json in the same folder) give the measured power and each
-rail's static drop at its corner, and the limits file the drop limit at the
-workload's power, which is taken 1.25 times.
-
-The tool is OpenROAD, as in the sign-off. The router's own report_power,
-given the same activity, Liberty and SPEF, gave 228.9 mW where the sign-off
-gave 277.1 mW, all of the difference in the registers' internal power.
-
-The sign-off's drop solver takes each instance's power as a fixed current at
-the nominal supply and solves a resistive grid, so the drop is linear in
-those currents: at 1.25 times the power every drop is exactly 1.25 times the
-measured one. At another corner the currents are scaled by the ratio of the
-total currents, which is an estimate, because leakage and switching do not
-scale alike between the instances.
-
-Fails (exit 1) when a session fails or a report cannot be read, when the
-sign-off's report lacks the power or a rail's drop, when fewer than 95% of
-the pins took the workload's activity, or when this script's power at the
-sign-off's corner differs from the sign-off's by more than 1%. Seen to fail
-on a copy of the activity file with every toggle rate halved, where the
-typical power came out at 139.0 mW against the sign-off's 277.1 mW.
-"""
 
 import argparse
 import json
@@ -197,7 +167,7 @@ def corner_files(pairs):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", nargs="+", required=True)

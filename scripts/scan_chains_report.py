@@ -2,19 +2,6 @@
 # ---------------------------------------------------------------------------
 # scan_chains_report.py   Scan chain file traced from the final DEF
 # ---------------------------------------------------------------------------
-"""Usage: scan_chains_report.py --def FINAL.def --lef FILE... --out CHAINS.txt
-                                [--stitched scan_chains.tcl] [--table scan_chains.inc]
-                                [--settings flow/floorplan.toml]
-
-Exit 1 when a chain breaks, branches, meets a register twice, ends on
-another port or crosses clocks without a lockup latch, when a scan register
-is on no chain, or when the order differs from the stitched one. Exit 2 when
-an input cannot be read.
-
-Seen to fail on a copy of the final DEF with the SCD nets of two registers
-of chains 3 and 9 swapped, and on one with a lockup latch taken out of its
-chain.
-"""
 
 import argparse
 import hashlib
