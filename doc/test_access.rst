@@ -260,10 +260,10 @@ step 3 in section 2.2.
 
 The testbench measures ``bist_cycles`` from the ``clk`` cycle of the request
 edge to the status capture that first reads ``done``, while it polls the
-status. Run signoff-2 recorded 10,327 cycles against the 50,000 allowed.
+status. Run signoff-3 recorded 10,327 cycles against the 50,000 allowed.
 The figure includes the polling interval.
 
-The BIST passes on the final netlist. In run signoff-2 the sign-off's gate
+The BIST passes on the final netlist. In run signoff-3 the sign-off's gate
 simulation ran the testbench's ``bist`` run on the final netlist from three
 random start states and from all ones. That run reads ``IDCODE``, checks
 every instruction's register length, and completes three BIST runs that
@@ -289,6 +289,6 @@ The following are not checked. No ATPG run has made patterns, so fault
 coverage and the masks of section 1.4 are unmeasured. The change of
 ``scan_en`` between shift and capture is not timed. The windows of
 sections 1.3 and 2.1 hold only where the sign-off passes the layout in
-the shift and func modes, which run signoff-2 did for the layout before
-this one, and they rest on the flow's mean clock arrival, while the
+the shift and func modes, which run signoff-3 did for this layout, and
+they rest on the flow's mean clock arrival, while the
 sign-off computes its own from its extraction.

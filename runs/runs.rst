@@ -118,3 +118,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router)
      - 2.57
      - scan_3.rst
+   * - signoff-3
+     - 25f568c
+     - GDS, sign-off passed
+     - 90,554
+     - +0.279 (sign-off, worst mode)
+     - 0
+     - +0.0999 (sign-off)
+     - 9 (none in a channel)
+     - 0 (router), 0 (kit's deck)
+     - 2.57
+     - signoff_3.rst
