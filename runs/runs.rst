@@ -129,3 +129,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.57
      - signoff_3.rst
+   * - release-1.0
+     - 1304005 (layout of 25f568c)
+     - release run, passed
+     - 90,554
+     - +0.279 (sign-off, worst mode)
+     - 0
+     - +0.0999 (sign-off)
+     - --
+     - 0 (kit's deck)
+     - 2.57
+     - release_1_0.rst
