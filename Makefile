@@ -59,7 +59,37 @@ synth: $(SYNTH_NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 # The flow's include sets FLOW_PLACED_DEF, FLOW_NETLIST and the layout targets
+# of release 1.0, which is the base of release 1.1.
 -include flow/flow.mk
+include eco/eco.mk
+
+# Release 1.1 is handed off and checked
+HANDOFF_BUILD       := $(ECO_BUILD)
+HANDOFF_DEF         := $(ECO_FINAL_DEF)
+HANDOFF_GDS         := $(ECO_FINAL_GDS)
+handoff_sdc          = $(call eco_sdc,$(1))
+layout_sdc           = $(call eco_sdc,$(1))
+SCAN_NETLIST        := $(ECO_BUILD)/final.v
+SCAN_REPORT         := $(ECO_BUILD)/scan_chains.rpt
+FOUR_STATE_NETLISTS := $(ECO_SYNTH_NETLIST) $(SCAN_NETLIST)
+SCAN_CHAIN_DEF      := $(ECO_FINAL_DEF)
+SCAN_CHAIN_TCL      := $(ECO_BUILD)/scan_chains.tcl
+LAYOUT_DEF          := $(ECO_FINAL_DEF)
+LAYOUT_GDS          := $(ECO_FINAL_GDS)
+LAYOUT_WIRE         := $(ECO_BUILD)/final.wire
+LAYOUT_STAGES       := tree=$(FLOW_BUILD)/7_cts.def func=$(FLOW_BUILD)/9_eco.def \
+                       capture=$(FLOW_BUILD)/10_eco_capture.def shift=$(FLOW_BUILD)/11_eco_shift.def \
+                       eco=$(ECO_BUILD)/e5_route.def eco_func=$(ECO_BUILD)/9_eco.def \
+                       eco_capture=$(ECO_BUILD)/10_eco_capture.def
+LAYOUT_SPEF         := slow=$(ECO_BUILD)/final_slow.spef typical=$(ECO_BUILD)/final.spef \
+                       fast=$(ECO_BUILD)/final_fast.spef
+LAYOUT_SYNTH        := $(ECO_SYNTH_NETLIST)
+LAYOUT_FUNC_SDC     := $(ECO_FUNC_SDC)
+INTEGRATION_DEF     := $(ECO_FINAL_DEF)
+INTEGRATION_SPEF    := $(LAYOUT_SPEF)
+FLOW_POWER_SOURCES  := $(ECO_BUILD)/power_sources.json
+SIGNOFF_INPUTS      += $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
@@ -67,7 +97,6 @@ include scripts/integration.mk
 
 FLOW_TEST_TARGETS   ?= groute floorplan-check
 FLOW_NETLIST        ?= $(SYNTH_NETLIST)
-FLOW_POWER_SOURCES  ?= $(FLOW_BUILD)/power_sources.json
 
 # The sign-off's supply taps must be the floorplan's
 .PHONY: check-power-sources
@@ -79,13 +108,14 @@ check-power-sources: $(FLOW_POWER_SOURCES)
 # ----------------------------------------------------------------------------
 EQUIV_DIR := $(BUILD)/equiv
 
-$(STAMPS)/equiv.hash: FORCE
-	$(call stamp,$(FLOW_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS) $(PARAMETERS))
+# The release 1.1 layout's netlist against the 1.1 RTL
+$(STAMPS)/equiv.hash: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_BUILD)/final.v $(ECO_DESIGN) $(STAMPS)/eco_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
 
-$(EQUIV_DIR)/proved: $(STAMPS)/equiv.hash $(SYNTH_NETLIST)
+$(EQUIV_DIR)/proved: $(STAMPS)/equiv.hash
 	rm -f $@
-	$(call equiv_run,$(EQUIV_DIR),$(FLOW_NETLIST),$(SYNTH_DIR)/stages,$(PARAMETERS),$(RTL_FILES))
-	echo $(FLOW_NETLIST) > $@
+	$(call equiv_run,$(EQUIV_DIR),$(ECO_BUILD)/final.v,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
+	echo $(ECO_BUILD)/final.v > $@
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/proved
@@ -97,37 +127,38 @@ equiv: $(EQUIV_DIR)/proved
 model-check:
 	$(PYTHON) model/selftest.py
 
-# Control units' benches: TAP, BIST entry, ring transfer and output drain
+# Control units' benches: TAP, BIST entry, ring transfer and output drain, on
+# the 1.1 sources
 .PHONY: unit-benches
-unit-benches:
-	tests/unit/run_units.sh
+unit-benches: $(ECO_DESIGN)
+	BUILD=$(CURDIR)/$(ECO_BUILD)/units $(ECO_SRC)/tests/unit/run_units.sh
 
 # Front-end LLRs, variances, memory ports and latency against the model
 .PHONY: frontend-check
-frontend-check:
-	$(PYTHON) tests/frontend_latency.py --threads 3 --build $(BUILD)/frontend_check
+frontend-check: $(ECO_DESIGN)
+	$(PYTHON) $(ECO_SRC)/tests/frontend_latency.py --threads 3 --build $(CURDIR)/$(BUILD)/frontend_check
 
 # Sources, bench, coverage and mutants, and the lock, as the landing's check
 # runs them
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-sources
-signoff-sources:
+signoff-sources: $(ECO_DESIGN)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j 8 --only $(SOURCE_CHECKS) --out $(BUILD)/signoff_sources
 
-# Constraints and taps of every mode on the placed design
+# Constraints and taps of every mode on the ECO's layout before its routing
 .PHONY: signoff-early
-signoff-early: $(FLOW_PLACED_DEF)
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff_early
+signoff-early: $(ECO_BUILD)/e4_taps.def
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(ECO_BUILD)/e4_taps.def --out $(BUILD)/signoff_early
 
 # Constraints of every mode on the synthesized netlist
 .PHONY: signoff-early-synth
-signoff-early-synth: $(SYNTH_NETLIST)
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
+signoff-early-synth: $(ECO_SYNTH_NETLIST)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
 # The whole sign-off, on a layout built to the end, and the project's own
 # checks of what the command does not measure
-SIGNOFF_SCRIPTS += floorplan-check route-check scan-chain-file
+SIGNOFF_SCRIPTS += floorplan-check eco-route-check scan-chain-file status-reset-bad
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
@@ -138,9 +169,9 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # Test
 # ----------------------------------------------------------------------------
 # Every step runs, even after one fails, and the summary line counts them
-TEST_STEPS = check-tools signoff-sources model-check unit-benches frontend-check synth $(FLOW_TEST_TARGETS) \
-             layout-checks scan-shift scan-shift-bad four-state four-state-bad \
-             check-power-sources equiv signoff-early
+TEST_STEPS = check-tools signoff-sources model-check unit-benches status-reset-bad frontend-check synth \
+             $(FLOW_TEST_TARGETS) eco-base eco-gds eco-route-check layout-checks scan-shift scan-shift-bad \
+             four-state four-state-bad check-power-sources equiv signoff-early
 
 .PHONY: test
 test:

@@ -82,10 +82,12 @@ reset of that domain alone does.
 ==============  ========================  ===================================================================
 Reset           Minimum length            Effect when asserted alone
 ==============  ========================  ===================================================================
-``rst_n``       4 cycles of ``clk``       Clears the front end, engines, output buffer and BIST controller.
-                                          Codewords in flight are lost and ``dec_valid`` falls. A BIST run
-                                          in progress is aborted. ``sym_ready`` stays low until the ring has
-                                          resent its configuration (section 6.3). The ring and TAP keep running.
+``rst_n``       4 cycles of ``clk``, and  Clears the front end, engines, output buffer and BIST controller.
+                3 cycles of ``tck``       Codewords in flight are lost and ``dec_valid`` falls. A BIST run
+                while ``tck`` runs        in progress is aborted. ``sym_ready`` stays low until the ring has
+                                          resent its configuration (section 6.3). The ring keeps running. The
+                                          TAP keeps running and clears its BIST status and request
+                                          (section 7.2).
 ``ring_rst_n``  4 cycles of ``ring_clk``  Returns the ring's shift and update registers to their defaults.
                                           A transfer that it cuts reaches the core whole or not at all. After
                                           release the ring sends the defaults to the core, where they take
@@ -170,18 +172,21 @@ After the edge that requests a run     The run starts, ends on time (section 7.4
                                        and traffic resumes after it, all with ``tck`` stopped. The request
                                        is made at the edge that leaves Update-DR with ``BIST_START``.
 In Shift-DR of a status read           The bits still to shift are those captured at Capture-DR. The end
-                                       of a run during the stop shows at the next capture.
+                                       of a run during the stop shows at captures from the sixth rising
+                                       edge after the restart.
 In Select-DR-Scan or Capture-DR        A status capture after the restart gives ``busy`` and ``done`` as
                                        they were before the stop. The next capture is current.
-``rst_n`` pulsed while stopped         After a stop in Select-DR-Scan or Capture-DR, the first status
-                                       capture is not valid (section 7.2). The next capture is current.
+``rst_n`` pulsed while stopped         The TAP keeps its request. Status captures read the last run's
+                                       result in full up to the third rising edge after the restart, and
+                                       0 from the fourth edge on.
 ``trst_n`` pulsed while stopped        The TAP enters Test-Logic-Reset and a run is aborted (section 7.4)
                                        without a ``tck`` edge.
 =====================================  =====================================================================
 
-``busy`` and ``done`` reach the status register through a two-stage
-synchronizer on ``tck``, so a capture gives them as they were at the second
-rising edge before the capture edge. Only a stop in Select-DR-Scan or
+``busy`` and ``done`` reach the status register through two-stage
+synchronizers on ``tck``, so a capture gives ``busy`` as it was at the second
+rising edge before the capture edge, and a run's result from the sixth edge
+after it ends (section 7.2). Only a stop in Select-DR-Scan or
 Capture-DR leaves fewer than two edges between the restart and the next
 capture. ``trst_n`` can rise while ``tck`` is stopped, with ``tms`` at either
 level. ``tms`` must then be valid at the first rising edge of ``tck``, which
@@ -425,21 +430,41 @@ Bits      Field          Meaning
 ========  =============  ===============================================================
 
 ``busy`` reads 0 after ``trst_n`` unless ``BIST_START`` has been updated
-since. While ``rst_n`` is asserted, and for up to 4 cycles of ``tck`` after
-it rises, ``busy`` can read 1 after an odd number of requests, because the
-core's acknowledge of the request is then held at 0. No run is pending then.
+since.
 
-``rst_n`` clears ``done``, ``pass`` and ``fail`` in the core at once.
-``pass`` and ``fail`` are not synchronized into ``tck`` but qualified by
-``done``, which reaches the TAP through its two-stage synchronizer and so
-falls there at the second rising edge of ``tck``. A status capture is
-therefore valid from the third rising edge of ``tck`` after ``rst_n`` falls,
-however far apart the edges are. From that edge on it reads ``done``,
-``pass`` and every ``fail`` bit as 0 until a new run ends. A capture at the
-first or second edge can read ``done`` = 1 with ``pass`` = 0 and no ``fail``
-bit, which looks like a failed run with no faulty macro, and must be
-discarded. The capture edge is the rising edge at which the TAP leaves
-Capture-DR.
+The TAP samples ``busy`` and ``done`` from the core through two-stage
+synchronizers on ``tck``. At the first rising edge of ``tck`` with the
+synchronized ``done`` high, the TAP loads ``pass`` and ``fail``. It shows
+``done``, ``pass`` and ``fail`` two edges later, once ``done`` as sampled at
+the load edge has come through the synchronizer still high. A result is
+therefore shown to captures from the sixth rising edge after ``done`` rises
+in the core. It is held until the synchronized ``done`` falls, ``BIST_START``
+is updated with 1, or the TAP sees a core reset, and each of these clears
+``done``, ``pass`` and ``fail`` together at a rising edge of ``tck``. A run
+that the TAP has seen pending or in progress reads ``busy`` = 1 until its
+result is shown, and ``busy`` reads 0 while a result is shown. A status
+capture therefore reads the whole result of a finished run with ``busy`` = 0,
+a run that is pending or in progress with only ``busy`` = 1, or 0 in every
+bit. The capture edge is the rising edge at which the TAP leaves Capture-DR,
+and it reads the status as it was after the edge before.
+
+``rst_n`` reaches the TAP through a two-stage synchronizer on ``tck``. The
+following table gives what captures read after ``rst_n`` falls, with edges
+of ``tck`` counted from the fall. ``rst_n`` must be held for at least three
+cycles of ``tck`` while ``tck`` runs (section 2), so that the TAP clears its
+request while the core is still in reset.
+
+==================  ==============================================================
+Capture edge        Status read
+==================  ==============================================================
+1st to 3rd          As before the reset, or 0. A run in progress can read ``busy`` = 1
+                    up to the 3rd edge.
+4th and later       0, until a run is requested after ``rst_n`` rises
+==================  ==============================================================
+
+From the third edge the TAP's request is cleared and ``BIST_START`` is
+ignored until the TAP has seen the core leave reset (section 7.4). No request
+is then pending, so ``busy`` reads 0 after the reset until a run is requested.
 
 7.3 Macro numbering
 -------------------
@@ -508,9 +533,9 @@ Case                                         Outcome
 ``rst_n`` during a run                       The run stops at once with the core reset, and ``dec_valid``
                                              falls. After the reset no run starts until ``BIST_START`` is
                                              updated again.
-``BIST_START`` during ``rst_n``              Ignored, and also when updated up to 8 cycles after ``rst_n``
-                                             rises. ``busy`` reads 0 from 4 ``tck`` cycles after ``rst_n``
-                                             rises.
+``BIST_START`` during ``rst_n``              Ignored, and also when updated at the first two rising edges
+                                             of ``tck`` after ``rst_n`` rises. At the third edge it is taken
+                                             or ignored, and from the fourth edge on it starts a run.
 A reset of any domain                        Never starts a run, whatever number of runs came before
 ===========================================  ===============================================================
 

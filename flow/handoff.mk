@@ -3,6 +3,13 @@
 # ---------------------------------------------------------------------------
 
 HANDOFF       := $(BUILD)/handoff
+
+# The layout handed off, and each mode's constraints; a release built by an
+# ECO names its own.
+HANDOFF_BUILD ?= $(FLOW_BUILD)
+HANDOFF_DEF   ?= $(FINAL_DEF)
+HANDOFF_GDS   ?= $(FINAL_GDS)
+handoff_sdc   ?= constraints/$(1).sdc constraints/rhone_ldpc.sdc
 HANDOFF_WORK  := $(HANDOFF)/work
 HANDOFF_MODES := func shift capture bist
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_fast) func_typical
@@ -20,7 +27,8 @@ HANDOFF_COMMON := flow/handoff.mk flow/settings.tcl flow/handoff_load.tcl
 # handoff_run SCRIPT, LOG, ENVIRONMENT: one router session, its log kept in
 # the work folder
 handoff_run = mkdir -p $(HANDOFF_WORK) && \
-              $(FLOW_ENV) $(3) $(PNR) $(PNR_FLAGS) flow/$(1) > $(HANDOFF_WORK)/$(2) 2>&1 \
+              $(FLOW_ENV) FLOW_BUILD=$(CURDIR)/$(HANDOFF_BUILD) $(3) $(PNR) $(PNR_FLAGS) flow/$(1) \
+              > $(HANDOFF_WORK)/$(2) 2>&1 \
               || { tail -30 $(HANDOFF_WORK)/$(2); exit 1; }
 
 # ---------------------------------------------------------------------------
@@ -28,10 +36,10 @@ handoff_run = mkdir -p $(HANDOFF_WORK) && \
 # ---------------------------------------------------------------------------
 
 # The final stage writes the parasitics beside the DEF.
-HANDOFF_LAYOUT := $(FINAL_DEF) $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final.spef \
-                  $(FLOW_BUILD)/final_fast.spef
+HANDOFF_LAYOUT := $(HANDOFF_DEF) $(HANDOFF_BUILD)/final_slow.spef $(HANDOFF_BUILD)/final.spef \
+                  $(HANDOFF_BUILD)/final_fast.spef
 
-$(STAMPS)/handoff_layout.hash: $(FINAL_DEF) FORCE
+$(STAMPS)/handoff_layout.hash: $(HANDOFF_DEF) FORCE
 	$(call stamp,$(HANDOFF_LAYOUT),$(TOOL_VERSIONS))
 
 # Copies of the GDS, the netlist with scan, the parasitics and the scan
@@ -41,14 +49,14 @@ HANDOFF_COPIES := $(HANDOFF)/rhone_ldpc.gds $(HANDOFF)/rhone_ldpc.v \
                   $(HANDOFF)/rhone_ldpc_fast.spef $(HANDOFF)/scan_chains.tcl \
                   $(HANDOFF)/scan_chains.rpt
 
-$(HANDOFF_COPIES) &: $(STAMPS)/handoff_layout.hash $(FINAL_GDS)
+$(HANDOFF_COPIES) &: $(STAMPS)/handoff_layout.hash $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(HANDOFF)/rhone_ldpc.gds
-	cp $(FLOW_BUILD)/final.v $(HANDOFF)/rhone_ldpc.v
-	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF)/rhone_ldpc_slow.spef
-	cp $(FLOW_BUILD)/final.spef $(HANDOFF)/rhone_ldpc_typical.spef
-	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF)/rhone_ldpc_fast.spef
-	cp $(FLOW_BUILD)/scan_chains.tcl $(FLOW_BUILD)/scan_chains.rpt $(HANDOFF)/
+	cp $(HANDOFF_GDS) $(HANDOFF)/rhone_ldpc.gds
+	cp $(HANDOFF_BUILD)/final.v $(HANDOFF)/rhone_ldpc.v
+	cp $(HANDOFF_BUILD)/final_slow.spef $(HANDOFF)/rhone_ldpc_slow.spef
+	cp $(HANDOFF_BUILD)/final.spef $(HANDOFF)/rhone_ldpc_typical.spef
+	cp $(HANDOFF_BUILD)/final_fast.spef $(HANDOFF)/rhone_ldpc_fast.spef
+	cp $(HANDOFF_BUILD)/scan_chains.tcl $(HANDOFF_BUILD)/scan_chains.rpt $(HANDOFF)/
 
 # ---------------------------------------------------------------------------
 # Stand-alone constraints
@@ -62,16 +70,16 @@ HANDOFF_SDC_FILES  := $(HANDOFF_COMMON) flow/handoff_sdc.tcl flow/handoff_sdc.py
 HANDOFF_SDC_STAMPS := $(HANDOFF_MODES:%=$(STAMPS)/handoff_sdc_%.hash)
 
 $(HANDOFF_SDC_STAMPS): $(STAMPS)/handoff_sdc_%.hash: $(STAMPS)/handoff_layout.hash FORCE
-	$(call stamp,$< constraints/$*.sdc constraints/rhone_ldpc.sdc $(HANDOFF_SDC_FILES),$(TOOL_VERSIONS))
+	$(call stamp,$< $(call handoff_sdc,$*) $(HANDOFF_SDC_FILES),$(TOOL_VERSIONS))
 
 $(HANDOFF_SDCS): $(HANDOFF)/rhone_ldpc_%.sdc: $(STAMPS)/handoff_sdc_%.hash
 	@echo "handoff: constraints of $*"
 	@$(call handoff_run,handoff_sdc.tcl,sdc_$*.log,HANDOFF_CORNERS="slow typical fast" \
-	    HANDOFF_SDC="$(addprefix $(CURDIR)/,constraints/$*.sdc constraints/rhone_ldpc.sdc)" \
+	    HANDOFF_SDC="$(addprefix $(CURDIR)/,$(call handoff_sdc,$*))" \
 	    HANDOFF_TRACE=$(CURDIR)/$(HANDOFF_WORK)/sdc_$*.trace \
 	    HANDOFF_REFERENCE=$(CURDIR)/$(HANDOFF_WORK)/sdc_$*_reference)
 	$(PYTHON) flow/handoff_sdc.py --mode $* --trace $(HANDOFF_WORK)/sdc_$*.trace \
-	    --out $(HANDOFF_WORK)/rhone_ldpc_$*.sdc constraints/$*.sdc constraints/rhone_ldpc.sdc
+	    --out $(HANDOFF_WORK)/rhone_ldpc_$*.sdc $(call handoff_sdc,$*)
 	@$(call handoff_run,handoff_sdc_check.tcl,sdc_$*_check.log,HANDOFF_CORNERS=slow \
 	    HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/rhone_ldpc_$*.sdc \
 	    HANDOFF_CHECK=$(CURDIR)/$(HANDOFF_WORK)/sdc_$*_check)
@@ -124,7 +132,7 @@ $(HANDOFF_COMPARISON): $(HANDOFF_LIBS) scripts/compare_liberty.py
 # ---------------------------------------------------------------------------
 
 HANDOFF_LEF_FILES := $(HANDOFF_COMMON) flow/handoff_lef.tcl flow/handoff_lef.py \
-                     $(FLOW_BUILD)/power_sources.json $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+                     $(HANDOFF_BUILD)/power_sources.json $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 $(STAMPS)/handoff_lef.hash: $(STAMPS)/handoff_layout.hash FORCE
 	$(call stamp,$< $(HANDOFF_LEF_FILES),$(TOOL_VERSIONS))
@@ -132,8 +140,8 @@ $(STAMPS)/handoff_lef.hash: $(STAMPS)/handoff_layout.hash FORCE
 $(HANDOFF_LEF): $(STAMPS)/handoff_lef.hash
 	@echo "handoff: abstract"
 	@$(call handoff_run,handoff_lef.tcl,lef.log,HANDOFF_ABSTRACT=$(CURDIR)/$(HANDOFF_WORK)/abstract.lef)
-	$(PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_WORK)/abstract.lef --def $(FINAL_DEF) \
-	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --taps $(FLOW_BUILD)/power_sources.json \
+	$(PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_WORK)/abstract.lef --def $(HANDOFF_DEF) \
+	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --taps $(HANDOFF_BUILD)/power_sources.json \
 	    --out $(HANDOFF_WORK)/rhone_ldpc.lef
 	cp $(HANDOFF_WORK)/rhone_ldpc.lef $@
 
@@ -144,7 +152,7 @@ $(HANDOFF_LEF): $(STAMPS)/handoff_lef.hash
 .PHONY: handoff handoff-files handoff-views views
 
 # The layout is built first with the flow's own threads.
-handoff: $(FINAL_DEF) $(FINAL_GDS)
+handoff: $(HANDOFF_DEF) $(HANDOFF_GDS)
 	@start=$$(date +%s); \
 	$(HANDOFF_SUBMAKE) handoff-files; \
 	$(MAKE) --no-print-directory scan-chain-file; \
@@ -154,13 +162,13 @@ handoff: $(FINAL_DEF) $(FINAL_GDS)
 handoff-files: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COMPARISON)
 
 # The views that the sign-off compares with the committed ones
-handoff-views: $(FINAL_DEF)
+handoff-views: $(HANDOFF_DEF)
 	$(HANDOFF_SUBMAKE) $(HANDOFF_LEF) $(HANDOFF_LIBS)
 
 SIGNOFF_INPUTS += handoff-views
 
 # After a new closing layout: the committed views and the comparison table
-views: $(FINAL_DEF)
+views: $(HANDOFF_DEF)
 	$(HANDOFF_SUBMAKE) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COMPARISON)
 	mkdir -p views
 	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) views/

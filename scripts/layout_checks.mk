@@ -14,6 +14,9 @@ LAYOUT_STAGES ?= tree=$(FLOW_BUILD)/7_cts.def func=$(FLOW_BUILD)/9_eco.def \
 LAYOUT_SPEF   ?= slow=$(FLOW_BUILD)/final_slow.spef typical=$(FLOW_BUILD)/final.spef \
                  fast=$(FLOW_BUILD)/final_fast.spef
 LAYOUT_MODES  ?= func shift capture bist
+LAYOUT_SYNTH  ?= $(SYNTH_NETLIST)
+LAYOUT_FUNC_SDC ?= $(FUNC_SDC)
+layout_sdc    ?= constraints/$(1).sdc constraints/rhone_ldpc.sdc
 
 LAYOUT_CHECK   = $(PYTHON) scripts/check_layout.py
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -23,7 +26,7 @@ LAYOUT_CHECK_TARGETS := layout-check-clock-slew layout-check-hold layout-check-s
 
 # Each mode reads its own constraints and the common ones, as the sign-off does
 CLOCK_SLEW_WORK  ?= $(CHECKS_BUILD)/clock_slew
-CLOCK_SLEW_MODES  = $(foreach mode,$(LAYOUT_MODES),--mode $(mode) constraints/$(mode).sdc constraints/rhone_ldpc.sdc)
+CLOCK_SLEW_MODES  = $(foreach mode,$(LAYOUT_MODES),--mode $(mode) $(call layout_sdc,$(mode)))
 CLOCK_SLEW        = $(FLOW_ENV) $(PYTHON) scripts/check_clock_slew.py --tool '$(PNR) $(PNR_FLAGS)'
 
 SIGNOFF_SCRIPTS += layout-checks
@@ -51,7 +54,7 @@ layout-check-final: $(LAYOUT_DEF)
 # Starting utilization, macros, pins and chains once more, after the tree
 # and the ECOs, which add cells to the chains
 layout-check-floorplan: $(LAYOUT_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DEF) --netlist $(SYNTH_NETLIST) \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DEF) --netlist $(LAYOUT_SYNTH) \
 	    --lef $(FLOW_LEF) --routed
 
 # Slew at every clock tree pin against the constraints' limit, in every mode
@@ -66,7 +69,7 @@ CLOCK_SLEW_BAD := $(CHECKS_BUILD)/clock_slew_bad
 layout-check-clock-slew-bad: $(LAYOUT_DEF)
 	mkdir -p $(CLOCK_SLEW_BAD)
 	$(CLOCK_SLEW) --def $(LAYOUT_DEF) --spef $(filter slow=%,$(LAYOUT_SPEF)) \
-	    --mode func $(FUNC_SDC) --work $(CLOCK_SLEW_BAD)/layout > $(CLOCK_SLEW_BAD)/layout.log
+	    --mode func $(LAYOUT_FUNC_SDC) --work $(CLOCK_SLEW_BAD)/layout > $(CLOCK_SLEW_BAD)/layout.log
 	buffer=$$(awk 'BEGIN { worst = -1 } $$1 == "pin" && $$3 ~ /^sg13g2_buf_/ && $$4 == "X" && $$6 > worst \
 	    { worst = $$6; name = $$2 } END { sub("/X$$", "", name); print name }' \
 	    $(CLOCK_SLEW_BAD)/layout/func_slow.rpt); \
@@ -74,7 +77,7 @@ layout-check-clock-slew-bad: $(LAYOUT_DEF)
 	sed -E "s/^(    - $$buffer )sg13g2_buf_[0-9]+ /\1sg13g2_buf_1 /" $(LAYOUT_DEF) > $(CLOCK_SLEW_BAD)/weak.def; \
 	if cmp -s $(LAYOUT_DEF) $(CLOCK_SLEW_BAD)/weak.def; then echo "no component $$buffer to weaken"; exit 1; fi
 	@$(call finding,$(CLOCK_SLEW) --def $(CLOCK_SLEW_BAD)/weak.def --spef $(filter slow=%,$(LAYOUT_SPEF)) \
-	    --mode func $(FUNC_SDC) --work $(CLOCK_SLEW_BAD)/weak,$(CLOCK_SLEW_BAD)/check,weakened tree buffer)
+	    --mode func $(LAYOUT_FUNC_SDC) --work $(CLOCK_SLEW_BAD)/weak,$(CLOCK_SLEW_BAD)/check,weakened tree buffer)
 
 # Every check runs, even after one fails, and the summary line counts them.
 layout-checks:

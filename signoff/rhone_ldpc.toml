@@ -3,14 +3,17 @@
 # ---------------------------------------------------------------------------
 
 include = "signoff/rhone_ldpc.limits.toml"
-design  = "design.json"
+
+# Release 1.1: the 1.0 layout changed by the ECO stages, and the RTL and
+# benches of the patched copy that make builds
+design  = "build/eco/design.json"
 
 # The layout's files; a check of the netlist alone can name another DEF
 [vars]
-layout = "build/flow/final"
+layout = "build/eco/final"
 
 [files]
-synth = "build/synth/rhone_ldpc.v"
+synth = "build/eco/synth/rhone_ldpc.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -20,19 +23,19 @@ gds   = "$layout.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc", "constraints/rhone_ldpc.sdc"]
+sdc  = ["constraints/func.sdc", "eco/constraints/rhone_ldpc.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc", "constraints/rhone_ldpc.sdc"]
+sdc  = ["eco/constraints/shift.sdc", "eco/constraints/rhone_ldpc.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc", "constraints/rhone_ldpc.sdc"]
+sdc  = ["constraints/capture.sdc", "eco/constraints/rhone_ldpc.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/bist.sdc", "constraints/rhone_ldpc.sdc"]
+sdc  = ["constraints/bist.sdc", "eco/constraints/rhone_ldpc.sdc"]
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -124,9 +127,16 @@ to     = ["u_tap.u_status_sync.meta*"]
 reason = "acknowledge toggle, busy and done levels of the BIST controller"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stable"]
+to     = ["u_tap.u_core_reset_sync.meta"]
+modes  = ["func", "bist"]
+reason = "the core reset, a level, which clears the TAP's BIST status and request on tck edges"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_bist.status_pass", "u_bist.status_fail*"]
-reason = "pass and fail change only while done is low, and the TAP captures them only while its synchronized done is high"
+reason = "pass and fail are set with done and change only while done is low; the TAP loads them into its result registers only while its synchronized done is high, and shows them once done sampled at the load edge has come through the synchronizer still high"
 
 # ---------------------------------------------------------------------------
 # Scan

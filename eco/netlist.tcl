@@ -1,0 +1,285 @@
+# ---------------------------------------------------------------------------
+# netlist.tcl   TAP patch and unloaded buffers on the 1.0 database
+# ---------------------------------------------------------------------------
+
+set stage_input $::env(ECO_INPUT)
+set stage       $::env(ECO_STAGE)
+source $::env(FLOW_DIR)/load.tcl
+source $::env(ECO_PATCH)
+
+set db [ord::get_db]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+set changes [open $build/${stage}.changes w]
+set touched {}
+
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+    }
+}
+
+proc net_named {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# ---------------------------------------------------------------------------
+# Cells of the patch
+# ---------------------------------------------------------------------------
+
+# Fill goes now and comes back with the routing round.
+remove_fillers
+
+foreach name $patch_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "netlist: no cell $name to remove"
+    }
+    foreach term [$inst getITerms] {
+        touch [$term getNet]
+    }
+    puts $changes "removed $name [[$inst getMaster] getName]"
+    odb::dbInst_destroy $inst
+}
+
+set added {}
+foreach {name master} $patch_added {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "netlist: cell $name ($master) not created"
+    }
+    lappend added $inst
+    puts $changes "added $name $master"
+}
+
+# Every pin of the patch is connected afresh. Nets inside the module are
+# cleared first, so that no stale buffer of release 1.0 stays on them.
+foreach {name pin net_name} $patch_pins {
+    set term [[$block findInst $name] findITerm $pin]
+    if {$term eq "NULL"} {
+        error "netlist: no pin $name/$pin"
+    }
+    touch [$term getNet]
+    $term disconnect
+}
+foreach {name pin net_name} $patch_pins {
+    if {[string match u_tap.* $net_name]} {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            foreach term [$net getITerms] {
+                $term disconnect
+            }
+        }
+    }
+}
+
+set new_clock_pins {}
+foreach {name pin net_name} $patch_pins {
+    set term [[$block findInst $name] findITerm $pin]
+    if {$net_name eq "@tck"} {
+        lappend new_clock_pins $term
+        continue
+    }
+    if {![string match u_tap.* $net_name] && [$block findNet $net_name] eq "NULL"} {
+        error "netlist: the layout has no net $net_name for $name/$pin"
+    }
+    set net [net_named $net_name]
+    $term connect $net
+    touch $net
+}
+
+# ---------------------------------------------------------------------------
+# Dead cells
+# ---------------------------------------------------------------------------
+
+# Buffers and inverters that drive nothing go, repeatedly, since removing
+# one can leave its driver unloaded: the release 1.0 buffers left on the
+# old module's nets, and those that drove nothing in release 1.0.
+proc unloaded {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            set net [$term getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set swept 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] || ![unloaded $inst]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            touch [$term getNet]
+        }
+        puts $changes "removed [$inst getName] $master (drives nothing)"
+        odb::dbInst_destroy $inst
+        incr swept
+        set found 1
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Places of the new cells
+# ---------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the placed cells on its nets,
+# three times over so that chains of new cells settle between them.
+proc neighbour_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [$neighbour isPlaced]} {
+                lassign [$neighbour getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $added {
+        set centre [neighbour_centre $inst]
+        if {[llength $centre]} {
+            $inst setLocation {*}$centre
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach inst $added {
+    if {![$inst isPlaced]} {
+        error "netlist: no place found for [$inst getName]"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Clock leaves of the new registers
+# ---------------------------------------------------------------------------
+
+# The new tck registers get leaf buffers of their own, eight registers each,
+# hung on the branches that feed the module's present leaves, least loaded
+# first, so that they sit at the same depth of the tree.
+set leaf_master [$db findMaster sg13g2_buf_8]
+set branches {}
+foreach inst [$block getInsts] {
+    if {![string match u_tap.* [$inst getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set leaf [[$clock getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [[$leaf getInst] getName]]} {
+        continue
+    }
+    set branch [[[$leaf getInst] findITerm A] getNet]
+    dict set branches [$branch getName] [llength [$branch getITerms]]
+}
+if {![dict size $branches]} {
+    error "netlist: no tck leaf feeds the module"
+}
+
+set pins [lsort -command {apply {{a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    expr {$ax == $bx ? $ay - $by : $ax - $bx}
+}}} $new_clock_pins]
+set index 0
+for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set group [lrange $pins $first [expr {$first + 7}]]
+    set branch [lindex [lsort -stride 2 -index 1 -integer $branches] 0]
+    dict incr branches $branch
+
+    set name clkbuf_eco_${index}_tck
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block clknet_eco_${index}_tck]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect [$block findNet $branch]
+    [$leaf findITerm X] connect $net
+    set xs {}
+    set ys {}
+    foreach term $group {
+        $term connect $net
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $leaf setPlacementStatus PLACED
+    lappend added $leaf
+    touch $net
+    touch [$block findNet $branch]
+    puts $changes "added $name sg13g2_buf_8 (tck leaf of [llength $group] registers)"
+    incr index
+}
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+global_connect
+set new_names {}
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed lose their wires for the routing round.
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+puts $changes [format "cells added %d  removed %d  unloaded removed %d  nets rerouted %d" \
+    [llength $added] [llength $patch_removed] $swept [dict size $touched]]
+close $changes
+
+write_def $build/${stage}.def
+write_verilog $build/${stage}.v
