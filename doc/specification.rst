@@ -423,8 +423,11 @@ trees.
 Configuration moves from ``ring_clk`` to ``clk`` only through a request and
 acknowledge handshake with two-stage synchronizers, and the data is held
 stable from request to acknowledge. The BIST request crosses from ``tck`` as
-a toggle, and the status returns through a synchronized ``done`` that
-qualifies status bits held stable in the ``clk`` domain. ``rst_n`` and
+a toggle. The status returns through synchronized ``busy`` and ``done``, and
+``pass`` and ``fail``, held stable in the ``clk`` domain while ``done`` is
+high, are loaded into result registers of the TAP once the synchronized
+``done`` is high. The core reset reaches the TAP through a synchronizer of
+its own (section 11.2). ``rst_n`` and
 ``ring_rst_n`` are released through ``reset_sync`` in their own domains, and
 ``trst_n`` through one in the ``clk`` domain, where it aborts a BIST run. No
 other signal crosses.
@@ -460,10 +463,13 @@ No reset can therefore look like a request, in any of the orderings below.
 They are given with the toggle and its copy at 1 after an odd number of
 runs, and hold after an even number too.
 
-- ``rst_n`` alone. The synchronizer, its copy and the acknowledge clear to 0
-  while the toggle stays at 1. The synchronizer holds 1 two cycles after the
-  release, the copy takes it in the third, and the compare starts in the
-  fifth, so no change is seen.
+- ``rst_n`` alone. The synchronizer, its copy and the acknowledge clear to 0.
+  With ``tck`` running, the TAP sees the reset at the second ``tck`` edge and
+  clears the toggle at the third, while the core is still in reset, so all
+  of them agree at 0 after the release. With ``tck`` stopped the toggle stays
+  at 1: the synchronizer holds 1 two cycles after the release, the copy
+  takes it in the third, and the compare starts in the fifth, so no change
+  is seen either way.
 - ``trst_n`` alone, at its minimum of 4 ``tck`` cycles (200 ns, 31 ``clk``
   cycles). The toggle falls at once and reaches the copy within 4 cycles,
   while the compare is gated for the whole pulse and for 6 cycles after it.
@@ -490,10 +496,16 @@ modes differ in the case analysis given in the following table.
 Mode       ``clk``                       Held by case analysis
 =========  ============================  =====================================================
 func       6.43 ns                       ``scan_mode`` = 0, ``scan_en`` = 0
-shift      40 ns, with ring_clk's phase  ``scan_mode`` = 1, ``scan_en`` = 1
+shift      40 ns, with ring_clk's phase  ``scan_mode`` = 1; ``scan_en`` is timed
 capture    6.43 ns                       ``scan_mode`` = 1, ``scan_en`` = 0
 bist       6.43 ns                       ``scan_mode`` = 0, ``scan_en`` = 0, BIST enables = 1
 =========  ============================  =====================================================
+
+In shift mode ``scan_en`` is left free, so both of its edges are timed
+against ``clk`` from the scan ports' budget of 40% of the 40 ns period, hold
+included, to the scan enable pins of every scan register. ``scan_mode`` is a
+static test setting: the tester sets it before a test and holds it, so every
+mode holds it by case analysis.
 
 7.4 Port budgets
 ----------------
@@ -921,3 +933,143 @@ several times over and costs little area, because few paths lie within it.
 Hold into the SRAMs' data and address pins is repaired to +0.10 ns at the
 clock tree, because their clock pins sit after a longer branch whose routed
 delay is not yet known there.
+
+11. Release 1.1
+===============
+
+Release 1.1 is the layout of release 1.0 changed by an ECO. Its floorplan,
+pins, pin order and outline are those of release 1.0, and so is the place of
+every cell that the ECO does not name. It mends six faults of the 1.0
+hand-off, which the following table gives. The design review lists each
+with its failing case and the run that covers it.
+
+==============================  ==================================================================
+Fault of release 1.0            Change in release 1.1
+==============================  ==================================================================
+BIST status after a core reset  A capture at the first or second ``tck`` edge after ``rst_n``
+                                falls could read ``done`` = 1 with ``pass`` = 0 and no ``fail``
+                                bit, and ``busy`` could read 1 for 4 ``tck`` cycles after it rose.
+                                The TAP now synchronizes the core reset and holds a checked
+                                result (section 11.2).
+``scan_en`` not timed           Shift mode leaves ``scan_en`` free (section 7.3).
+Supply taps under the outer     Every tap reaches its die edge on TopMetal2 (section 11.4).
+TopMetal2 line
+Reset repair chains             The reset nets are driven by a tree built from the registers'
+                                places (section 11.5).
+``clk`` port net slew           A buffer at the ``clk`` pin drives the port's net (section 11.5).
+Unloaded buffers                The 17 buffers that drove nothing are removed.
+==============================  ==================================================================
+
+11.1 Build
+----------
+
+The RTL, constraints and flow of release 1.0 stay in the repository as
+released, and ``make`` rebuilds the 1.0 layout from them in ``build/flow``.
+Its final DEF must equal the one of run signoff-3 byte for byte, which make
+checks by its SHA-256 before any ECO stage runs. The floorplan also reads
+the interface's pin table, which release 1.1 leaves as it was. The RTL and
+bench changes of release 1.1 are patches in ``eco/patches``, which make
+applies to a copy of ``rtl``, ``tb`` and ``tests`` in ``build/eco/src``. The
+1.1 constraints that differ from release 1.0 are ``eco/constraints``. The
+1.1 RTL is synthesized as the 1.0 RTL was, and the ECO stages then change
+the 1.0 final database in ``build/eco``, in the order of the following
+table.
+
+==================  ==============================================================================
+Stage               Change
+==================  ==============================================================================
+``e1_netlist``      The TAP's cells are replaced by those of the 1.1 synthesis, matched to the
+                    layout's nets through the register, gate or port that drives each boundary
+                    net. Buffers that drive nothing are removed. The new ``tck`` registers get
+                    leaf buffers of their own, and only new cells are legalized.
+``e2_clock``        A buffer at the ``clk`` pin drives the port's net
+``e3_reset``        The reset nets' repair buffers are removed and a tree is built
+``e4_taps``         The inner supply taps move and get TopMetal2 fingers to the die edge
+``e5_route``        The changed nets are routed, fill is placed and antennas are repaired
+``9_eco`` to        The timing rounds of release 1.0, with the 1.1 constraints of the functional,
+``11_eco_shift``    capture and shift modes
+``final``           Checks, netlist and parasitics, as in release 1.0
+==================  ==============================================================================
+
+The sign-off configuration names release 1.0's final DEF under
+``[frozen]`` and keeps the placement, pins, pin order and outline. Every
+start cell that the ECO removes or moves is listed there under the reason of
+its stage. ``eco/frozen_except.py`` writes that list from the two final DEFs
+and the stages' change logs, and ``make frozen-except-check`` fails if the
+committed list differs from the layout's.
+
+11.2 BIST status
+----------------
+
+The TAP takes the core reset through a two-stage synchronizer on ``tck``.
+While it sees the reset, it clears its BIST request, so that the request
+and the core's acknowledge both read 0, and it clears its result. It samples
+``pass`` and ``fail`` into result registers at the first edge with the
+synchronized ``done`` high, and shows the result two edges later, once
+``done`` sampled at that load edge has come through the synchronizer still
+high. A core reset that clears ``pass`` and ``fail`` between the sampling of
+``done`` and the load is therefore caught. Every change of what a capture
+reads happens at a rising edge of ``tck``, from ``tck`` registers, so a
+capture reads the whole result of a finished run, a run pending or in
+progress as ``busy`` alone, or 0. The new registers are inside the TAP and,
+like the TAP's others, on no scan chain. The interface (section 7.2) gives
+the rule, and the longer minimum of ``rst_n`` that it needs while ``tck``
+runs.
+
+11.3 Scan enable
+----------------
+
+Shift mode times ``scan_en`` from its port budget, 16 ns of the 40 ns
+period, to the scan enable pins of every scan register, so its tree has
+24 ns less the clock's uncertainty. The tree is the one that release 1.0's
+scan stage built. The shift round of the ECO repairs hold on it, because the
+``ring_clk`` registers are clocked up to 0.5 ns after the ``clk`` mean and
+the port's earliest arrival is 0 ns. The run record gives the arrival, slew
+and slack at those pins at each corner, from ``eco/scan_enable_report.tcl``.
+
+11.4 Supply taps
+----------------
+
+Release 1.0 placed three taps per rail on each of the north and south edges
+on the TopMetal2 lines nearest the edge, so the inner rail's taps (VSS on
+the south edge, VDD on the north) lay inside the other rail's line and were
+reachable only on TopMetal1. In release 1.1 every tap is a 5 um TopMetal2
+finger that runs from its line to the die edge, where the LEF pin and the
+sign-off's supply source lie. The inner rail's taps move 20 um east onto a
+TopVia2 of their own net, clear of the outer rail's finger, and cross the
+outer line through a 15 um gap cut in it, which leaves 5 um on each side
+of the finger. Fingers and lines are exactly 5 um wide, so the kit's rule
+TM2.bR (5 um beside a line wider than 5 um over more than 50 um) does not
+apply to them, and the project's TopMetal2 check measures the gaps and
+fingers in the final GDS. Every piece of a cut line keeps at least seven
+TopVia2 cuts to TopMetal1. The stage ``eco/power_taps.tcl`` finds the lines
+by their net and place, writes the new ``power_sources.json``, and stops if
+a piece of line is left without a TopVia2 or another net comes within 5 um
+of a finger. The integration notes give the taps.
+
+11.5 Reset trees and clock port
+-------------------------------
+
+The stage ``eco/reset_tree.tcl`` finds each reset driver by tracing back
+from every register's asynchronous reset pin through buffers, removes the
+repair buffers on the way, and builds a tree from the sinks' places by
+recursive bisection (``eco/reset_tree.py``). The bounds are given in the
+following table, and the stage stops where one breaks.
+
+=========================================  ===========================
+Bound                                      Value
+=========================================  ===========================
+Pins driven by one tree net                8
+Reach of a tree net from its driver        600 um
+Estimated load of a tree net               200 fF
+Depth                                      the same for every sink
+Levels                                     at most 10
+Slew on a tree pin, slow corner            0.25 ns (buffers sized for
+                                           0.15 ns on estimates)
+=========================================  ===========================
+
+The stage ``eco/clock_port.tcl`` puts a buffer at the ``clk`` pin, chosen
+by the slew it gives at both corners, which drives the port's former loads,
+the roots of the register and macro trees. The pin then carries about
+18 fF, so a chip driver of ``sg13g2_buf_4`` strength gives it an input slew
+of about 0.05 ns at the slow corner.

@@ -184,3 +184,34 @@ eco-gds:     $(ECO_FINAL_GDS)
 eco-route-check: $(ECO_FINAL_DEF)
 	$(PYTHON) scripts/check_route.py --def $(ECO_FINAL_DEF) --drc $(ECO_BUILD)/final.drc \
 	    --corners $(ECO_BUILD)/final.corners
+
+# The status run on release 1.0's RTL, with the 1.1 bench, must fail: it is
+# the fault that release 1.1 mends.
+ECO_STATUS_BAD := $(ECO_BUILD)/status_reset_bad
+ECO_OLD_RTL     = $$($(PYTHON) -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))')
+ECO_MODELS      = $(addprefix $(CURDIR)/tests/models/,sram_2p_bist_model.sv RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                    RM_IHPSG13_2P_256x16_c2_bm_bist.sv) \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: status-reset-bad
+status-reset-bad: $(ECO_DESIGN)
+	mkdir -p $(ECO_STATUS_BAD)
+	@$(call finding,SOURCES="$(ECO_OLD_RTL) $(ECO_MODELS)" BUILD=$(CURDIR)/$(ECO_STATUS_BAD) THREADS=4 \
+	    $(ECO_SRC)/tests/run_bench.sh status_reset,$(ECO_STATUS_BAD)/check,status fault of release 1.0)
+	@! grep -q "build failed" $(ECO_STATUS_BAD)/check.log || { echo "the bench did not build"; exit 1; }
+	@grep -q "^FAIL  test=status_reset" $(ECO_STATUS_BAD)/check.log
+
+# The start cells that the ECO removed or moved, with their stages' reasons,
+# as the sign-off configuration lists them under [frozen]
+ECO_CHANGE_LOGS = $(wildcard $(ECO_BUILD)/e[0-9]_*.changes)
+FROZEN_EXCEPT  := signoff/rhone_ldpc_frozen.toml
+
+.PHONY: frozen-except frozen-except-check
+frozen-except: $(ECO_FINAL_DEF)
+	$(PYTHON) eco/frozen_except.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) \
+	    --changes $(ECO_CHANGE_LOGS) --out $(FROZEN_EXCEPT)
+
+frozen-except-check: $(ECO_FINAL_DEF)
+	$(PYTHON) eco/frozen_except.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) \
+	    --changes $(ECO_CHANGE_LOGS) --out $(ECO_BUILD)/frozen.toml --check $(FROZEN_EXCEPT)

@@ -9,7 +9,8 @@ Turns the router's abstract into the block's LEF view:
 
 - the signal pins as the abstract gives them, with their antenna figures;
 - VDD and VSS as the TopMetal2 tap shapes, a square of the supply line's
-  width on each tap of the floorplan, on the line of its own net;
+  width on each tap, on the line of its own net and kept inside it, so that
+  a tap at the die edge gives the end of its finger;
 - Metal1 to Metal5 blocked over the whole die, but for a notch one track
   pitch wide around each signal pin on the pin's layer, so that the top can
   reach the pin from outside;
@@ -171,6 +172,13 @@ def inside(point, rect):
     return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
 
 
+def tap_square(point, line):
+    side = min(line[2] - line[0], line[3] - line[1])
+    x = min(max(point[0] - side // 2, line[0]), line[2] - side)
+    y = min(max(point[1] - side // 2, line[1]), line[3] - side)
+    return (x, y, x + side, y + side)
+
+
 # ---------------------------------------------------------------------------
 # Output
 # ---------------------------------------------------------------------------
@@ -216,10 +224,7 @@ def main():
             line = next((rect for rect in lines if inside(point, rect)), None)
             if line is None:
                 fail(f"{net} tap at {x} {y} lies on no TopMetal2 line of {net}")
-            x = point[0]
-            half = (line[3] - line[1]) // 2
-            tap_shapes.setdefault(net, []).append(
-                (max(line[0], x - half), line[1], min(line[2], x + half), line[3]))
+            tap_shapes.setdefault(net, []).append(tap_square(point, line))
         if len(tap_shapes.get(net, [])) != 6:
             fail(f"{net} has {len(tap_shapes.get(net, []))} taps, not six")
 

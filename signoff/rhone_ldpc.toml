@@ -2,7 +2,7 @@
 # rhone_ldpc.toml   Sign-off configuration of rhone_ldpc
 # ---------------------------------------------------------------------------
 
-include = "signoff/rhone_ldpc.limits.toml"
+include = ["signoff/rhone_ldpc.limits.toml", "signoff/rhone_ldpc_frozen.toml"]
 
 # Release 1.1: the 1.0 layout changed by the ECO stages, and the RTL and
 # benches of the patched copy that make builds
@@ -64,13 +64,14 @@ extra_rules = false
 # Power
 # ---------------------------------------------------------------------------
 
-# Three TopMetal2 taps per rail on each of the north and south edges, where
-# the floorplan places them (checked by scripts/check_power_sources.py)
+# Three TopMetal2 taps per rail on each of the north and south edges, at the
+# die edge where the fingers of the ECO's tap stage end (checked by
+# scripts/check_power_sources.py against that stage's power_sources.json)
 [power]
-sources.VDD = [["TopMetal2", 395.36, 23.84], ["TopMetal2", 1166.64, 23.84], ["TopMetal2", 1937.92, 23.84],
-               ["TopMetal2", 395.36, 2873.84], ["TopMetal2", 1166.64, 2873.84], ["TopMetal2", 1937.92, 2873.84]]
-sources.VSS = [["TopMetal2", 395.36, 48.84], ["TopMetal2", 1166.64, 48.84], ["TopMetal2", 1937.92, 48.84],
-               ["TopMetal2", 395.36, 2898.84], ["TopMetal2", 1166.64, 2898.84], ["TopMetal2", 1937.92, 2898.84]]
+sources.VDD = [["TopMetal2", 395.275, 0.0], ["TopMetal2", 1166.4, 0.0], ["TopMetal2", 1937.525, 0.0],
+               ["TopMetal2", 422.1, 2914.38], ["TopMetal2", 1222.1, 2914.38], ["TopMetal2", 1972.1, 2914.38]]
+sources.VSS = [["TopMetal2", 447.1, 0.0], ["TopMetal2", 1197.1, 0.0], ["TopMetal2", 1997.1, 0.0],
+               ["TopMetal2", 395.275, 2914.38], ["TopMetal2", 1166.4, 2914.38], ["TopMetal2", 1937.525, 2914.38]]
 
 # ---------------------------------------------------------------------------
 # Crossings
