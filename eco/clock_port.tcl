@@ -51,8 +51,12 @@ proc corner_slew {object corner} {
 }
 
 proc worst_load_slew {name corner} {
+    set pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    if {![llength $pins]} {
+        error "clock port: net $name has no loads"
+    }
     set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    foreach pin $pins {
         set worst [expr {max($worst, [corner_slew $pin $corner])}]
     }
     return $worst
@@ -188,7 +192,7 @@ foreach cell $tree_cells {
     estimate_parasitics -placement
     set worst 0.0
     foreach corner {slow fast} {
-        set load [worst_load_slew $buffer_name $corner]
+        set load [worst_load_slew $net_name $corner]
         set worst [expr {max($worst, $load)}]
         puts $trial [format "%-14s %-6s %10.4f %10.4f %10.4f" $cell $corner \
             [corner_slew [get_ports [$port getName]] $corner] \
@@ -241,7 +245,7 @@ foreach corner {slow fast} {
     puts $figures [format "%-6s %-7s %10.4f %10s %10.4f" $corner before $port_slew - $load_slew]
     puts $figures [format "%-6s %-7s %10.4f %10.4f %10.4f" $corner after \
         [corner_slew [get_ports [$port getName]] $corner] [corner_slew [get_pins $buffer_name/X] $corner] \
-        [worst_load_slew $buffer_name $corner]]
+        [worst_load_slew $net_name $corner]]
 }
 lassign [$buffer getLocation] x y
 puts $figures [format "buffer %s %s at (%.2f, %.2f), %.2f um from the pin" $buffer_name \

@@ -129,6 +129,7 @@ $(eval $(call eco_stage,e2_clock,eco/clock_port.tcl,e1_netlist))
 $(eval $(call eco_stage,e3_reset,eco/reset_tree.tcl,e2_clock,eco/reset_tree.py))
 $(eval $(call eco_stage,e4_taps,eco/power_taps.tcl,e3_reset))
 $(eval $(call eco_stage,e5_route,eco/route.tcl,e4_taps))
+$(eval $(call eco_stage,e6_electrical,eco/electrical.tcl,e5_route))
 
 # eco_round STEM, INPUT, SDC: a release 1.0 timing round, with the 1.1
 # constraints of the mode
@@ -143,7 +144,7 @@ $$(ECO_BUILD)/$(1).def: $$(STAMPS)/eco_$(1).hash
 	@echo "router violations: $$$$(grep -c '^violation type' $$(ECO_BUILD)/$(1).drc)"
 endef
 
-$(eval $(call eco_round,9_eco,e5_route,$(ECO_FUNC_SDC)))
+$(eval $(call eco_round,9_eco,e6_electrical,$(ECO_FUNC_SDC)))
 $(eval $(call eco_round,10_eco_capture,9_eco,$(ECO_CAPTURE_SDC)))
 $(eval $(call eco_round,11_eco_shift,10_eco_capture,$(ECO_SHIFT_SDC)))
 
@@ -188,6 +189,7 @@ eco-route-check: $(ECO_FINAL_DEF)
 # The status run on release 1.0's RTL, with the 1.1 bench, must fail: it is
 # the fault that release 1.1 mends.
 ECO_STATUS_BAD := $(ECO_BUILD)/status_reset_bad
+comma          := ,
 ECO_OLD_RTL     = $$($(PYTHON) -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))')
 ECO_MODELS      = $(addprefix $(CURDIR)/tests/models/,sram_2p_bist_model.sv RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
                     RM_IHPSG13_2P_256x16_c2_bm_bist.sv) \
@@ -198,9 +200,9 @@ ECO_MODELS      = $(addprefix $(CURDIR)/tests/models/,sram_2p_bist_model.sv RM_I
 status-reset-bad: $(ECO_DESIGN)
 	mkdir -p $(ECO_STATUS_BAD)
 	@$(call finding,SOURCES="$(ECO_OLD_RTL) $(ECO_MODELS)" BUILD=$(CURDIR)/$(ECO_STATUS_BAD) THREADS=4 \
-	    $(ECO_SRC)/tests/run_bench.sh status_reset,$(ECO_STATUS_BAD)/check,status fault of release 1.0)
+	    $(ECO_SRC)/tests/run_bench.sh mixed$(comma)status_reset,$(ECO_STATUS_BAD)/check,status fault of release 1.0)
 	@! grep -q "build failed" $(ECO_STATUS_BAD)/check.log || { echo "the bench did not build"; exit 1; }
-	@grep -q "^FAIL  test=status_reset" $(ECO_STATUS_BAD)/check.log
+	@grep -q "^FAIL  test=mixed,status_reset" $(ECO_STATUS_BAD)/check.log
 
 # The start cells that the ECO removed or moved, with their stages' reasons,
 # as the sign-off configuration lists them under [frozen]

@@ -144,8 +144,12 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 
 # Each new cell starts at the mean place of the placed cells on its nets,
-# three times over so that chains of new cells settle between them.
+# three times over so that chains of new cells settle between them. Cells of
+# the module count alone where a net has any, so that a new register between
+# the TAP and a far source stays by the TAP.
 proc neighbour_centre {inst} {
+    set own_x {}
+    set own_y {}
     set xs {}
     set ys {}
     foreach term [$inst getITerms] {
@@ -159,8 +163,16 @@ proc neighbour_centre {inst} {
                 lassign [$neighbour getLocation] x y
                 lappend xs $x
                 lappend ys $y
+                if {[string match u_tap.* [$neighbour getName]]} {
+                    lappend own_x $x
+                    lappend own_y $y
+                }
             }
         }
+    }
+    if {[llength $own_x]} {
+        set xs $own_x
+        set ys $own_y
     }
     if {![llength $xs]} {
         return {}
@@ -189,10 +201,12 @@ foreach inst $added {
 # ---------------------------------------------------------------------------
 
 # The new tck registers get leaf buffers of their own, eight registers each,
-# hung on the branches that feed the module's present leaves, least loaded
-# first, so that they sit at the same depth of the tree.
-set leaf_master [$db findMaster sg13g2_buf_8]
-set branches {}
+# under a branch buffer of their own that hangs where the module's present
+# branches do, so that they sit at the same depth of the tree and load no
+# present branch.
+set leaf_master   [$db findMaster sg13g2_buf_8]
+set branch_master [$db findMaster sg13g2_buf_16]
+set parent ""
 foreach inst [$block getInsts] {
     if {![string match u_tap.* [$inst getName]]} {
         continue
@@ -206,10 +220,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set branch [[[$leaf getInst] findITerm A] getNet]
-    dict set branches [$branch getName] [llength [$branch getITerms]]
+    set branch_driver [$branch getFirstOutput]
+    if {$branch_driver ne "NULL"} {
+        set parent [[[$branch_driver getInst] findITerm A] getNet]
+        break
+    }
 }
-if {![dict size $branches]} {
-    error "netlist: no tck leaf feeds the module"
+if {$parent eq "" || $parent eq "NULL"} {
+    error "netlist: no tck branch feeds the module"
 }
 
 set pins [lsort -command {apply {{a b} {
@@ -217,32 +235,47 @@ set pins [lsort -command {apply {{a b} {
     lassign [[$b getInst] getLocation] bx by
     expr {$ax == $bx ? $ay - $by : $ax - $bx}
 }}} $new_clock_pins]
-set index 0
-for {set first 0} {$first < [llength $pins]} {incr first 8} {
-    set group [lrange $pins $first [expr {$first + 7}]]
-    set branch [lindex [lsort -stride 2 -index 1 -integer $branches] 0]
-    dict incr branches $branch
 
-    set name clkbuf_eco_${index}_tck
-    set leaf [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block clknet_eco_${index}_tck]
-    $net setSigType CLOCK
-    [$leaf findITerm A] connect [$block findNet $branch]
-    [$leaf findITerm X] connect $net
+proc centre {terms} {
     set xs {}
     set ys {}
-    foreach term $group {
-        $term connect $net
+    foreach term $terms {
         lassign [[$term getInst] getLocation] x y
         lappend xs $x
         lappend ys $y
     }
-    $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set branch_buffer [odb::dbInst_create $block $branch_master clkbuf_eco_branch_tck]
+set branch_net [odb::dbNet_create $block clknet_eco_branch_tck]
+$branch_net setSigType CLOCK
+[$branch_buffer findITerm A] connect $parent
+[$branch_buffer findITerm X] connect $branch_net
+$branch_buffer setLocation {*}[centre $pins]
+$branch_buffer setPlacementStatus PLACED
+lappend added $branch_buffer
+touch $parent
+touch $branch_net
+puts $changes "added clkbuf_eco_branch_tck sg13g2_buf_16 (tck branch of the new leaves, on [$parent getName])"
+
+set index 0
+for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set group [lrange $pins $first [expr {$first + 7}]]
+    set name clkbuf_eco_${index}_tck
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block clknet_eco_${index}_tck]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $branch_net
+    [$leaf findITerm X] connect $net
+    foreach term $group {
+        $term connect $net
+    }
+    $leaf setLocation {*}[centre $group]
     $leaf setPlacementStatus PLACED
     lappend added $leaf
     touch $net
-    touch [$block findNet $branch]
     puts $changes "added $name sg13g2_buf_8 (tck leaf of [llength $group] registers)"
     incr index
 }

@@ -81,7 +81,9 @@ def source(net, cells, found, depth=8):
 
 
 def tcl(name):
-    return "{" + name + "}"
+    """A name as the layout's database holds it, with the brackets of
+    escaped Verilog names escaped, in Tcl braces"""
+    return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
 
 
 def main():
@@ -127,7 +129,9 @@ def main():
 
     def layout_net(net, name, pin):
         if net.startswith(prefix):
-            return net
+            # A net of the new module takes its synthesis name, unless the
+            # layout already has a net of that name.
+            return net if net not in layout_nets else net + "_eco"
         key = source(net, new, new_drivers)
         if key[0] == "gate":
             driver = new_drivers[net][0]
@@ -141,11 +145,15 @@ def main():
         if name in kept and pin in layout[name][1] and pin in old[name][1] \
                 and source(old[name][1][pin], old, old_drivers) == key:
             return layout[name][1][pin]
+        if key[0] == "cell" and key[1] in layout and key[2] in layout[key[1]][1]:
+            return layout[key[1]][1][key[2]]
         candidates = set()
         for old_net in old_by_source.get(key, []):
             for old_name, old_pin in old_nets.get(old_net, []):
                 if old_name.startswith(prefix) and old_name in layout and old_pin in layout[old_name][1]:
-                    candidates.add(layout[old_name][1][old_pin])
+                    found = layout[old_name][1][old_pin]
+                    if not found.startswith(prefix):
+                        candidates.add(found)
         if candidates:
             # New loads go to the least loaded of the nets that carry it.
             chosen = min(sorted(candidates), key=lambda found: loads.get(found, 0))

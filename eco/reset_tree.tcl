@@ -291,14 +291,14 @@ foreach entry $tree_roots {
                 set inst [odb::dbInst_create $block $master $name]
                 $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
                 $inst setPlacementStatus PLACED
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block ${name}_out]
                 [$inst findITerm X] connect $net
                 dict lappend rows $level $name
                 dict set planned $name [list [expr {$x * $dbu}] [expr {$y * $dbu}]]
             }
             load {
                 lassign $words - parent child
-                set net [$block findNet $parent]
+                set net [$block findNet ${parent}_out]
                 if {[dict exists $sink_terms $child]} {
                     [dict get $sink_terms $child] connect $net
                 } else {

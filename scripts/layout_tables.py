@@ -26,15 +26,37 @@ class Failed(Exception):
 # ---------------------------------------------------------------------------
 
 def stripes(wires, layer):
-    """Full lines of a layer: {net: [box]}, vias and short pieces left out."""
+    """Full lines of a layer: {net: [box]}. Pieces of one line, which gaps
+    cut around the tap fingers, count as one line; vias, short pieces and
+    the fingers are left out."""
     lines = {}
     for net in RAILS:
         boxes = [box for on, box, shape in wires.get(net, []) if on == layer and shape == "STRIPE"]
         if not boxes:
             raise Failed(f"{net} has no {layer} line")
-        longest = max(max(b[2] - b[0], b[3] - b[1]) for b in boxes)
-        lines[net] = sorted(b for b in boxes if max(b[2] - b[0], b[3] - b[1]) > longest / 2)
+        along = {}
+        for box in boxes:
+            upright = box[3] - box[1] > box[2] - box[0]
+            key = (upright, box[0], box[2]) if upright else (upright, box[1], box[3])
+            along.setdefault(key, []).append(box)
+        merged = []
+        for (upright, low, high), pieces in along.items():
+            if upright:
+                merged.append([low, min(b[1] for b in pieces), high, max(b[3] for b in pieces)])
+            else:
+                merged.append([min(b[0] for b in pieces), low, max(b[2] for b in pieces), high])
+        longest = max(max(b[2] - b[0], b[3] - b[1]) for b in merged)
+        lines[net] = sorted(b for b in merged if max(b[2] - b[0], b[3] - b[1]) > longest / 2)
     return lines
+
+
+def fingers(wires, net, lines):
+    """TopMetal2 shapes of a net that run across its lines to a die edge"""
+    found = []
+    for on, box, shape in wires.get(net, []):
+        if on == "TopMetal2" and box[3] - box[1] > box[2] - box[0] and box not in lines:
+            found.append(box)
+    return found
 
 
 def spacing(lines, across):
@@ -57,14 +79,7 @@ def on_line(point, boxes):
     return next((b for b in boxes if b[0] <= x <= b[2] and b[1] <= y <= b[3]), None)
 
 
-def nearest_gap(x, tm1):
-    """The free span between neighbouring TopMetal1 lines that holds x, or the nearest one."""
-    every = sorted((box for boxes in tm1.values() for box in boxes), key=lambda b: b[0])
-    gaps = [(a[2], b[0]) for a, b in zip(every, every[1:]) if b[0] > a[2]]
-    return min(gaps, key=lambda gap: 0 if gap[0] <= x <= gap[1] else min(abs(x - gap[0]), abs(x - gap[1])))
-
-
-def tap_rows(config, tm1, tm2, die):
+def tap_rows(config, wires, tm2, die):
     sources = config.get("power", {}).get("sources", {})
     middle = (die[1] + die[3]) / 2
     rows = []
@@ -73,32 +88,27 @@ def tap_rows(config, tm1, tm2, die):
         points = sources.get(net)
         if not points:
             raise Failed(f"the sign-off configuration gives no [power] sources for {net}")
+        own_fingers = fingers(wires, net, tm2[net])
         edges = {"north": 0, "south": 0}
         for layer, x, y in points:
             if layer != "TopMetal2":
                 raise Failed(f"the {net} tap at ({x}, {y}) is on {layer}, not on TopMetal2")
-            line = on_line((x, y), tm2[net])
-            if line is None:
-                raise Failed(f"the {net} tap at ({x}, {y}) lies on no TopMetal2 line of {net}")
             edge = "south" if y < middle else "north"
             edges[edge] += 1
-            if edge == "south":
-                between = [b for b in tm2[other] if b[3] <= line[1] and b[0] <= x <= b[2]]
-                distance = line[1] - die[1]
-            else:
-                between = [b for b in tm2[other] if b[1] >= line[3] and b[0] <= x <= b[2]]
-                distance = die[3] - line[3]
-            if not between:
-                access = f"TopMetal2 from the {edge} edge, {distance:.2f} um in"
-            else:
-                # The chip's own TopMetal1 can pass under the other net's line
-                # in a gap between the block's TopMetal1 lines and rise to the
-                # tap's line through TopVia2.
-                gap = nearest_gap(x, tm1)
-                access = (f"TopMetal1 in the gap x = {gap[0]:.2f} to {gap[1]:.2f}, "
-                          f"then TopVia2 up to the line")
-            rows.append({"net": net, "edge": edge, "x": x, "y": y,
-                         "line": line, "width": round(line[3] - line[1], 3), "access": access})
+            finger = on_line((x, y), own_fingers)
+            if finger is None:
+                raise Failed(f"the {net} tap at ({x}, {y}) lies on no TopMetal2 finger of {net}")
+            if edge == "south" and finger[1] > die[1] or edge == "north" and finger[3] < die[3]:
+                raise Failed(f"the {net} finger at x = {x} does not reach the {edge} edge")
+            reach = finger[3] if edge == "south" else finger[1]
+            line = next((b for b in tm2[net] if b[1] <= reach <= b[3] and b[0] <= x <= b[2]), None)
+            if line is None:
+                raise Failed(f"the {net} finger at x = {x} joins no TopMetal2 line of {net}")
+            crossed = [b for b in tm2[other] if b[1] >= finger[1] and b[3] <= finger[3]]
+            through = "" if not crossed else f", through a gap in the {other} line"
+            rows.append({"net": net, "edge": edge, "x": x, "y": y, "line": line,
+                         "width": round(finger[2] - finger[0], 3),
+                         "access": f"TopMetal2 finger from the {edge} edge to the line{through}"})
         for edge, count in edges.items():
             if count != TAPS_PER_EDGE:
                 raise Failed(f"{net} has {count} taps on the {edge} edge, not {TAPS_PER_EDGE}")
@@ -142,7 +152,7 @@ def taps_text(rows, run):
         f"The taps below are those of the sign-off configuration, on the final layout of {run}.")
     body = [[row["net"], row["edge"], f"{row['x']:.2f}", f"{row['y']:.2f}", f"{row['width']:.2f}",
              f"{row['line'][1]:.2f} to {row['line'][3]:.2f}", row["access"]] for row in rows]
-    lines += table(["Rail", "Edge", "x (um)", "y (um)", "Width (um)", "TopMetal2 line, y (um)",
+    lines += table(["Rail", "Edge", "x (um)", "y (um)", "Finger width (um)", "TopMetal2 line, y (um)",
                     "Reached by"], body)
     return "\n".join(lines) + "\n"
 
@@ -164,7 +174,7 @@ def main():
         if core is None:
             raise Failed(f"{args.def_file} holds fewer than two rows of cells")
         tm1, tm2 = stripes(wires, "TopMetal1"), stripes(wires, "TopMetal2")
-        rows = tap_rows(config, tm1, tm2, die)
+        rows = tap_rows(config, wires, tm2, die)
     except (Unreadable, Failed, OSError, tomllib.TOMLDecodeError) as error:
         print(f"layout_tables: {error}")
         return 1

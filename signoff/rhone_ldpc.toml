@@ -128,6 +128,13 @@ to     = ["u_tap.u_status_sync.meta*"]
 reason = "acknowledge toggle, busy and done levels of the BIST controller"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_core_reset.stable"]
+to     = ["u_tap.u_core_reset_sync.meta"]
+modes  = ["shift", "capture"]
+reason = "in scan mode the core reset comes from the rst_n port through the same gate as the synchronizer's output, and the TAP's synchronizer takes it as in functional use"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset.stable"]
 to     = ["u_tap.u_core_reset_sync.meta"]
