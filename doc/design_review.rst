@@ -139,3 +139,108 @@ names the test that fails on the fault.
      - medium
      - The TAP's registers are reset straight from ``trst_n``; ``tms`` is 1 while ``trst_n`` rises
      - TAP-to-core bench, release with ``tms`` = 1 and Shift-IR at once
+
+3. Release 1.1 ECO
+==================
+
+Release 1.0's hand-off was read as the chip's integration and test teams
+would read it, and the plan of the ECO that mends it was reviewed in turn.
+The building of the ECO found further faults. The following table gives
+them all: F1 to F6 are the faults of the 1.0 hand-off, E1 to E3 the plan
+review's findings, and E4 to E10 what the ECO's building and its checks
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - ``done`` = 1 after a run, then ``rst_n`` falls: a status capture at the first or second ``tck`` edge reads ``done`` = 1, ``pass`` = 0 and no ``fail`` bit, a failed run with no faulty macro; ``busy`` reads 1 for up to 4 ``tck`` cycles after ``rst_n`` rises, after an odd number of requests
+     - high
+     - The TAP synchronizes the core reset, clears its request and result on ``tck`` edges while it sees the reset, and shows a result only after checking it (specification, section 11.2; interface, section 7.2)
+     - Testbench run ``status_reset`` (fails on the 1.0 RTL: ``make status-reset-bad``); run signoff-4
+   * - F2
+     - ``scan_en`` is held by case analysis in every mode, so its 40% budget and its tree to 27,902 scan enable pins are never timed; a tree of 30 ns would pass
+     - high
+     - Shift mode leaves ``scan_en`` free; both edges are timed with hold, and the shift round repairs hold on its tree
+     - Run signoff-4, shift mode at both corners; ``eco/scan_enable_report.tcl`` in the run record
+   * - F3
+     - The inner TopMetal2 line of each edge lies inside the other rail's line, so six taps are reachable only on TopMetal1 and a TopVia2, while the LEF gives them on TopMetal2
+     - high
+     - Every tap is a TopMetal2 finger to the die edge, the inner rail's through a gap in the outer line; LEF pins and sign-off sources at the fingers' ends
+     - ``layout-check-topmetal2`` (fails on a 6 um finger run beside a line); ``check-power-sources``; run signoff-4 (grid, ir)
+   * - F4
+     - ``rst_n`` reaches the core registers in scan mode through repair chains of up to 43 buffers, the worst setup of signoff-3 (capture, slow, +0.279 ns), with no bound on levels, skew or slew
+     - medium
+     - The reset nets' 591 repair buffers are replaced by balanced trees built from the sinks' places, with bounds on fanout, reach, load, levels and slew
+     - ``eco/reset_tree_report.tcl`` in the run record; run signoff-4, capture mode
+   * - F5
+     - The ``clk`` port net reads 0.372 ns of slew at the slow corner against the 0.38 ns limit
+     - medium
+     - A buffer at the ``clk`` pin drives the port's net
+     - ``layout-check-clock-slew`` with every pin at least 38 ps under the limit, every mode and corner
+   * - F6
+     - The final netlist holds 17 buffers that drive nothing
+     - low
+     - The netlist stage removes every buffer and inverter that drives nothing, repeatedly
+     - Change log of stage ``e1_netlist``; the frozen list names each removed cell
+   * - E1
+     - Clearing only the TAP's status synchronizer on a core reset leaves ``start_toggle ^ ack_sync`` at 1, so ``busy`` reads 1 through the whole reset
+     - high
+     - The pending request is masked from the TAP's sight of the reset until the acknowledge agrees with the request again. The plan's fix, clearing the toggle too, was built first and replaced (E11)
+     - Testbench run ``status_reset``, captures during the reset and at the first five edges after it
+   * - E2
+     - An asynchronous clear of the TAP side races the core's clear of ``pass`` and ``fail``, and can land inside a capture of the status bits
+     - medium
+     - The core reset enters ``tck`` through a synchronizer, and every clear is synchronous to ``tck``
+     - Testbench run ``status_reset`` at several phases of ``tck`` against ``clk``; crossing entries of the sign-off
+   * - E3
+     - A ``tck`` register outside the TAP would join a ``clk`` chain and stop the shift
+     - medium
+     - The new registers are inside the TAP, which the scan stage leaves off the chains
+     - Scan shift simulation through all 16 chains of the 1.1 netlist
+   * - E4
+     - ``rst_n`` falls in the ``tck`` period after the TAP sampled ``done`` high: at the next edge the TAP loads ``pass`` and ``fail`` already cleared by the reset and shows ``done`` = 1, ``pass`` = 0, no ``fail`` bit, the 1.0 fault again
+     - high
+     - The result is shown only two edges after the load, once ``done`` sampled at the load edge has passed the synchronizer still high; otherwise it is cleared
+     - Testbench run ``status_reset``, resets placed in the edges after ``done`` rises
+   * - E5
+     - With the result checked before it shows, the status reads all 0 for a few edges between the end of a run and its result, which a program polling ``busy`` takes for a run that did not finish
+     - medium
+     - A run that the TAP has seen pending or in progress reads ``busy`` = 1 until its result is shown
+     - Testbench runs ``bist`` and ``status_reset``
+   * - E6
+     - ``rst_n`` shorter than a ``tck`` cycle with ``tck`` running: no ``tck`` edge sees the reset, but one can see the core's acknowledge cleared, so ``busy`` reads 1 for a few edges with no run pending
+     - medium
+     - The minimum length of ``rst_n`` is 4 ``clk`` cycles and, while ``tck`` runs, 3 ``tck`` cycles (interface, section 2), so that the TAP always sees the reset
+     - Testbench run ``status_reset`` at the minimum length
+   * - E7
+     - The 1.0 constraints bound only the old crossings into the TAP, so the new synchronizer and result registers are timed as ``clk`` to ``tck`` paths (synthesis read ``tck`` missed by 1.71 ns)
+     - medium
+     - The 1.1 constraints bound the core reset and ``pass`` and ``fail`` into the TAP by one ``clk`` period, as the other crossings
+     - Synthesis log (no SDC warning); run signoff-4 (exceptions, crossings)
+   * - E8
+     - Two syntheses number their top-level nets afresh: a patch matched by net name connects the TAP's new core reset synchronizer to an unrelated net of the input unit
+     - high
+     - The netlist patch finds each boundary net through its source: the register, port or gate function that drives it
+     - Equivalence of the final netlist with the 1.1 RTL (``make equiv`` and the sign-off's equiv)
+   * - E9
+     - The timing round of release 1.0 extracts its input first, and refuses a layout whose changed nets are unrouted or whose new cells sit under other nets' wires (RCX-0577)
+     - medium
+     - A routing stage of the ECO routes the changed nets and repairs antennas before the timing rounds
+     - ``make eco-gds`` in continuous integration
+   * - E10
+     - A new cell and its output net given one name: the sign-off's netlist reader stops on the final netlist, and every check that reads it fails to run
+     - medium
+     - New nets take names of their own (``clknet_port_clk``, ``<buffer>_out``)
+     - Run signoff-4
+   * - E11
+     - The request toggle cleared when the TAP sees the core reset: with ``tck`` stopped after the first edge of the reset, the clear comes after the core has left reset, copied the old level and armed, so the toggle's change starts a BIST run
+     - high
+     - The toggle is never cleared by the core reset; the pending request is masked until the core's acknowledge agrees with it again
+     - Clock-stop unit bench, resets with ``tck`` stopped one edge after the fall (``busy`` at the 31st edge after the rise before the fix)

@@ -86,8 +86,7 @@ Reset           Minimum length            Effect when asserted alone
                 3 cycles of ``tck``       Codewords in flight are lost and ``dec_valid`` falls. A BIST run
                 while ``tck`` runs        in progress is aborted. ``sym_ready`` stays low until the ring has
                                           resent its configuration (section 6.3). The ring keeps running. The
-                                          TAP keeps running and clears its BIST status and request
-                                          (section 7.2).
+                                          TAP keeps running and clears its BIST status (section 7.2).
 ``ring_rst_n``  4 cycles of ``ring_clk``  Returns the ring's shift and update registers to their defaults.
                                           A transfer that it cuts reaches the core whole or not at all. After
                                           release the ring sends the defaults to the core, where they take
@@ -451,8 +450,8 @@ and it reads the status as it was after the edge before.
 ``rst_n`` reaches the TAP through a two-stage synchronizer on ``tck``. The
 following table gives what captures read after ``rst_n`` falls, with edges
 of ``tck`` counted from the fall. ``rst_n`` must be held for at least three
-cycles of ``tck`` while ``tck`` runs (section 2), so that the TAP clears its
-request while the core is still in reset.
+cycles of ``tck`` while ``tck`` runs (section 2), so that the TAP sees the
+reset.
 
 ==================  ==============================================================
 Capture edge        Status read
@@ -462,9 +461,11 @@ Capture edge        Status read
 4th and later       0, until a run is requested after ``rst_n`` rises
 ==================  ==============================================================
 
-From the third edge the TAP's request is cleared and ``BIST_START`` is
-ignored until the TAP has seen the core leave reset (section 7.4). No request
-is then pending, so ``busy`` reads 0 after the reset until a run is requested.
+The TAP keeps its request, whose level the core copies again after the
+reset without starting a run. While the TAP sees the reset, and after it
+until the core's acknowledge agrees with the request again, the request does
+not count as pending, so ``busy`` reads 0 after the reset until a run is
+requested.
 
 7.3 Macro numbering
 -------------------
@@ -533,9 +534,8 @@ Case                                         Outcome
 ``rst_n`` during a run                       The run stops at once with the core reset, and ``dec_valid``
                                              falls. After the reset no run starts until ``BIST_START`` is
                                              updated again.
-``BIST_START`` during ``rst_n``              Ignored, and also when updated at the first two rising edges
-                                             of ``tck`` after ``rst_n`` rises. At the third edge it is taken
-                                             or ignored, and from the fourth edge on it starts a run.
+``BIST_START`` during ``rst_n``              Ignored, and also when updated up to 8 cycles of ``clk`` after
+                                             ``rst_n`` rises, with ``busy`` at 0.
 A reset of any domain                        Never starts a run, whatever number of runs came before
 ===========================================  ===============================================================
 

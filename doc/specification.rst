@@ -463,13 +463,12 @@ No reset can therefore look like a request, in any of the orderings below.
 They are given with the toggle and its copy at 1 after an odd number of
 runs, and hold after an even number too.
 
-- ``rst_n`` alone. The synchronizer, its copy and the acknowledge clear to 0.
-  With ``tck`` running, the TAP sees the reset at the second ``tck`` edge and
-  clears the toggle at the third, while the core is still in reset, so all
-  of them agree at 0 after the release. With ``tck`` stopped the toggle stays
-  at 1: the synchronizer holds 1 two cycles after the release, the copy
-  takes it in the third, and the compare starts in the fifth, so no change
-  is seen either way.
+- ``rst_n`` alone. The synchronizer, its copy and the acknowledge clear to 0
+  while the toggle stays at 1. The synchronizer holds 1 two cycles after the
+  release, the copy takes it in the third, and the compare starts in the
+  fifth, so no change is seen. The TAP does not count the toggle as pending
+  from the time it sees the reset until the acknowledge agrees with it
+  again, so ``busy`` does not read 1 meanwhile.
 - ``trst_n`` alone, at its minimum of 4 ``tck`` cycles (200 ns, 31 ``clk``
   cycles). The toggle falls at once and reaches the copy within 4 cycles,
   while the compare is gated for the whole pulse and for 6 cycles after it.
@@ -627,6 +626,20 @@ Memory slot schedule              A tracker that reads the variance memory in it
                                   99")
 ================================  =========================================================================
 
+Release 1.1 adds the test ``status_reset``, which runs after ``mixed`` in one
+run so that the bench keeps twelve runs. It finishes BIST runs with and
+without stuck bits, and pulses ``rst_n`` at the minimum length and longer,
+with ``tck`` edges in each quarter of the ``clk`` period and the reset at
+several offsets from a ``tck`` edge. It captures the status during each
+reset and at each of the first five ``tck`` edges after its fall and after
+its rise, after a finished run, with no run since and during a run, and
+fails on any status that no run produced, ``busy`` included, and on any
+capture that section 7.2 of the interface does not allow. On the release
+1.0 RTL it fails (``make status-reset-bad``): a capture at the first edge
+after the fall reads ``done`` = 1, ``pass`` = 0 and no ``fail`` bit, and
+``busy`` reads 1 with no run pending. The clock-stop unit bench checks the
+same rule with ``tck`` stopped around the reset.
+
 The checks of BIST entry (``sym_ready``, the word on offer, the cut status
 word, and the run's bound with ``dec_ready`` held low or inside an 8PSK
 codeword), of the TAP from the first TCK edge after ``trst_n``, and of
@@ -772,9 +785,22 @@ Target                       Judged                            Limit            
                              against the block's own timing    block's timing            ``setup_falling`` ("the model has no
                              of them. The asynchronous resets                            setup of tms against the rise of tck")
                              are left out.
+``eco-base``                 Release 1.0's final DEF, rebuilt  Its SHA-256 equal to      The first megabyte of the final DEF
+                             from the 1.0 RTL, constraints     the one of run signoff-3  (the sums differ). Exited with 1.
+                             and flow, before any ECO stage
+``eco-route-check``          The 1.1 final DEF, DRC report     As ``route-check``        As ``route-check``, which runs the
+                             and corners table                                           same script
+``frozen-except-check``      The start cells that the ECO      The committed list equal  The committed list with its first
+                             removed or moved, from the two    to the layout's, line     reason line deleted. Exited with 1.
+                             final DEFs and the stages' logs,  for line
+                             against the sign-off
+                             configuration's ``[frozen]``
+                             list
 ===========================  ================================  ========================  ======================================
 
-The targets ``layout-check-clock-slew-bad``, ``scan-shift-bad`` and
+The target ``status-reset-bad`` runs the bench's status run on the release
+1.0 RTL and passes only when that run fails (section 8.1). The targets
+``layout-check-clock-slew-bad``, ``scan-shift-bad`` and
 ``four-state-bad`` run three of the checks on a copy with a fault put in, and
 pass only when the check reports it. The faults are the buffer of the
 slowest tree net made ``sg13g2_buf_1``, two scan links swapped in the final
@@ -986,6 +1012,8 @@ Stage               Change
 ``e3_reset``        The reset nets' repair buffers are removed and a tree is built
 ``e4_taps``         The inner supply taps move and get TopMetal2 fingers to the die edge
 ``e5_route``        The changed nets are routed, fill is placed and antennas are repaired
+``e6_electrical``   Slew and capacitance are repaired to 10% inside their limits on extracted
+                    wires, and what changed is routed again
 ``9_eco`` to        The timing rounds of release 1.0, with the 1.1 constraints of the functional,
 ``11_eco_shift``    capture and shift modes
 ``final``           Checks, netlist and parasitics, as in release 1.0
@@ -1002,8 +1030,11 @@ committed list differs from the layout's.
 ----------------
 
 The TAP takes the core reset through a two-stage synchronizer on ``tck``.
-While it sees the reset, it clears its BIST request, so that the request
-and the core's acknowledge both read 0, and it clears its result. It samples
+While it sees the reset it clears its result, and it does not count its BIST
+request as pending from then until the core's acknowledge, which the reset
+clears and the core then copies from the request again, agrees with it. The
+request itself is left as it is, because a change of it after the core has
+copied its level would start a run. It samples
 ``pass`` and ``fail`` into result registers at the first edge with the
 synchronized ``done`` high, and shows the result two edges later, once
 ``done`` sampled at that load edge has come through the synchronizer still

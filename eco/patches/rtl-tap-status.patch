@@ -9,7 +9,7 @@ diff -ruN a/rtl/jtag_tap.sv b/rtl/jtag_tap.sv
    input  logic                             tms,
    input  logic                             tdi,
    output logic                             tdo,
-@@ -56,6 +57,16 @@
+@@ -56,6 +57,17 @@
    logic        busy_sync;
    logic        done_sync;
    logic        pending;
@@ -22,11 +22,12 @@ diff -ruN a/rtl/jtag_tap.sv b/rtl/jtag_tap.sv
 +  logic        result_pass;
 +  logic [NUM_MACROS-1:0] result_fail;
 +  logic        run_seen;
++  logic        ack_waiting;
 +  logic        busy;
    logic [STATUS_BITS-1:0] status_word;
  
    // ==========================================================================
-@@ -129,10 +140,63 @@
+@@ -129,10 +141,75 @@
      .q     ({ack_sync, busy_sync, done_sync})
    );
  
@@ -86,15 +87,27 @@ diff -ruN a/rtl/jtag_tap.sv b/rtl/jtag_tap.sv
 +    end
 +  end
 +
-+  // The core clears its acknowledge in reset, and the request is cleared
-+  // with it below, so no request is pending while the core reset is seen.
-+  assign pending     = (start_toggle ^ ack_sync) & core_run;
++  // The core clears its acknowledge in reset and copies the request's level
++  // again after it. The request is left as it is, since a change after the
++  // core has copied it would start a run, and counts as pending only once
++  // the acknowledge agrees with it again after the reset.
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      ack_waiting <= 1'b0;
++    end else if (!core_run) begin
++      ack_waiting <= 1'b1;
++    end else if (ack_sync == start_toggle) begin
++      ack_waiting <= 1'b0;
++    end
++  end
++
++  assign pending     = (start_toggle ^ ack_sync) & core_run & ~ack_waiting;
 +  assign busy        = ~result_valid & (busy_sync | pending | (run_seen & done_sync));
 +  assign status_word = {result_fail & {NUM_MACROS{result_valid}}, result_pass & result_valid, result_valid, busy};
  
    // ==========================================================================
    // Data registers
-@@ -160,14 +224,14 @@
+@@ -160,14 +237,12 @@
            endcase
          end
  
@@ -107,9 +120,7 @@ diff -ruN a/rtl/jtag_tap.sv b/rtl/jtag_tap.sv
          default: ;
        endcase
 +
-+      if (!core_run) begin
-+        start_toggle <= 1'b0;
-+      end else if (start_request) begin
++      if (start_request) begin
 +        start_toggle <= ~start_toggle;
 +      end
      end

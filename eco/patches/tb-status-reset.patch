@@ -68,16 +68,61 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
      rst_n = 1'b1;
    endtask
  
-@@ -1305,7 +1314,7 @@
-     fork
-       begin
-         assert_core_reset();
+@@ -1298,27 +1307,39 @@
+   endtask
+ 
+   // All three at once, each at its minimum length
++  // The releases come in the order of their lengths. The simulator's split
++  // of long processes loses a fork's join here, so there is no fork.
+   task automatic pulse_all_resets();
++    real lengths [3];
++    real elapsed;
++    real next;
+     abort_symbols();
+     cut_all();
+     bist_window = 1'b0;
+-    fork
+-      begin
+-        assert_core_reset();
 -        #(4.0 * clk_period);
-+        #(core_reset_length());
++    assert_core_reset();
++    assert_ring_reset();
++    assert_tap_reset();
++    lengths[0] = core_reset_length();
++    lengths[1] = 4.0 * ring_period;
++    lengths[2] = 4.0 * tck_period;
++    elapsed    = 0.0;
++    while (rst_n !== 1'b1 || ring_rst_n !== 1'b1 || trst_n !== 1'b1) begin
++      next = 1.0e9;
++      if (rst_n !== 1'b1 && lengths[0] < next)
++        next = lengths[0];
++      if (ring_rst_n !== 1'b1 && lengths[1] < next)
++        next = lengths[1];
++      if (trst_n !== 1'b1 && lengths[2] < next)
++        next = lengths[2];
++      #(next - elapsed);
++      elapsed = next;
++      if (lengths[0] <= elapsed)
          rst_n = 1'b1;
-       end
-       begin
-@@ -2004,18 +2013,13 @@
+-      end
+-      begin
+-        assert_ring_reset();
+-        #(4.0 * ring_period);
++      if (lengths[1] <= elapsed)
+         ring_rst_n = 1'b1;
+-      end
+-      begin
+-        assert_tap_reset();
+-        #(4.0 * tck_period);
++      if (lengths[2] <= elapsed)
+         trst_n = 1'b1;
+-      end
+-    join
++    end
+     ring_value = CFG_DEFAULT;
+   endtask
+ 
+@@ -2004,18 +2025,13 @@
      check_bist_result(status, label);
    endtask
  
@@ -98,7 +143,7 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
        check(value[0] === 1'b0,
              $sformatf("BIST busy %0d cycles after %s", dr_capture_cycle - since, label));
        if (done_expected)
-@@ -2140,7 +2144,7 @@
+@@ -2140,7 +2156,7 @@
      abort_symbols();
      cut_all();
      bist_window = 1'b0;
@@ -107,7 +152,7 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
      rst_n = 1'b1;
    endtask
  
-@@ -2354,6 +2358,299 @@
+@@ -2354,6 +2370,299 @@
    endtask
  
    // ==========================================================================
@@ -243,7 +288,7 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
 +  bit     trial_reset_done;
 +  event   trial_reset_start;
 +
-+  initial forever begin
++  always begin
 +    @(trial_reset_start);
 +    wait_tck_edge(trial_fall_tck);
 +    check(int'($floor(4.0 * clk_phase_at($realtime))) == trial_quarter,
@@ -407,7 +452,7 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
    // Main
    // ==========================================================================
  
-@@ -2439,6 +2736,15 @@
+@@ -2439,6 +2748,15 @@
      bist_request_leave = 0;
      bist_window_start = 0;
      bist_window_end   = 0;
@@ -423,7 +468,7 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
  
      // Options
      if (!$value$plusargs("test=%s", test_name))
-@@ -2473,21 +2779,38 @@
+@@ -2473,21 +2791,38 @@
      tap_step(1'b1, 1'b0);
      tap_reset();
  
@@ -477,6 +522,144 @@ diff -ruN a/tb/rhone_ldpc_tb.sv b/tb/rhone_ldpc_tb.sv
  
      // Nothing more may come out
      wait_cycles(300);
+diff -ruN a/tests/unit/clock_stop_tb.sv b/tests/unit/clock_stop_tb.sv
+--- a/tests/unit/clock_stop_tb.sv
++++ b/tests/unit/clock_stop_tb.sv
+@@ -9,7 +9,7 @@
+   import rhone_pkg::*;
+ 
+   parameter int NUM_ENGINES       = 2;
+-  parameter int STATUS_VALID_EDGE = 3;
++  parameter int STATUS_VALID_EDGE = 4;
+ 
+   localparam logic [31:0] IDCODE         = 32'h5A3C_0F01;
+   localparam logic [3:0]  IR_BIST_START  = 4'b0100;
+@@ -21,6 +21,7 @@
+   localparam logic [25:0] STATUS_DONE    = 26'b010;
+   localparam int          FAULT_MACRO    = 2;
+   localparam realtime     CLK_PERIOD     = 6.43;
++  localparam realtime     TCK_PERIOD     = 50.0;
+ 
+   logic        clk          = 1'b0;
+   logic        tck          = 1'b0;
+@@ -53,7 +54,7 @@
+   int errors = 0;
+ 
+   always #3.215 clk = ~clk;
+-  always #25 if (tck_running) tck = ~tck;
++  always #(TCK_PERIOD / 2) if (tck_running) tck = ~tck;
+   always #20 if (ring_running) ring_clk = ~ring_clk;
+ 
+   rhone_ldpc #(
+@@ -338,8 +339,9 @@
+   // Status captures after rst_n
+   // ==========================================================================
+ 
+-  realtime reset_fall_time;
+-  realtime reset_rise_time;
++  realtime     reset_fall_time;
++  realtime     reset_rise_time;
++  logic [25:0] result_before;
+   int      reset_captures [int];
+   int      stale_captures [int];
+ 
+@@ -360,6 +362,7 @@
+     shift_dr(STATUS_BITS, 64'd0, captured);
+     check(captured[STATUS_BITS-1:0] == expected,
+           $sformatf("status before rst_n %h, expected %h", captured[STATUS_BITS-1:0], expected));
++    result_before = expected;
+   endtask
+ 
+   // Steps to the capture edge: one from Capture-DR, two from Select-DR-Scan,
+@@ -372,15 +375,12 @@
+     capture_dr();
+   endtask
+ 
+-  // Until the edge STATUS_VALID_EDGE after rst_n fell, a capture can still
+-  // show the done of the last run, with pass and fail already cleared. From
+-  // that edge on it reads neither done nor pass, and from the fifth edge
+-  // after rst_n rose busy reads 0 as well.
++  // Until the edge STATUS_VALID_EDGE after rst_n fell, a capture reads the
++  // last run's result in full or 0, and from that edge on 0. No run is
++  // pending or in progress, so busy reads 0 throughout.
+   task automatic check_reset_capture(input logic [25:0] status, input int expected_edge, input string where);
+     int after_fall;
+-    int after_rise;
+     after_fall = tck_edges_between(reset_fall_time, capture_time);
+-    after_rise = tck_edges_between(reset_rise_time, capture_time);
+     if (expected_edge > 0) begin
+       check(after_fall == expected_edge,
+             $sformatf("%s: capture at edge %0d after rst_n fell, expected %0d", where, after_fall, expected_edge));
+@@ -390,20 +390,16 @@
+       stale_captures[after_fall] = 0;
+     end
+     reset_captures[after_fall]++;
+-    if (status[25:1] != '0) begin
++    if (status == result_before) begin
+       stale_captures[after_fall]++;
+     end
+     if (after_fall >= STATUS_VALID_EDGE) begin
+-      check(status[25:1] == '0,
+-            $sformatf("%s: capture at edge %0d after rst_n fell reads %h, expected neither done nor pass",
+-                      where, after_fall, status));
++      check(status == '0,
++            $sformatf("%s: capture at edge %0d after rst_n fell reads %h, expected 0", where, after_fall, status));
+     end else begin
+-      check(status[25:1] == '0 || status[25:1] == STATUS_DONE[25:1],
+-            $sformatf("%s: capture at edge %0d after rst_n fell reads %h, expected at most done",
+-                      where, after_fall, status));
+-    end
+-    if (after_rise >= 5) begin
+-      check(!status[0], $sformatf("%s: busy at edge %0d after rst_n rose", where, after_rise));
++      check(status == '0 || status == result_before,
++            $sformatf("%s: capture at edge %0d after rst_n fell reads %h, expected 0 or the result %h",
++                      where, after_fall, status, result_before));
+     end
+   endtask
+ 
+@@ -632,15 +628,13 @@
+       capture_dr();
+       shift_bits(0, STATUS_BITS, STATUS_BITS, 64'd0, captured);
+       $display("stopped in state %0d before a capture: status %h", stop_state, captured[STATUS_BITS-1:0]);
+-      if (stop_state == 0) begin
+-        check(captured[STATUS_BITS-1:0] == STATUS_PASSED, "stopped in Run-Test/Idle: capture shows the result");
+-      end else begin
+-        check(captured[STATUS_BITS-1:0] == STATUS_BUSY,
+-              $sformatf("stopped in state %0d: capture shows the run in progress", stop_state));
+-        shift_dr(STATUS_BITS, 64'd0, captured);
+-        check(captured[STATUS_BITS-1:0] == STATUS_PASSED,
+-              $sformatf("stopped in state %0d: next capture shows the result", stop_state));
+-      end
++      // The result shows from the sixth edge after the restart, so every
++      // capture here, at most three edges after it, still reads busy.
++      check(captured[STATUS_BITS-1:0] == STATUS_BUSY,
++            $sformatf("stopped in state %0d: capture shows the run in progress", stop_state));
++      shift_dr(STATUS_BITS, 64'd0, captured);
++      check(captured[STATUS_BITS-1:0] == STATUS_PASSED,
++            $sformatf("stopped in state %0d: next capture shows the result", stop_state));
+     end
+ 
+     // trst_n with tck stopped during a run, released with tms low: the run
+@@ -676,7 +670,7 @@
+     offsets = '{0.0, 0.01, 1.0, 6.43, 12.5, 24.99, 25.0, 25.01, 31.0, 37.5, 45.0, 49.0, 49.99};
+     for (int lead = 1; lead <= 4; lead++) begin
+       foreach (offsets[index]) begin
+-        reset_before_capture(lead, offsets[index], index % 2 ? 300.0 : 4 * CLK_PERIOD + 0.5, 1'((index + lead) % 2));
++        reset_before_capture(lead, offsets[index], index % 2 ? 300.0 : 3 * TCK_PERIOD + 0.5, 1'((index + lead) % 2));
+       end
+     end
+ 
+@@ -693,8 +687,8 @@
+       $display("status after rst_n: %0d captures at edge %0d after the fall, %0d with done set",
+                reset_captures[edge_number], edge_number, stale_captures[edge_number]);
+     end
+-    check(stale_captures.exists(1) && stale_captures[1] > 0 && stale_captures.exists(2) && stale_captures[2] > 0,
+-          "stale done seen at the first and the second edge after rst_n fell");
++    check(stale_captures.exists(1) && stale_captures[1] > 0 && stale_captures.exists(3) && stale_captures[3] > 0,
++          "the last result seen at the first and the third edge after rst_n fell");
+ 
+     if (errors == 0) begin
+       $display("PASS clock_stop_tb");
 diff -ruN a/tests/unit/tap_bist_tb.sv b/tests/unit/tap_bist_tb.sv
 --- a/tests/unit/tap_bist_tb.sv
 +++ b/tests/unit/tap_bist_tb.sv
