@@ -568,37 +568,39 @@ Each check was seen to fail once. The plusarg ``+inject=NAME`` makes the
 testbench commit one fault of its own, and the runs that the following
 table names then fail.
 
-=============  ===============================================================  =========================
-Name           Fault                                                            Runs that fail
-=============  ===============================================================  =========================
-``word``       One bit of an expected data word is inverted                     All but bist_abort and
-                                                                                reset_sweep
-``idcode``     One bit of the expected IDCODE is inverted                       bist, bist_abort, resets
-``ircapture``  The instruction register is expected to capture 0010             bist, bist_abort, resets,
-                                                                                reset_sweep
-``bypass``     The bypass register is expected to shift out a 1                 bist
-``readback``   One bit of the expected ring read-back is inverted               ring, resets
-``probe``      A probe burst expects one iteration more                         ring, resets, reset_sweep
-``lone``       A lone codeword's first word is expected one cycle later         ring, resets, reset_sweep
-``bist``       The pass bit of a BIST run is expected inverted                  bist
-``bistlong``   The BIST run is bound to the march alone (10,240 cycles)         bist
-``fault``      The fail bit of macro 0 is expected inverted                     bist, bist_abort, resets
-``cutword``    The status word of a cut codeword is expected with bit 0 set     bist_abort
-``nocut``      The slot that a BIST request takes from ``sym_ready`` is not     bist_abort
-               looked for
-``aim``        A swept burst's first codeword start is taken one cycle late     bist_abort
-``sweep``      The swept BIST requests are aimed 40 cycles early                bist_abort
-``hold``       A timed BIST request is aimed past the cycle it can be held for  bist_abort
-``ringmix``    One bit of a ring-cut case's expected word is inverted           reset_sweep
-``silentcrc``  A burst without signal is expected to pass its CRC               impulse
-``stall``      ``dec_ready`` stays high where the input must be held back       backpressure
-``throttle``   ``dec_ready`` stays low in the sustained workload                workload
-``gap``        The testbench lets a burst end before the ring sends the next    window
-               window
-``nofile``     A case is read under a name that has no file                     bist, bist_abort, resets,
-                                                                                ring
-``watchdog``   The watchdog expires after 20 us                                 All
-=============  ===============================================================  =========================
+==============  ===============================================================  =========================
+Name            Fault                                                            Runs that fail
+==============  ===============================================================  =========================
+``word``        One bit of an expected data word is inverted                     All but bist_abort and
+                                                                                 reset_sweep
+``idcode``      One bit of the expected IDCODE is inverted                       bist, bist_abort, resets
+``ircapture``   The instruction register is expected to capture 0010             bist, bist_abort, resets,
+                                                                                 reset_sweep
+``bypass``      The bypass register is expected to shift out a 1                 bist
+``readback``    One bit of the expected ring read-back is inverted               ring, resets
+``probe``       A probe burst expects one iteration more                         ring, resets, reset_sweep
+``lone``        A lone codeword's first word is expected one cycle later         ring, resets, reset_sweep
+``bist``        The pass bit of a BIST run is expected inverted                  bist
+``bistlong``    The BIST run is bound to the march alone (10,240 cycles)         bist
+``fault``       The fail bit of macro 0 is expected inverted                     bist, bist_abort, resets
+``cutword``     The status word of a cut codeword is expected with bit 0 set     bist_abort
+``nocut``       The slot that a BIST request takes from ``sym_ready`` is not     bist_abort
+                looked for
+``aim``         A swept burst's first codeword start is taken one cycle late     bist_abort
+``sweep``       The swept BIST requests are aimed 40 cycles early                bist_abort
+``hold``        A timed BIST request is aimed past the cycle it can be held for  bist_abort
+``ringmix``     One bit of a ring-cut case's expected word is inverted           reset_sweep
+``silentcrc``   A burst without signal is expected to pass its CRC               impulse
+``stall``       ``dec_ready`` stays high where the input must be held back       backpressure
+``throttle``    ``dec_ready`` stays low in the sustained workload                workload
+``gap``         The testbench lets a burst end before the ring sends the next    window
+                window
+``nofile``      A case is read under a name that has no file                     bist, bist_abort, resets,
+                                                                                 ring
+``statusedge``  The status rule of the fourth edge after a core reset is         mixed,status_reset
+                applied from the third
+``watchdog``    The watchdog expires after 20 us                                 All
+==============  ===============================================================  =========================
 
 The other checks were seen to fail against copies of the case files or of
 the RTL with one fault, as the following table gives.

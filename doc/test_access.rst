@@ -203,16 +203,18 @@ and read as follows.
 4. ``BIST_STATUS`` is loaded and its 26 bits are shifted out. ``done`` is
    set and has crossed to the TAP's synchronizer within 10,271 ``clk``
    periods (66.04 us), which end before the 1321st rising edge of ``tck``
-   at 20 MHz. The synchronizer's two stages add two edges, so a capture at
-   the 1323rd rising edge after the request edge or later reads the
-   result. A program can also poll, because ``busy`` reads 1 until the run
-   has ended.
+   at 20 MHz. The result shows to captures from the sixth rising edge
+   after ``done`` rises (interface document, section 7.2), so a capture at
+   the 1326th rising edge after the request edge or later reads it. A
+   program can also poll, because ``busy`` reads 1 until the result is
+   shown.
 5. The macros pass when the register reads 6, which is ``busy`` 0, ``done``
    1, ``pass`` 1 and no ``fail`` bit. A failing macro ``k`` clears ``pass`` and
    sets bit ``k + 3``, numbered as in the interface document, section 7.3.
 
-A status capture within two ``tck`` edges after ``rst_n`` falls must be
-discarded (interface document, section 7.2). What a run does to traffic,
+A status capture reads a finished run's whole result, a run pending or in
+progress as ``busy`` alone, or 0, also around a core reset (interface
+document, section 7.2). What a run does to traffic,
 and how ``trst_n`` and ``rst_n`` abort it, is given in section 7.4 of the
 interface document.
 
@@ -286,8 +288,9 @@ shifted a random stream through all 16 chains of that layout's final
 netlist and measured each at the length in the table.
 
 The following are not checked. No ATPG run has made patterns, so fault
-coverage and the masks of section 1.4 are unmeasured. The change of
-``scan_en`` between shift and capture is not timed. The windows of
+coverage and the masks of section 1.4 are unmeasured. Shift mode times
+both edges of ``scan_en`` against ``clk`` from the scan ports' budget, with
+hold, to every scan enable pin (specification, section 11.3). The windows of
 sections 1.3 and 2.1 hold only where the sign-off passes the layout in
 the shift and func modes, which run signoff-3 did for this layout, and
 they rest on the flow's mean clock arrival, while the
