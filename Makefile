@@ -198,3 +198,13 @@ scan-picture: $(FLOW_PLACED_DEF)
 	$(PYTHON) flow/scan_map.py --registers $(FLOW_BUILD)/scan_registers.txt \
 	    --chains $(FLOW_BUILD)/scan_chains.tcl --plan $(FLOW_BUILD)/floorplan_plan.json \
 	    --png $(FLOW_BUILD)/scan_chains.png
+
+# Pictures of the release layout, whole and small, for runs/
+.PHONY: release-pictures
+release-pictures: $(ECO_FINAL_DEF)
+	for width in 700 320; do \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(ECO_FINAL_DEF) \
+	      PICTURE_PNG=$(CURDIR)/$(ECO_BUILD)/layout_$$width.png PICTURE_WIDTH=$$width \
+	      $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	      > $(ECO_BUILD)/picture_$$width.log 2>&1 || { tail -30 $(ECO_BUILD)/picture_$$width.log; exit 1; }; \
+	done

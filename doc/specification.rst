@@ -994,7 +994,10 @@ Unloaded buffers                The 17 buffers that drove nothing are removed.
 The RTL, constraints and flow of release 1.0 stay in the repository as
 released, and ``make`` rebuilds the 1.0 layout from them in ``build/flow``.
 Its final DEF must equal the one of run signoff-3 byte for byte, which make
-checks by its SHA-256 before any ECO stage runs. The floorplan also reads
+checks by its SHA-256 before any ECO stage runs. From a clean checkout the
+base took 12 minutes to its GDS with eight router threads (``make gds``,
+11 min 54 s), and the ECO stages with their synthesis, timing rounds and
+GDS about 5 minutes more (``make eco-gds``, 4 min 16 s to 5 min 7 s). The floorplan also reads
 the interface's pin table, which release 1.1 leaves as it was. The RTL and
 bench changes of release 1.1 are patches in ``eco/patches``, which make
 applies to a copy of ``rtl``, ``tb`` and ``tests`` in ``build/eco/src``. The

@@ -462,8 +462,12 @@ foreach entry $tree_rows {
 # ---------------------------------------------------------------------------
 
 proc load_slew {name} {
+    set pins [get_pins -of_objects [get_nets ${name}_out] -filter "direction == input"]
+    if {![llength $pins]} {
+        error "reset tree: buffer $name drives no load"
+    }
     set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    foreach pin $pins {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
