@@ -197,14 +197,38 @@ foreach inst $added {
 }
 
 # ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+
+global_connect
+set new_names {}
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ---------------------------------------------------------------------------
 # Clock leaves of the new registers
 # ---------------------------------------------------------------------------
 
-# The new tck registers get leaf buffers of their own, eight registers each,
-# under a branch buffer of their own that hangs where the module's present
-# branches do, so that they sit at the same depth of the tree and load no
-# present branch.
-set leaf_master   [$db findMaster sg13g2_buf_8]
+# Once the new registers are legal, they get leaf buffers of their own,
+# eight nearby registers each, under a branch buffer of their own that hangs
+# where the module's present branches do, so that they sit at the same depth
+# of the tree and load no present branch. Leaves of sg13g2_buf_8 on the first
+# places read 154 ps of slew at the typical corner, over the sign-off's
+# 150 ps.
+set leaf_master   [$db findMaster sg13g2_buf_16]
 set branch_master [$db findMaster sg13g2_buf_16]
 set parent ""
 foreach inst [$block getInsts] {
@@ -230,11 +254,28 @@ if {$parent eq "" || $parent eq "NULL"} {
     error "netlist: no tck branch feeds the module"
 }
 
-set pins [lsort -command {apply {{a b} {
-    lassign [[$a getInst] getLocation] ax ay
-    lassign [[$b getInst] getLocation] bx by
+# Leaves take the nearest eight registers in turn, from the westmost left.
+proc place_of {term} {
+    return [[$term getInst] getLocation]
+}
+set remaining [lsort -command {apply {{a b} {
+    lassign [place_of $a] ax ay
+    lassign [place_of $b] bx by
     expr {$ax == $bx ? $ay - $by : $ax - $bx}
 }}} $new_clock_pins]
+set groups {}
+while {[llength $remaining]} {
+    lassign [place_of [lindex $remaining 0]] seed_x seed_y
+    set ranked {}
+    foreach term $remaining {
+        lassign [place_of $term] x y
+        lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $term]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    lappend groups [lmap entry [lrange $ranked 0 7] {lindex $entry 1}]
+    set remaining [lmap entry [lrange $ranked 8 end] {lindex $entry 1}]
+}
+set pins [concat {*}$groups]
 
 proc centre {terms} {
     set xs {}
@@ -261,8 +302,7 @@ touch $branch_net
 puts $changes "added clkbuf_eco_branch_tck sg13g2_buf_16 (tck branch of the new leaves, on [$parent getName])"
 
 set index 0
-for {set first 0} {$first < [llength $pins]} {incr first 8} {
-    set group [lrange $pins $first [expr {$first + 7}]]
+foreach group $groups {
     set name clkbuf_eco_${index}_tck
     set leaf [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block clknet_eco_${index}_tck]
@@ -276,22 +316,20 @@ for {set first 0} {$first < [llength $pins]} {incr first 8} {
     $leaf setPlacementStatus PLACED
     lappend added $leaf
     touch $net
-    puts $changes "added $name sg13g2_buf_8 (tck leaf of [llength $group] registers)"
+    puts $changes "added $name sg13g2_buf_16 (tck leaf of [llength $group] registers)"
     incr index
 }
 
-# ---------------------------------------------------------------------------
-# Legalization
-# ---------------------------------------------------------------------------
-
-global_connect
-set new_names {}
+# The leaf and branch buffers are legalized alone.
+set leaf_names {}
 foreach inst $added {
-    dict set new_names [$inst getName] 1
+    if {[string match clkbuf_eco_* [$inst getName]]} {
+        dict set leaf_names [$inst getName] 1
+    }
 }
 set unchanged {}
 foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $leaf_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
@@ -301,6 +339,7 @@ foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
 check_placement
+global_connect
 
 # Nets whose pins changed lose their wires for the routing round.
 foreach name [dict keys $touched] {
