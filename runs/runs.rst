@@ -140,3 +140,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (kit's deck)
      - 2.57
      - release_1_0.rst
+   * - signoff-4
+     - c12fcf4 (ECO on the layout of 25f568c)
+     - GDS, sign-off failed on clock slew at typical
+     - 90,599
+     - +0.548 (sign-off, worst mode)
+     - 0
+     - +0.0731 (sign-off)
+     - --
+     - 0 (router), 0 (kit's deck)
+     - 2.57
+     - signoff_4.rst
