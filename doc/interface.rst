@@ -456,8 +456,9 @@ reset.
 ==================  ==============================================================
 Capture edge        Status read
 ==================  ==============================================================
-1st to 3rd          As before the reset, or 0. A run in progress can read ``busy`` = 1
-                    up to the 3rd edge.
+1st to 3rd          As before the reset, or 0. A run in progress can read ``busy`` = 1,
+                    and a run whose ``done`` rose shortly before the fall can show
+                    its whole result, up to the 3rd edge.
 4th and later       0, until a run is requested after ``rst_n`` rises
 ==================  ==============================================================
 

@@ -642,6 +642,19 @@ after the fall reads ``done`` = 1, ``pass`` = 0 and no ``fail`` bit, and
 ``busy`` reads 1 with no run pending. The clock-stop unit bench checks the
 same rule with ``tck`` stopped around the reset.
 
+The testbench's resets come long after a result is shown. The TAP status
+unit bench (``tap_status_tb``) places them around the end of a run: the
+real TAP and core reset synchronizer against a model of the BIST
+controller's handshake and status registers, whose runs last 200 cycles.
+``rst_n`` falls at ten offsets around each ``tck`` edge from 2 edges before
+to 8 edges after ``done`` rises, for 150 ns and 603 ns, after runs with and
+without fail bits, at 8 phases of ``tck`` against ``clk`` (3,200 trials).
+At every ``tck`` edge the bench judges the value that a status capture
+would load, and it compares that value with real captures through ``tdo``
+in a quarter of the trials. It fails on a TAP that shows the result at the
+load edge (4,674 errors, 960 of them the 1.0 reading), on one without the
+acknowledge mask and on one without the held ``busy``.
+
 The checks of BIST entry (``sym_ready``, the word on offer, the cut status
 word, and the run's bound with ``dec_ready`` held low or inside an 8PSK
 codeword), of the TAP from the first TCK edge after ``trst_n``, and of
