@@ -147,7 +147,7 @@ Release 1.0's hand-off was read as the chip's integration and test teams
 would read it, and the plan of the ECO that mends it was reviewed in turn.
 The building of the ECO found further faults. The following table gives
 them all: F1 to F6 are the faults of the 1.0 hand-off, E1 to E3 the plan
-review's findings, and E4 to E10 what the ECO's building and its checks
+review's findings, and E4 to E12 what the ECO's building and its checks
 found.
 
 .. list-table::
@@ -208,7 +208,7 @@ found.
      - ``rst_n`` falls in the ``tck`` period after the TAP sampled ``done`` high: at the next edge the TAP loads ``pass`` and ``fail`` already cleared by the reset and shows ``done`` = 1, ``pass`` = 0, no ``fail`` bit, the 1.0 fault again
      - high
      - The result is shown only two edges after the load, once ``done`` sampled at the load edge has passed the synchronizer still high; otherwise it is cleared
-     - Testbench run ``status_reset``, resets placed in the edges after ``done`` rises
+     - Unit bench ``tap_status_tb``: ``rst_n`` falls at ten offsets around each ``tck`` edge from 2 before to 8 after ``done`` rises, at 8 phases of ``tck`` against ``clk`` (3,200 trials), and every edge's capture value is judged; it fails on a TAP that shows the result at the load edge
    * - E5
      - With the result checked before it shows, the status reads all 0 for a few edges between the end of a run and its result, which a program polling ``busy`` takes for a run that did not finish
      - medium
@@ -244,3 +244,8 @@ found.
      - high
      - The toggle is never cleared by the core reset; the pending request is masked until the core's acknowledge agrees with it again
      - Clock-stop unit bench, resets with ``tck`` stopped one edge after the fall (``busy`` at the 31st edge after the rise before the fix)
+   * - E12
+     - The fix of E4 holds only while the core reset or the cleared ``done`` reaches the TAP no later than the cleared ``pass`` and ``fail``. With those two delayed by 1 ns in the unit bench, the 1.0 reading came back for falls 0.1 ns or less before the load edge. The constraints bound each crossing by one ``clk`` period but not against each other
+     - medium
+     - No RTL change. The reset tree drives the TAP's reset synchronizer and the status registers' resets from one leaf, so a cleared ``pass`` or ``fail`` follows the reset at the TAP by its clear and data delays. Left unconstrained, so a later layout change must measure it again
+     - ``make eco-reports`` (``eco/status_race_report.tcl``): cleared ``pass`` at the TAP 0.145 ns after the core reset at the fast corner and 0.425 ns at the slow, with 5% derating, run signoff-5 layout

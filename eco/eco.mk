@@ -218,13 +218,17 @@ frozen-except-check: $(ECO_FINAL_DEF)
 	$(PYTHON) eco/frozen_except.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) \
 	    --changes $(ECO_CHANGE_LOGS) --out $(ECO_BUILD)/frozen.toml --check $(FROZEN_EXCEPT)
 
-# Reset trees in capture mode and the clk port before and after the ECO, and
-# the scan enable pins in shift mode, for the run record
+# Reset trees in capture mode and the clk port before and after the ECO, the
+# scan enable pins in shift mode, and the core reset against the cleared BIST
+# result at the TAP, for the run record
 eco_spef   = REPORT_SPEF="slow=$(CURDIR)/$(1)/final_slow.spef fast=$(CURDIR)/$(1)/final_fast.spef"
 eco_enable = REPORT_CORNER=$(1) REPORT_DEF=$(CURDIR)/$(ECO_FINAL_DEF) \
              REPORT_SPEF=$(CURDIR)/$(ECO_BUILD)/final_$(1).spef \
              REPORT_SDC="$(addprefix $(CURDIR)/,$(ECO_SHIFT_SDC))" \
              REPORT_OUT=$(CURDIR)/$(ECO_BUILD)/scan_enable_$(1).rpt
+eco_race   = REPORT_CORNER=$(1) REPORT_DEF=$(CURDIR)/$(ECO_FINAL_DEF) \
+             REPORT_SPEF=$(CURDIR)/$(ECO_BUILD)/final_$(1).spef \
+             REPORT_OUT=$(CURDIR)/$(ECO_BUILD)/status_race_$(1).rpt
 
 .PHONY: eco-reports
 eco-reports: $(ECO_FINAL_DEF)
@@ -239,5 +243,8 @@ eco-reports: $(ECO_FINAL_DEF)
 	    $(call eco_spef,$(ECO_BUILD)))
 	$(call eco_run,eco/scan_enable_report.tcl,scan_enable_slow,$(call eco_enable,slow))
 	$(call eco_run,eco/scan_enable_report.tcl,scan_enable_fast,$(call eco_enable,fast))
+	$(call eco_run,eco/status_race_report.tcl,status_race_slow,$(call eco_race,slow))
+	$(call eco_run,eco/status_race_report.tcl,status_race_fast,$(call eco_race,fast))
 	cat $(ECO_BUILD)/reset_before.reset $(ECO_BUILD)/reset_after.reset $(ECO_BUILD)/clock_before.clock \
-	    $(ECO_BUILD)/clock_after.clock $(ECO_BUILD)/scan_enable_slow.rpt $(ECO_BUILD)/scan_enable_fast.rpt
+	    $(ECO_BUILD)/clock_after.clock $(ECO_BUILD)/scan_enable_slow.rpt $(ECO_BUILD)/scan_enable_fast.rpt \
+	    $(ECO_BUILD)/status_race_slow.rpt $(ECO_BUILD)/status_race_fast.rpt
