@@ -129,7 +129,23 @@ $(eval $(call eco_stage,e2_clock,eco/clock_port.tcl,e1_netlist))
 $(eval $(call eco_stage,e3_reset,eco/reset_tree.tcl,e2_clock,eco/reset_tree.py))
 $(eval $(call eco_stage,e4_taps,eco/power_taps.tcl,e3_reset))
 $(eval $(call eco_stage,e5_route,eco/route.tcl,e4_taps))
-$(eval $(call eco_stage,e6_electrical,eco/electrical.tcl,e5_route))
+
+# Leaf drivers of the clock trees to upsize for the typical corner's slew,
+# swapped by the electrical stage
+$(STAMPS)/eco_e6_leaves.hash: $(ECO_BUILD)/e5_route.def FORCE
+	$(call stamp,$< eco/clock_leaves.tcl $(ECO_COMMON),$(TOOL_VERSIONS))
+
+$(ECO_BUILD)/e6_leaves.swaps: $(STAMPS)/eco_e6_leaves.hash
+	$(call eco_run,eco/clock_leaves.tcl,e6_leaves,ECO_INPUT=e5_route.def ECO_STAGE=e6_leaves)
+	tail -1 $(ECO_BUILD)/e6_leaves.log
+
+$(STAMPS)/eco_e6_electrical.hash: $(ECO_BUILD)/e5_route.def $(ECO_BUILD)/e6_leaves.swaps FORCE
+	$(call stamp,$< $(ECO_BUILD)/e6_leaves.swaps eco/electrical.tcl $(ECO_COMMON),$(TOOL_VERSIONS))
+
+$(ECO_BUILD)/e6_electrical.def: $(STAMPS)/eco_e6_electrical.hash
+	$(call eco_run,eco/electrical.tcl,e6_electrical,ECO_INPUT=e5_route.def ECO_STAGE=e6_electrical \
+	    ECO_SWAPS=$(CURDIR)/$(ECO_BUILD)/e6_leaves.swaps)
+	tail -1 $(ECO_BUILD)/e6_electrical.changes
 
 # eco_round STEM, INPUT, SDC: a release 1.0 timing round, with the 1.1
 # constraints of the mode

@@ -6,7 +6,8 @@
 # rounds repair slew and capacitance to the limits exactly, so a net can end
 # just over a limit in the sign-off's own extraction (the TAP's dr_shift[7]
 # at 303 fF against 300, a macro address pin at 0.599 ns against 0.595). This
-# round repairs to 10% inside every limit and routes what it changed.
+# round upsizes the clock leaf drivers that clock_leaves.tcl lists, repairs to
+# 10% inside every limit and routes what it changed.
 set stage_input $::env(ECO_INPUT)
 set stage       $::env(ECO_STAGE)
 source $::env(FLOW_DIR)/load.tcl
@@ -66,6 +67,19 @@ set cells_before [cell_state $block]
 set nets_before [net_pins $block]
 
 global_route -start_incremental
+
+# Clock leaf drivers that the typical corner's slew needs larger
+set swaps [open $::env(ECO_SWAPS)]
+foreach line [split [read $swaps] "\n"] {
+    if {[llength $line] == 2} {
+        lassign $line name master
+        replace_cell [get_cells $name] $master
+    } elseif {[llength $line]} {
+        error "electrical: unread swap '$line'"
+    }
+}
+close $swaps
+
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
     -max_utilization $repair_max_util
 
