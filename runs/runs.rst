@@ -151,3 +151,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.57
      - signoff_4.rst
+   * - signoff-5
+     - c093775 (ECO on the layout of 25f568c)
+     - GDS, sign-off failed on clock slew at typical
+     - 90,599
+     - +0.557 (sign-off, worst mode)
+     - 0
+     - +0.0716 (sign-off)
+     - --
+     - 0 (router), 0 (kit's deck)
+     - 2.57
+     - signoff_5.rst
