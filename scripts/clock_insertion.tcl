@@ -36,6 +36,10 @@ foreach file $libraries {
 read_def $::env(CLOCK_DEF)
 read_spef $::env(CLOCK_SPEF)
 
+# Port budgets count from the mean register arrival of the built tree, as in
+# the sign-off. With scan_en free in scan shift, its paths to the ring_clk
+# registers are among the crossings, and an ideal budget misreads their hold.
+set ::clock_tree_built 1
 foreach sdc $::env(CLOCK_SDC) {
     read_sdc $sdc
 }

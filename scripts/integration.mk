@@ -14,6 +14,9 @@ INTEGRATION_SPEF    ?= slow=$(FLOW_BUILD)/final_slow.spef typical=$(FLOW_BUILD)/
                        fast=$(FLOW_BUILD)/final_fast.spef
 INTEGRATION_SIGNOFF ?= $(BUILD)/signoff/rhone_ldpc
 INTEGRATION_LIMITS  ?= signoff/rhone_ldpc.limits.toml
+INTEGRATION_FUNC    ?= constraints/func.sdc constraints/rhone_ldpc.sdc
+INTEGRATION_SHIFT   ?= constraints/shift.sdc constraints/rhone_ldpc.sdc
+INTEGRATION_PORTS   ?= constraints/rhone_ldpc.sdc
 INTEGRATION_JOBS    ?= 4
 
 # The run that the tables name; a run record's name can be given instead
@@ -39,14 +42,12 @@ integration-layout:
 
 integration-pins:
 	$(FLOW_ENV) $(PYTHON) scripts/pin_table.py $(INTEGRATION_ARGS) --tool '$(INTEGRATION_ROUTER)' --def $(INTEGRATION_DEF) \
-	    --interface doc/interface.rst --mode func constraints/func.sdc constraints/rhone_ldpc.sdc \
-	    --mode shift constraints/shift.sdc constraints/rhone_ldpc.sdc \
+	    --interface doc/interface.rst --mode func $(INTEGRATION_FUNC) --mode shift $(INTEGRATION_SHIFT) \
 	    --work $(INTEGRATION_BUILD)/pins --out doc/pin_table.inc
 
 integration-clocks:
 	$(FLOW_ENV) $(PYTHON) scripts/clock_table.py $(INTEGRATION_ARGS) --tool '$(INTEGRATION_ROUTER)' --def $(INTEGRATION_DEF) \
-	    --spef $(INTEGRATION_SPEF) --func constraints/func.sdc constraints/rhone_ldpc.sdc \
-	    --shift constraints/shift.sdc constraints/rhone_ldpc.sdc \
+	    --spef $(INTEGRATION_SPEF) --func $(INTEGRATION_FUNC) --shift $(INTEGRATION_SHIFT) \
 	    --work $(INTEGRATION_BUILD)/clocks --out doc/clock_insertion.inc
 
 # The router's report_power reads the registers' internal power a third
@@ -54,6 +55,6 @@ integration-clocks:
 integration-power:
 	$(FLOW_ENV) $(PYTHON) scripts/power_table.py $(INTEGRATION_ARGS) \
 	    --tool '$(OPENROAD) -no_init -no_splash -exit -threads 1' --def $(INTEGRATION_DEF) \
-	    --spef $(INTEGRATION_SPEF) --ports constraints/rhone_ldpc.sdc \
+	    --spef $(INTEGRATION_SPEF) --ports $(INTEGRATION_PORTS) \
 	    --signoff $(INTEGRATION_SIGNOFF) --limits $(INTEGRATION_LIMITS) \
 	    --work $(INTEGRATION_BUILD)/power --out doc/power_corners.inc
