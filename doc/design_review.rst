@@ -147,7 +147,7 @@ Release 1.0's hand-off was read as the chip's integration and test teams
 would read it, and the plan of the ECO that mends it was reviewed in turn.
 The building of the ECO found further faults. The following table gives
 them all: F1 to F6 are the faults of the 1.0 hand-off, E1 to E3 the plan
-review's findings, and E4 to E12 what the ECO's building and its checks
+review's findings, and E4 to E14 what the ECO's building and its checks
 found.
 
 .. list-table::
@@ -163,22 +163,22 @@ found.
      - ``done`` = 1 after a run, then ``rst_n`` falls: a status capture at the first or second ``tck`` edge reads ``done`` = 1, ``pass`` = 0 and no ``fail`` bit, a failed run with no faulty macro; ``busy`` reads 1 for up to 4 ``tck`` cycles after ``rst_n`` rises, after an odd number of requests
      - high
      - The TAP synchronizes the core reset, clears its request and result on ``tck`` edges while it sees the reset, and shows a result only after checking it (specification, section 11.2; interface, section 7.2)
-     - Testbench run ``status_reset`` (fails on the 1.0 RTL: ``make status-reset-bad``); run signoff-4
+     - Testbench run ``status_reset`` (fails on the 1.0 RTL: ``make status-reset-bad``); run signoff-6
    * - F2
      - ``scan_en`` is held by case analysis in every mode, so its 40% budget and its tree to 27,902 scan enable pins are never timed; a tree of 30 ns would pass
      - high
      - Shift mode leaves ``scan_en`` free; both edges are timed with hold, and the shift round repairs hold on its tree
-     - Run signoff-4, shift mode at both corners; ``eco/scan_enable_report.tcl`` in the run record
+     - Run signoff-6, shift mode at both corners; ``eco/scan_enable_report.tcl`` in the run record
    * - F3
      - The inner TopMetal2 line of each edge lies inside the other rail's line, so six taps are reachable only on TopMetal1 and a TopVia2, while the LEF gives them on TopMetal2
      - high
      - Every tap is a TopMetal2 finger to the die edge, the inner rail's through a gap in the outer line; LEF pins and sign-off sources at the fingers' ends
-     - ``layout-check-topmetal2`` (fails on a 6 um finger run beside a line); ``check-power-sources``; run signoff-4 (grid, ir)
+     - ``layout-check-topmetal2`` (fails on a 6 um finger run beside a line); ``check-power-sources``; run signoff-6 (grid, ir)
    * - F4
      - ``rst_n`` reaches the core registers in scan mode through repair chains of up to 43 buffers, the worst setup of signoff-3 (capture, slow, +0.279 ns), with no bound on levels, skew or slew
      - medium
      - The reset nets' 591 repair buffers are replaced by balanced trees built from the sinks' places, with bounds on fanout, reach, load, levels and slew
-     - ``eco/reset_tree_report.tcl`` in the run record; run signoff-4, capture mode
+     - ``eco/reset_tree_report.tcl`` in the run record; run signoff-6, capture mode
    * - F5
      - The ``clk`` port net reads 0.372 ns of slew at the slow corner against the 0.38 ns limit
      - medium
@@ -223,7 +223,7 @@ found.
      - The 1.0 constraints bound only the old crossings into the TAP, so the new synchronizer and result registers are timed as ``clk`` to ``tck`` paths (synthesis read ``tck`` missed by 1.71 ns)
      - medium
      - The 1.1 constraints bound the core reset and ``pass`` and ``fail`` into the TAP by one ``clk`` period, as the other crossings
-     - Synthesis log (no SDC warning); run signoff-4 (exceptions, crossings)
+     - Synthesis log (no SDC warning); run signoff-6 (exceptions, crossings)
    * - E8
      - Two syntheses number their top-level nets afresh: a patch matched by net name connects the TAP's new core reset synchronizer to an unrelated net of the input unit
      - high
@@ -238,7 +238,7 @@ found.
      - A new cell and its output net given one name: the sign-off's netlist reader stops on the final netlist, and every check that reads it fails to run
      - medium
      - New nets take names of their own (``clknet_port_clk``, ``<buffer>_out``)
-     - Run signoff-4
+     - Run signoff-6
    * - E11
      - The request toggle cleared when the TAP sees the core reset: with ``tck`` stopped after the first edge of the reset, the clear comes after the core has left reset, copied the old level and armed, so the toggle's change starts a BIST run
      - high
@@ -248,4 +248,14 @@ found.
      - The fix of E4 holds only while the core reset or the cleared ``done`` reaches the TAP no later than the cleared ``pass`` and ``fail``. With those two delayed by 1 ns in the unit bench, the 1.0 reading came back for falls 0.1 ns or less before the load edge. The constraints bound each crossing by one ``clk`` period but not against each other
      - medium
      - No RTL change. The reset tree drives the TAP's reset synchronizer and the status registers' resets from one leaf, so a cleared ``pass`` or ``fail`` follows the reset at the TAP by its clear and data delays. Left unconstrained, so a later layout change must measure it again
-     - ``make eco-reports`` (``eco/status_race_report.tcl``): cleared ``pass`` at the TAP 0.145 ns after the core reset at the fast corner and 0.424 ns at the slow, with 5% derating, run signoff-5 layout
+     - ``make eco-reports`` (``eco/status_race_report.tcl``): cleared ``pass`` at the TAP 0.145 ns after the core reset at the fast corner and 0.424 ns at the slow, with 5% derating, on the layout of run signoff-6
+   * - E13
+     - The ECO's new wires raised the load of a release 1.0 clock leaf, and its far register read 150.14 ps of slew at the typical corner against the sign-off's 150 ps (run signoff-5). The flow times only the slow and fast corners
+     - medium
+     - The ECO times the routed layout at the typical corner and upsizes each leaf driver with a clock pin over 135 ps, one size at a time, before the electrical round (two leaves to ``sg13g2_buf_8``)
+     - Run signoff-6, clocks: worst clock pin 119.3 ps at the typical corner
+   * - E14
+     - With the sign-off's sources at the fingers' ends on the die edge, the static drop reads 1.55% on VSS, at the new ``clk`` port buffer on the west edge (1.06% in release 1.0 with sources on the lines). At 1.25 times the workload that is 1.94% at the typical corner, which leaves the chip's grid 0.06% of the 2% per rail that the two levels share
+     - medium
+     - None in release 1.1. The integration notes, section 3.2, give each rail's share left for the chip, so the chip's grid up to the taps must be analysed with it
+     - Run signoff-6 (ir); power table of the integration notes

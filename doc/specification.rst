@@ -1030,7 +1030,10 @@ Stage               Change
 ``e3_reset``        The reset nets' repair buffers are removed and a tree is built
 ``e4_taps``         The inner supply taps move and get TopMetal2 fingers to the die edge
 ``e5_route``        The changed nets are routed, fill is placed and antennas are repaired
-``e6_electrical``   Slew and capacitance are repaired to 10% inside their limits on extracted
+``e6_electrical``   Clock leaf drivers with a clock pin over 135 ps of slew at the typical
+                    corner are upsized, one size at a time (``eco/clock_leaves.tcl`` times the
+                    routed layout there, since the flow times only the slow and fast corners).
+                    Slew and capacitance are repaired to 10% inside their limits on extracted
                     wires, and what changed is routed again
 ``9_eco`` to        The timing rounds of release 1.0, with the 1.1 constraints of the functional,
 ``11_eco_shift``    capture and shift modes
@@ -1064,6 +1067,14 @@ progress as ``busy`` alone, or 0. The new registers are inside the TAP and,
 like the TAP's others, on no scan chain. The interface (section 7.2) gives
 the rule, and the longer minimum of ``rst_n`` that it needs while ``tck``
 runs.
+
+The catch holds while the reset, or the cleared ``done``, reaches the TAP
+no later than the cleared ``pass`` and ``fail``, which no constraint bounds.
+The reset tree drives the TAP's reset synchronizer and the BIST
+controller's status registers from one leaf, so the cleared values follow
+by the registers' clear and data delays. ``eco/status_race_report.tcl``
+(``make eco-reports``) measures the margin at each corner, and it must be
+measured again after any change of the layout around those cells.
 
 11.3 Scan enable
 ----------------

@@ -262,10 +262,10 @@ step 3 in section 2.2.
 
 The testbench measures ``bist_cycles`` from the ``clk`` cycle of the request
 edge to the status capture that first reads ``done``, while it polls the
-status. Run signoff-3 recorded 10,327 cycles against the 50,000 allowed.
+status. Run signoff-6 recorded 10,327 cycles against the 50,000 allowed.
 The figure includes the polling interval.
 
-The BIST passes on the final netlist. In run signoff-3 the sign-off's gate
+The BIST passes on the final netlist. In run signoff-6 the sign-off's gate
 simulation ran the testbench's ``bist`` run on the final netlist from three
 random start states and from all ones. That run reads ``IDCODE``, checks
 every instruction's register length, and completes three BIST runs that
@@ -292,6 +292,6 @@ coverage and the masks of section 1.4 are unmeasured. Shift mode times
 both edges of ``scan_en`` against ``clk`` from the scan ports' budget, with
 hold, to every scan enable pin (specification, section 11.3). The windows of
 sections 1.3 and 2.1 hold only where the sign-off passes the layout in
-the shift and func modes, which run signoff-3 did for this layout, and
+the shift and func modes, which run signoff-6 did for this layout, and
 they rest on the flow's mean clock arrival, while the
 sign-off computes its own from its extraction.

@@ -162,3 +162,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.57
      - signoff_5.rst
+   * - signoff-6
+     - b812362 (ECO on the layout of 25f568c)
+     - GDS, sign-off passed
+     - 90,599
+     - +0.555 (sign-off, worst mode)
+     - 0
+     - +0.0716 (sign-off)
+     - --
+     - 0 (router), 0 (kit's deck)
+     - 2.57
+     - signoff_6.rst
