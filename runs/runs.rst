@@ -173,3 +173,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.57
      - signoff_6.rst
+   * - release-1.1
+     - 058b32a (layout of b812362)
+     - release run, passed
+     - 90,599
+     - +0.555 (sign-off, worst mode)
+     - 0
+     - +0.0716 (sign-off)
+     - --
+     - 0 (kit's deck)
+     - 2.57
+     - release_1_1.rst
