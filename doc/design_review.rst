@@ -247,7 +247,7 @@ found.
    * - E12
      - The fix of E4 holds only while the core reset or the cleared ``done`` reaches the TAP no later than the cleared ``pass`` and ``fail``. With those two delayed by 1 ns in the unit bench, the 1.0 reading came back for falls 0.1 ns or less before the load edge. The constraints bound each crossing by one ``clk`` period but not against each other
      - medium
-     - No RTL change. The reset tree drives the TAP's reset synchronizer and the status registers' resets from one leaf, so a cleared ``pass`` or ``fail`` follows the reset at the TAP by its clear and data delays. Left unconstrained, so a later layout change must measure it again
+     - No RTL change. The reset tree drives the TAP's reset synchronizer and the status registers' resets from leaves at the same depth, so a cleared ``pass`` or ``fail`` follows the reset at the TAP by its clear and data delays, less the skew between those leaves. Left unconstrained, so a later layout change must measure it again
      - ``make eco-reports`` (``eco/status_race_report.tcl``): cleared ``pass`` at the TAP 0.145 ns after the core reset at the fast corner and 0.424 ns at the slow, with 5% derating, on the layout of run signoff-6
    * - E13
      - The ECO's new wires raised the load of a release 1.0 clock leaf, and its far register read 150.14 ps of slew at the typical corner against the sign-off's 150 ps (run signoff-5). The flow times only the slow and fast corners

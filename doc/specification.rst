@@ -1071,8 +1071,9 @@ runs.
 The catch holds while the reset, or the cleared ``done``, reaches the TAP
 no later than the cleared ``pass`` and ``fail``, which no constraint bounds.
 The reset tree drives the TAP's reset synchronizer and the BIST
-controller's status registers from one leaf, so the cleared values follow
-by the registers' clear and data delays. ``eco/status_race_report.tcl``
+controller's status registers from leaves at the same depth, so the cleared
+values follow by the registers' clear and data delays, less the skew
+between those leaves. ``eco/status_race_report.tcl``
 (``make eco-reports``) measures the margin at each corner, and it must be
 measured again after any change of the layout around those cells.
 
