@@ -811,6 +811,18 @@ Target                       Judged                            Limit            
                              against the sign-off
                              configuration's ``[frozen]``
                              list
+``status-race-check``        Arrival of the cleared ``pass``   Every bit captured at     The release 1.1 layout with 1.0 ns
+                             and ``fail`` at each result       least 0.100 ns after the  added to the reset's wire into the
+                             register (earliest) less its      reset (section 11.2)      synchronizer
+                             ``tck`` arrival (latest),                                   (``make status-race-bad``). The
+                             against the core reset's arrival                            cleared ``pass`` was captured first
+                             at the TAP's reset synchronizer                             by 0.629 ns at the slow corner and
+                             (latest) less its ``tck``                                   0.914 ns at the fast. Exited with 1.
+                             arrival (earliest), from the
+                             final DEF and SPEF at the slow
+                             and fast corners with 5%
+                             derating, counting the shared
+                             part of the ``tck`` tree once
 ===========================  ================================  ========================  ======================================
 
 The target ``status-reset-bad`` runs the bench's status run on the release
@@ -819,7 +831,10 @@ The target ``status-reset-bad`` runs the bench's status run on the release
 ``four-state-bad`` run three of the checks on a copy with a fault put in, and
 pass only when the check reports it. The faults are the buffer of the
 slowest tree net made ``sg13g2_buf_1``, two scan links swapped in the final
-netlist, and ``ring_rst_n`` never asserted.
+netlist, and ``ring_rst_n`` never asserted. The target ``status-race-bad``
+runs the measurement of ``status-race-check`` with 1.0 ns assigned in
+addition to the wire delay of the core reset into the TAP's synchronizer,
+and passes only when both corners fail with the cleared result first.
 
 9. Floorplan
 ============
@@ -1073,9 +1088,40 @@ no later than the cleared ``pass`` and ``fail``, which no constraint bounds.
 The reset tree drives the TAP's reset synchronizer and the BIST
 controller's status registers from leaves at the same depth, so the cleared
 values follow by the registers' clear and data delays, less the skew
-between those leaves. ``eco/status_race_report.tcl``
-(``make eco-reports``) measures the margin at each corner, and it must be
-measured again after any change of the layout around those cells.
+between those leaves.
+
+Every cleared result bit must be captured at least 0.100 ns after the core
+reset, at the slow and the fast corner with 5% derating. The margin of a
+bit is the cleared value's arrival at its result register's input less
+that register's ``tck`` arrival, minus the core reset's arrival at the
+input of the first stage of the TAP's reset synchronizer less that stage's
+``tck`` arrival. The cleared value and the synchronizer's clock are taken
+early, the reset and the result register's clock late, and the ``tck``
+arrivals come from the propagated tree of the layout. The part of the
+``tck`` tree that the two clock paths share delays both registers alike, so
+its derating is not counted twice. The late less the early arrival at the
+last pin that they share is added back to the margin, as in clock
+reconvergence pessimism removal. The 0.100 ns is an allowance
+for what the measurement does not model, mainly coupling on those short
+wires and the error of the extraction.
+
+``make status-race-check`` measures the margin of every bit with
+``eco/status_race_report.tcl`` on the final layout and fails where the
+smallest is below 0.100 ns (section 8.2). The following table gives the
+smallest margin of the release 1.1 layout, which is at the result register
+of ``pass`` at both corners, without and with the ``tck`` arrivals, and the
+derating added back for the shared part of the tree.
+
+======  ===============  ============  ===========
+Corner  Without ``tck``  With ``tck``  Shared part
+======  ===============  ============  ===========
+Slow    0.424 ns         0.421 ns      0.071 ns
+Fast    0.145 ns         0.136 ns      0.035 ns
+======  ===============  ============  ===========
+
+The clock paths of the synchronizer and of the result register of ``pass``
+part at the output of ``clkbuf_eco_branch_tck``, which ``tck`` reaches
+after about 0.35 ns at the fast corner.
 
 11.3 Scan enable
 ----------------

@@ -97,30 +97,146 @@ proc cleared_at_tap {cell to kind} {
     return [list [expr {$tree + [clear_delay $cell $kind] + [data_delay $cell $to $kind]}] $tree]
 }
 
-set reset_tap [tree_delay [one_pin {u_tap.u_core_reset_sync.meta$_DFF_PN0_/D}] max]
+# Bad input: the core reset's wire into the TAP's synchronizer made longer
+# by REPORT_RESET_DELAY (ns), so that the check of the margin is seen to fail
+set reset_sink [one_pin {u_tap.u_core_reset_sync.meta$_DFF_PN0_/D}]
+if {[info exists ::env(REPORT_RESET_DELAY)] && $::env(REPORT_RESET_DELAY) ne ""} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $reset_sink] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "status race report: no single driver of the TAP's core reset"
+    }
+    set wire [get_timing_edges -from $driver -to $reset_sink]
+    foreach kind {min max} {
+        set delay [expr {[get_property $wire delay_${kind}_fall] + $::env(REPORT_RESET_DELAY)}]
+        set_assigned_delay -net -fall -$kind -from $driver -to $reset_sink $delay
+    }
+}
+
+set reset_tap [tree_delay $reset_sink max]
 lassign [cleared_at_tap {u_bist.status_done$_DFFE_PP0P_} {u_tap.u_status_sync.meta[0]$_DFF_PN0_/D} max] \
     done_tap done_tree
 
-set result_tap 1e9
-set result_name ""
-set result_tree 0
-set bits [list [list {u_bist.status_pass$_DFFE_PP0P_} {u_tap.result_pass$_DFFE_PN0P_/D}]]
-for {set bit 0} {$bit < 23} {incr bit} {
-    lappend bits [list "u_bist.status_fail\[$bit\]\$_DFFE_PP0P_" "u_tap.result_fail\[$bit\]\$_DFFE_PN0P_/D"]
+# Rising tck at a TAP register's clock pin, through the propagated tree
+proc tck_arrival {register kind} {
+    set arrival [get_property [one_pin $register/CLK] arrival_${kind}_rise]
+    if {$arrival eq ""} {
+        error "status race report: no tck arrival at $register/CLK"
+    }
+    return $arrival
 }
-foreach pair $bits {
-    lassign [cleared_at_tap {*}$pair min] arrival tree
-    if {$arrival < $result_tap} {
-        set result_tap $arrival
-        set result_name [lindex $pair 0]
-        set result_tree $tree
+
+# A register's tck path back to the port, as pins with the edge that each
+# carries, leaf first
+proc tck_path {register} {
+    set pin [one_pin $register/CLK]
+    set edge rise
+    set path {}
+    while {1} {
+        lappend path [list [get_full_name $pin] $edge]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength [get_ports -quiet -of_objects $net]] == 1 \
+                && [get_full_name [get_ports -of_objects $net]] eq "tck"} {
+            return $path
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "status race report: tck path of $register lost at [get_full_name $pin]"
+        }
+        lappend path [list [get_full_name $driver] $edge]
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] != 1 || [llength $path] > 100} {
+            error "status race report: tck path of $register through [get_full_name $driver] not followed"
+        }
+        set sense [get_property [get_timing_edges -from $inputs -to $driver] sense]
+        if {$sense eq "negative_unate"} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        } elseif {$sense ne "positive_unate"} {
+            error "status race report: tck path through [get_full_name $driver] is $sense"
+        }
+        set pin $inputs
     }
 }
+
+# The last pin of the tck tree that two registers share, with the late less
+# early arrival there
+proc common_credit {first second} {
+    set shared {}
+    foreach point [tck_path $second] {
+        dict set shared [lindex $point 0] [lindex $point 1]
+    }
+    foreach point [tck_path $first] {
+        lassign $point name edge
+        if {[dict exists $shared $name]} {
+            set pin [get_pins $name]
+            set late  [get_property $pin arrival_max_$edge]
+            set early [get_property $pin arrival_min_$edge]
+            if {$late eq "" || $early eq ""} {
+                error "status race report: no tck arrival at $name"
+            }
+            return [list $name [expr {$late - $early}]]
+        }
+    }
+    error "status race report: $first and $second share no tck path"
+}
+
+# The reset is judged late and its synchronizer clocked early, each result
+# bit early and its register clocked late. The derating of the tck tree that
+# both registers share is then counted on both sides, so its late less early
+# arrival at the last common pin is given back, as in clock reconvergence
+# pessimism removal.
+set sync_register {u_tap.u_core_reset_sync.meta$_DFF_PN0_}
+set tck_sync [tck_arrival $sync_register min]
+set reset_clocked [expr {$reset_tap - $tck_sync}]
+
+set bits [list [list {u_bist.status_pass$_DFFE_PP0P_} {u_tap.result_pass$_DFFE_PN0P_}]]
+for {set bit 0} {$bit < 23} {incr bit} {
+    lappend bits [list "u_bist.status_fail\[$bit\]\$_DFFE_PP0P_" "u_tap.result_fail\[$bit\]\$_DFFE_PN0P_"]
+}
+
+# Per result bit: data and clock at its register
+set rows {}
+foreach pair $bits {
+    lassign $pair source register
+    lassign [cleared_at_tap $source $register/D min] arrival tree
+    set tck_result [tck_arrival $register max]
+    lassign [common_credit $register $sync_register] common credit
+    set margin [expr {($arrival - $tck_result) - $reset_clocked + $credit}]
+    lappend rows [list $register $arrival $tree $tck_result $margin $common $credit]
+}
+
+set earliest [lindex [lsort -real -index 1 $rows] 0]
+set worst    [lindex [lsort -real -index 4 $rows] 0]
+lassign $earliest earliest_name result_tap result_tree
+lassign $worst worst_name worst_arrival worst_tree tck_result margin
 
 set report [open $::env(REPORT_OUT) w]
 puts $report [format "%-6s %10s %10s %10s %10s %10s %10s  %s" corner reset_late done_late \
     result_early tree_skew margin_rst margin_done earliest]
 puts $report [format "%-6s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f  %s" $corner $reset_tap $done_tap \
     $result_tap [expr {$reset_tap - $result_tree}] [expr {$result_tap - $reset_tap}] \
-    [expr {$result_tap - $done_tap}] $result_name]
+    [expr {$result_tap - $done_tap}] $earliest_name]
+puts $report ""
+
+# Per result bit, against the tck arrival at each register
+puts $report [format "%-6s %-34s %10s %10s %10s %10s %10s %10s  %s" corner register result_early \
+    tck_late reset_late tck_early credit margin_clk common]
+foreach row $rows {
+    lassign $row register arrival tree tck bit_margin common credit
+    puts $report [format "%-6s %-34s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f  %s" $corner $register \
+        $arrival $tck $reset_tap $tck_sync $credit $bit_margin $common]
+}
+puts $report ""
+
+# Verdict against the specification's margin
+if {[info exists ::env(REPORT_MARGIN)]} {
+    set limit $::env(REPORT_MARGIN)
+    if {$margin < 0} {
+        puts $report [format "fail  %s: %s captures the cleared result %.3f ns before the core reset" \
+            $corner $worst_name [expr {-$margin}]]
+    } elseif {$margin < $limit} {
+        puts $report [format "fail  %s: margin_clk %.4f ns at %s, under %.3f ns" $corner $margin $worst_name $limit]
+    } else {
+        puts $report [format "pass  %s: margin_clk %.4f ns at %s, at least %.3f ns" $corner $margin $worst_name $limit]
+    }
+}
 close $report
