@@ -59,39 +59,42 @@ synth: $(SYNTH_NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 # The flow's include sets FLOW_PLACED_DEF, FLOW_NETLIST and the layout targets
-# of release 1.0, which is the base of release 1.1.
+# of release 1.0, which is the base of release 1.1. Release 1.2 changes the
+# 1.1 layout's supply grid.
 -include flow/flow.mk
 include eco/eco.mk
+include grid/grid.mk
 
-# Release 1.1 is handed off and checked
-HANDOFF_BUILD       := $(ECO_BUILD)
-HANDOFF_DEF         := $(ECO_FINAL_DEF)
-HANDOFF_GDS         := $(ECO_FINAL_GDS)
+# Release 1.2 is handed off and checked; its logic and constraints are
+# release 1.1's.
+HANDOFF_BUILD       := $(GRID_BUILD)
+HANDOFF_DEF         := $(GRID_FINAL_DEF)
+HANDOFF_GDS         := $(GRID_FINAL_GDS)
 handoff_sdc          = $(call eco_sdc,$(1))
 layout_sdc           = $(call eco_sdc,$(1))
-SCAN_NETLIST        := $(ECO_BUILD)/final.v
-SCAN_REPORT         := $(ECO_BUILD)/scan_chains.rpt
+SCAN_NETLIST        := $(GRID_BUILD)/final.v
+SCAN_REPORT         := $(GRID_BUILD)/scan_chains.rpt
 FOUR_STATE_NETLISTS := $(ECO_SYNTH_NETLIST) $(SCAN_NETLIST)
-SCAN_CHAIN_DEF      := $(ECO_FINAL_DEF)
-SCAN_CHAIN_TCL      := $(ECO_BUILD)/scan_chains.tcl
-LAYOUT_DEF          := $(ECO_FINAL_DEF)
-LAYOUT_GDS          := $(ECO_FINAL_GDS)
-LAYOUT_WIRE         := $(ECO_BUILD)/final.wire
+SCAN_CHAIN_DEF      := $(GRID_FINAL_DEF)
+SCAN_CHAIN_TCL      := $(GRID_BUILD)/scan_chains.tcl
+LAYOUT_DEF          := $(GRID_FINAL_DEF)
+LAYOUT_GDS          := $(GRID_FINAL_GDS)
+LAYOUT_WIRE         := $(GRID_BUILD)/final.wire
 LAYOUT_STAGES       := tree=$(FLOW_BUILD)/7_cts.def func=$(FLOW_BUILD)/9_eco.def \
                        capture=$(FLOW_BUILD)/10_eco_capture.def shift=$(FLOW_BUILD)/11_eco_shift.def \
                        eco=$(ECO_BUILD)/e5_route.def eco_func=$(ECO_BUILD)/9_eco.def \
                        eco_capture=$(ECO_BUILD)/10_eco_capture.def
-LAYOUT_SPEF         := slow=$(ECO_BUILD)/final_slow.spef typical=$(ECO_BUILD)/final.spef \
-                       fast=$(ECO_BUILD)/final_fast.spef
+LAYOUT_SPEF         := slow=$(GRID_BUILD)/final_slow.spef typical=$(GRID_BUILD)/final.spef \
+                       fast=$(GRID_BUILD)/final_fast.spef
 LAYOUT_SYNTH        := $(ECO_SYNTH_NETLIST)
 LAYOUT_FUNC_SDC     := $(ECO_FUNC_SDC)
-INTEGRATION_DEF     := $(ECO_FINAL_DEF)
+INTEGRATION_DEF     := $(GRID_FINAL_DEF)
 INTEGRATION_SPEF    := $(LAYOUT_SPEF)
 INTEGRATION_FUNC    := $(ECO_FUNC_SDC)
 INTEGRATION_SHIFT   := $(ECO_SHIFT_SDC)
 INTEGRATION_PORTS   := eco/constraints/rhone_ldpc.sdc
-FLOW_POWER_SOURCES  := $(ECO_BUILD)/power_sources.json
-SIGNOFF_INPUTS      += $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+FLOW_POWER_SOURCES  := $(GRID_BUILD)/power_sources.json
+SIGNOFF_INPUTS      += $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(GRID_FINAL_DEF) $(GRID_FINAL_GDS)
 
 -include flow/handoff.mk
 include scripts/checks.mk
@@ -111,14 +114,14 @@ check-power-sources: $(FLOW_POWER_SOURCES)
 # ----------------------------------------------------------------------------
 EQUIV_DIR := $(BUILD)/equiv
 
-# The release 1.1 layout's netlist against the 1.1 RTL
-$(STAMPS)/equiv.hash: $(ECO_BUILD)/final.v $(ECO_SYNTH_NETLIST) FORCE
-	$(call stamp,$(ECO_BUILD)/final.v $(ECO_DESIGN) $(STAMPS)/eco_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
+# The release 1.2 layout's netlist against the 1.1 RTL
+$(STAMPS)/equiv.hash: $(GRID_BUILD)/final.v $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(GRID_BUILD)/final.v $(ECO_DESIGN) $(STAMPS)/eco_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/proved: $(STAMPS)/equiv.hash
 	rm -f $@
-	$(call equiv_run,$(EQUIV_DIR),$(ECO_BUILD)/final.v,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
-	echo $(ECO_BUILD)/final.v > $@
+	$(call equiv_run,$(EQUIV_DIR),$(GRID_BUILD)/final.v,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
+	echo $(GRID_BUILD)/final.v > $@
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/proved
@@ -149,10 +152,10 @@ SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-sources: $(ECO_DESIGN)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j 8 --only $(SOURCE_CHECKS) --out $(BUILD)/signoff_sources
 
-# Constraints and taps of every mode on the ECO's layout before its routing
+# Constraints and taps of every mode on the grid stage's layout
 .PHONY: signoff-early
-signoff-early: $(ECO_BUILD)/e4_taps.def
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(ECO_BUILD)/e4_taps.def --out $(BUILD)/signoff_early
+signoff-early: $(GRID_BUILD)/g1_grid.def
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(GRID_BUILD)/g1_grid.def --out $(BUILD)/signoff_early
 
 # Constraints of every mode on the synthesized netlist
 .PHONY: signoff-early-synth
@@ -161,7 +164,8 @@ signoff-early-synth: $(ECO_SYNTH_NETLIST)
 
 # The whole sign-off, on a layout built to the end, and the project's own
 # checks of what the command does not measure
-SIGNOFF_SCRIPTS += floorplan-check eco-route-check scan-chain-file status-reset-bad frozen-except-check
+SIGNOFF_SCRIPTS += floorplan-check eco-route-check grid-route-check scan-chain-file status-reset-bad \
+                   frozen-except-check status-race-check top-metal-check top-metal-density
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
@@ -173,8 +177,9 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # ----------------------------------------------------------------------------
 # Every step runs, even after one fails, and the summary line counts them
 TEST_STEPS = check-tools signoff-sources model-check unit-benches status-reset-bad frontend-check synth \
-             $(FLOW_TEST_TARGETS) eco-base eco-gds eco-route-check frozen-except-check layout-checks scan-shift scan-shift-bad \
-             four-state four-state-bad check-power-sources equiv signoff-early
+             $(FLOW_TEST_TARGETS) eco-base eco-gds eco-route-check frozen-except-check grid-gds grid-route-check \
+             top-metal-check top-metal-bad top-metal-density top-metal-density-bad status-race-check status-race-bad \
+             layout-checks scan-shift scan-shift-bad four-state four-state-bad check-power-sources equiv signoff-early
 
 .PHONY: test
 test:

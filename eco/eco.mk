@@ -223,7 +223,7 @@ status-reset-bad: $(ECO_DESIGN)
 # The start cells that the ECO removed or moved, with their stages' reasons,
 # as the sign-off configuration lists them under [frozen]
 ECO_CHANGE_LOGS = $(wildcard $(ECO_BUILD)/e[0-9]_*.changes)
-FROZEN_EXCEPT  := signoff/rhone_ldpc_frozen.toml
+FROZEN_EXCEPT  := eco/frozen_release_1_1.toml
 
 .PHONY: frozen-except frozen-except-check
 frozen-except: $(ECO_FINAL_DEF)

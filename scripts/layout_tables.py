@@ -25,13 +25,14 @@ class Failed(Exception):
 # Grid lines
 # ---------------------------------------------------------------------------
 
-def stripes(wires, layer):
+def stripes(wires, layer, die):
     """Full lines of a layer: {net: [box]}. Pieces of one line, which gaps
     cut around the tap fingers, count as one line; vias, short pieces and
-    the fingers are left out."""
+    the fingers, which end on a die edge, are left out."""
     lines = {}
     for net in RAILS:
-        boxes = [box for on, box, shape in wires.get(net, []) if on == layer and shape == "STRIPE"]
+        boxes = [box for on, box, shape in wires.get(net, [])
+                 if on == layer and shape == "STRIPE" and box[1] != die[1] and box[3] != die[3]]
         if not boxes:
             raise Failed(f"{net} has no {layer} line")
         along = {}
@@ -50,11 +51,11 @@ def stripes(wires, layer):
     return lines
 
 
-def fingers(wires, net, lines):
-    """TopMetal2 shapes of a net that run across its lines to a die edge"""
+def fingers(wires, net, lines, die):
+    """TopMetal2 shapes of a net that end on the south or north die edge"""
     found = []
     for on, box, shape in wires.get(net, []):
-        if on == "TopMetal2" and box[3] - box[1] > box[2] - box[0] and box not in lines:
+        if on == "TopMetal2" and box not in lines and (box[1] == die[1] or box[3] == die[3]):
             found.append(box)
     return found
 
@@ -88,7 +89,7 @@ def tap_rows(config, wires, tm2, die):
         points = sources.get(net)
         if not points:
             raise Failed(f"the sign-off configuration gives no [power] sources for {net}")
-        own_fingers = fingers(wires, net, tm2[net])
+        own_fingers = fingers(wires, net, tm2[net], die)
         edges = {"north": 0, "south": 0}
         for layer, x, y in points:
             if layer != "TopMetal2":
@@ -138,10 +139,26 @@ def outline_text(die, core, tm1, tm2, run):
         else:
             first, last = min(b[1] for b in every) - die[1], die[3] - max(b[3] for b in every)
             ends = f"{first:.2f} um from the south edge, {last:.2f} um from the north edge"
-        rows += [[f"{layer} lines", f"{count}, {direction}, VDD and VSS in turn"],
-                 [f"{layer} width", " and ".join(f"{w:.2f} um" for w in sorted(widths))],
-                 [f"{layer} pitch of one net", " and ".join(f"{p:.2f} um" for p in sorted(pitches))],
-                 [f"{layer} free space between lines", f"{gap:.2f} um"],
+        rows += [[f"{layer} lines", f"{count}, {direction}, VDD and VSS in turn"]]
+        if across == "y":
+            # The two lines nearest each edge are that edge's buses.
+            ordered = sorted(every, key=lambda b: b[1])
+            buses = ordered[:2] + ordered[-2:]
+            inner = [b for b in ordered if b not in buses]
+            owner = {id(b): net for net, boxes in lines_of.items() for b in boxes}
+            widths = {round(b[3] - b[1], 3) for b in inner}
+            own = sorted(b[1] for b in inner if owner[id(b)] == "VDD")
+            pitches = {round(b - a, 3) for a, b in zip(own, own[1:])}
+            rows += [[f"{layer} width", " and ".join(f"{w:.2f} um" for w in sorted(widths))],
+                     [f"{layer} pitch of one net", " and ".join(f"{p:.2f} um" for p in sorted(pitches))]]
+            for bus in buses:
+                edge = "south" if bus[1] < (die[1] + die[3]) / 2 else "north"
+                rows.append([f"{layer} {edge} bus, {owner[id(bus)]}",
+                             f"y {bus[1]:.2f} to {bus[3]:.2f} um, {bus[3] - bus[1]:.2f} um wide"])
+        else:
+            rows += [[f"{layer} width", " and ".join(f"{w:.2f} um" for w in sorted(widths))],
+                     [f"{layer} pitch of one net", " and ".join(f"{p:.2f} um" for p in sorted(pitches))]]
+        rows += [[f"{layer} free space between lines", f"{gap:.2f} um"],
                  [f"{layer} outermost lines", ends]]
     lines += table(["Figure", "Value"], rows)
     return "\n".join(lines) + "\n"
@@ -173,7 +190,7 @@ def main():
         die, core = header["die"], header["core"]
         if core is None:
             raise Failed(f"{args.def_file} holds fewer than two rows of cells")
-        tm1, tm2 = stripes(wires, "TopMetal1"), stripes(wires, "TopMetal2")
+        tm1, tm2 = stripes(wires, "TopMetal1", die), stripes(wires, "TopMetal2", die)
         rows = tap_rows(config, wires, tm2, die)
     except (Unreadable, Failed, OSError, tomllib.TOMLDecodeError) as error:
         print(f"layout_tables: {error}")

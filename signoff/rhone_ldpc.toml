@@ -2,15 +2,15 @@
 # rhone_ldpc.toml   Sign-off configuration of rhone_ldpc
 # ---------------------------------------------------------------------------
 
-include = ["signoff/rhone_ldpc.limits.toml", "signoff/rhone_ldpc_frozen.toml"]
+include = "signoff/rhone_ldpc.limits.toml"
 
-# Release 1.1: the 1.0 layout changed by the ECO stages, and the RTL and
-# benches of the patched copy that make builds
+# Release 1.2: the 1.1 layout with its supply grid changed, and the RTL and
+# benches of release 1.1's patched copy that make builds
 design  = "build/eco/design.json"
 
 # The layout's files; a check of the netlist alone can name another DEF
 [vars]
-layout = "build/eco/final"
+layout = "build/grid/final"
 
 [files]
 synth = "build/eco/synth/rhone_ldpc.v"
@@ -65,13 +65,27 @@ extra_rules = false
 # ---------------------------------------------------------------------------
 
 # Three TopMetal2 taps per rail on each of the north and south edges, at the
-# die edge where the fingers of the ECO's tap stage end (checked by
-# scripts/check_power_sources.py against that stage's power_sources.json)
+# centre of each finger's end on the die edge (checked by
+# scripts/check_power_sources.py against the grid stage's power_sources.json)
 [power]
 sources.VDD = [["TopMetal2", 395.275, 0.0], ["TopMetal2", 1166.4, 0.0], ["TopMetal2", 1937.525, 0.0],
                ["TopMetal2", 422.1, 2914.38], ["TopMetal2", 1222.1, 2914.38], ["TopMetal2", 1972.1, 2914.38]]
 sources.VSS = [["TopMetal2", 447.1, 0.0], ["TopMetal2", 1197.1, 0.0], ["TopMetal2", 1997.1, 0.0],
                ["TopMetal2", 395.275, 2914.38], ["TopMetal2", 1166.4, 2914.38], ["TopMetal2", 1937.525, 2914.38]]
+
+# ---------------------------------------------------------------------------
+# Release 1.2
+# ---------------------------------------------------------------------------
+
+# The grid stage changes only supply shapes and vias on the top metals, so
+# every wire and via below Metal5 stays as it was. Metal5 is left out
+# because the new TopVia1 arrays, which enclose their cuts on Metal5 inside
+# the macros' straps, count as Metal5 shapes.
+[frozen]
+start  = "build/eco/final.def"
+keep   = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"]
+reason = "release 1.2 is a metal-only change of the release 1.1 layout's supply grid on the top metals"
 
 # ---------------------------------------------------------------------------
 # Crossings
