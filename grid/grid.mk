@@ -105,22 +105,24 @@ top-metal-density-bad: $(ECO_FINAL_GDS)
 # ---------------------------------------------------------------------------
 
 # The sign-off's drop network of a layout, solved again and split at the
-# worst points of each rail. The instances' power is the sign-off's power
-# run; OpenROAD writes the network, since the router's own solver joins the
-# macros' pins otherwise and reads a higher drop than the sign-off.
-DROP_POWER   ?= $(BUILD)/signoff/rhone_ldpc/power/instances.tsv
+# worst points of each rail. The instances' power is a sign-off's power
+# run, by default the last one's for both layouts. OpenROAD writes the
+# network, since the router's own solver joins the macros' pins otherwise
+# and reads a higher drop than the sign-off.
+DROP_POWER        ?= $(BUILD)/signoff/rhone_ldpc/power/instances.tsv
+DROP_POWER_BEFORE ?= $(DROP_POWER)
 DROP_BUILD   := $(BUILD)/drop
 DROP_POINTS  := --point worst=worst --point middle=worst:1357.19:1557.19
 DROP_VSS     := --point clk_port=clkbuf_port_clk
 DROP_VDD     := --point buffer=fanout4014
 
-# drop_split NAME, DEF, SOURCES_JSON: both rails of one layout
+# drop_split NAME, DEF, SOURCES_JSON, POWER: both rails of one layout
 define drop_split
 	mkdir -p $(DROP_BUILD)/$(1)
 	$(PYTHON) -c 'import json, sys; [print(net, *point) for net, points in json.load(open(sys.argv[1])).items() for point in points]' \
 	    $(3) > $(DROP_BUILD)/$(1)/sources.txt
 	$(FLOW_ENV) DROP_DEF=$(CURDIR)/$(2) DROP_OUT=$(CURDIR)/$(DROP_BUILD)/$(1) DROP_VOLTS=1.2 \
-	    DROP_POWER=$(abspath $(DROP_POWER)) DROP_SOURCES=$(CURDIR)/$(DROP_BUILD)/$(1)/sources.txt \
+	    DROP_POWER=$(abspath $(4)) DROP_SOURCES=$(CURDIR)/$(DROP_BUILD)/$(1)/sources.txt \
 	    openroad -no_init -no_splash -exit -threads 4 grid/drop_network.tcl > $(DROP_BUILD)/$(1)/network.log 2>&1 \
 	    || { tail -20 $(DROP_BUILD)/$(1)/network.log; exit 1; }
 	grep -A1 'Worstcase IR drop' $(DROP_BUILD)/$(1)/network.log
@@ -134,6 +136,23 @@ endef
 
 .PHONY: drop-shares
 drop-shares: $(ECO_FINAL_DEF) $(GRID_FINAL_DEF)
-	@test -f $(DROP_POWER) || { echo "drop shares: no power run at $(DROP_POWER)"; exit 1; }
-	$(call drop_split,release_1_1,$(ECO_FINAL_DEF),$(ECO_BUILD)/power_sources.json)
-	$(call drop_split,release_1_2,$(GRID_FINAL_DEF),$(GRID_BUILD)/power_sources.json)
+	@for file in $(DROP_POWER_BEFORE) $(DROP_POWER); do \
+	  test -f $$file || { echo "drop shares: no power run at $$file"; exit 1; }; \
+	done
+	$(call drop_split,release_1_1,$(ECO_FINAL_DEF),$(ECO_BUILD)/power_sources.json,$(DROP_POWER_BEFORE))
+	$(call drop_split,release_1_2,$(GRID_FINAL_DEF),$(GRID_BUILD)/power_sources.json,$(DROP_POWER))
+	$(PYTHON) grid/drop_map.py --voltages $(DROP_BUILD)/release_1_1/VDD.voltage.csv \
+	    $(DROP_BUILD)/release_1_2/VDD.voltage.csv --volts 1.2 --die $(DROP_DIE) \
+	    --full-scale $(DROP_FULL_SCALE) --png $(DROP_BUILD)/drop_VDD.png
+	$(PYTHON) grid/drop_map.py --voltages $(DROP_BUILD)/release_1_1/VSS.voltage.csv \
+	    $(DROP_BUILD)/release_1_2/VSS.voltage.csv --volts 0 --die $(DROP_DIE) \
+	    --full-scale $(DROP_FULL_SCALE) --png $(DROP_BUILD)/drop_VSS.png
+
+# The maps of the run record, releases 1.1 and 1.2 side by side on one
+# scale, red at the 1.6% limit (19.2 mV)
+DROP_DIE        := 2332.8 2914.38
+DROP_FULL_SCALE := 19.2
+
+.PHONY: drop-pictures
+drop-pictures: drop-shares
+	cp $(DROP_BUILD)/drop_VDD.png $(DROP_BUILD)/drop_VSS.png runs/

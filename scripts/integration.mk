@@ -57,4 +57,5 @@ integration-power:
 	    --tool '$(OPENROAD) -no_init -no_splash -exit -threads 1' --def $(INTEGRATION_DEF) \
 	    --spef $(INTEGRATION_SPEF) --ports $(INTEGRATION_PORTS) \
 	    --signoff $(INTEGRATION_SIGNOFF) --limits $(INTEGRATION_LIMITS) \
+	    $(if $(INTEGRATION_SHARES),--shares $(INTEGRATION_SHARES)) \
 	    --work $(INTEGRATION_BUILD)/power --out doc/power_corners.inc

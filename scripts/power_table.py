@@ -20,6 +20,12 @@ CORNERS = ("slow", "typical", "fast")
 SIGNOFF_CORNER = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 RAILS = ("VDD", "VSS")
 SCALE = 1.25
+
+# Metal resistance against the 300 K at which the kit states it. At the slow
+# corner's 125 C it takes TopMetal2's TC1 of 3,800 ppm/K, the highest of the
+# layers; the cold fast corner is given no credit.
+TC1 = 3800e-6
+METAL = {"slow": 1 + TC1 * (398.15 - 300.0), "typical": 1.0, "fast": 1.0}
 AGREEMENT = 0.01
 ANNOTATED = 0.95
 PORT_COMMANDS = ("set_driving_cell", "set_load", "set_input_transition")
@@ -118,7 +124,7 @@ def signoff_figures(folder):
 # ---------------------------------------------------------------------------
 
 
-def write_tables(path, corners, signoff, limit, run):
+def write_tables(path, corners, signoff, limit, run, feeds):
     measured = signoff["corner"]
     base = corners[measured]
     base_current = base["watts"] / base["volts"]
@@ -141,19 +147,45 @@ def write_tables(path, corners, signoff, limit, run):
     lines += [""] + paragraph(f"Each rail's static drop at {SCALE:g} times the workload's power is given in the "
               f"following table, in mV and in % of the corner's supply, with what is left of the "
               f"{limit:g}% limit for the chip's grid up to the taps. The {measured} figures are the "
-              f"sign-off's measurement scaled by {SCALE:g}, and the others are scaled by the ratio "
-              f"of the corner's current.")
+              f"sign-off's measurement scaled by {SCALE:g}. The others are also scaled by the ratio "
+              f"of the corner's current and by the metal's resistance at the corner's temperature "
+              f"against the kit's figure at 300 K: {METAL['slow']:.2f} at the slow corner (125 C, "
+              f"with a TC1 of {TC1 * 1e6:,.0f} ppm/K, the highest of the layers), and 1.00 at the fast "
+              f"corner, where the cold metal is given no credit.")
     rows = []
     for name, corner in corners.items():
         ratio = (corner["watts"] / corner["volts"]) / base_current
         for rail in RAILS:
-            millivolts = signoff["drops"][rail] / 100 * base["volts"] * 1e3 * ratio * SCALE
+            millivolts = signoff["drops"][rail] / 100 * base["volts"] * 1e3 * ratio * SCALE * METAL[name]
             share = millivolts / (corner["volts"] * 1e3) * 100
             left = limit - share
-            rows.append([name, rail, f"{millivolts:.1f}", f"{share:.2f}",
+            rows.append([name, rail, f"{METAL[name]:.2f}", f"{millivolts:.1f}", f"{share:.2f}",
                          f"{left:.2f} ({left / 100 * corner['volts'] * 1e3:.1f} mV)"])
-    lines += table(["Corner", "Rail", "Block drop (mV)", "Block drop (%)", "Left for the chip (%)"], rows)
+    lines += table(["Corner", "Rail", "Metal", "Block drop (mV)", "Block drop (%)", "Left for the chip (%)"],
+                   rows)
+    if feeds:
+        lines += [""] + paragraph(f"The current into each tap at the workload's power at the {measured} corner, "
+                  f"from the sign-off's drop network solved again (make drop-shares), and at "
+                  f"{SCALE:g} times, is given in the following table.")
+        rows = [[rail, edge, f"{x:.2f}", f"{amps * 1e3:.1f}", f"{amps * SCALE * 1e3:.1f}"]
+                for rail, edge, x, amps in feeds]
+        lines += table(["Rail", "Edge", "x (um)", "Current (mA)", f"x{SCALE:g} (mA)"], rows)
     Path(path).write_text("\n".join(lines) + "\n")
+
+
+def tap_currents(folder, middle):
+    """Current into each feed point, from the drop split's reports"""
+    feeds = []
+    for rail in RAILS:
+        path = Path(folder) / f"{rail}.share"
+        found = re.findall(r"^  \(\s*([\d.]+),\s*([\d.]+)\)\s+([\d.]+)$", path.read_text(), re.M)
+        if len(found) != 6:
+            raise Failed(f"{path}: {len(found)} feed points, not 6")
+        for x, y, milliamps in found:
+            edge = "south" if float(y) < middle else "north"
+            feeds.append((rail, edge, float(x), float(milliamps) / 1e3))
+    order = {"south": 0, "north": 1}
+    return sorted(feeds, key=lambda feed: (order[feed[1]], feed[0], feed[2]))
 
 
 def corner_files(pairs):
@@ -178,6 +210,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", default="this build")
     parser.add_argument("--parallel", type=int, default=3)
+    parser.add_argument("--shares", help="the drop split's folder of the final layout")
+    parser.add_argument("--die-height", type=float, default=2914.38)
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -218,7 +252,8 @@ def main():
         if abs(ours - signoff["power_mw"]) > AGREEMENT * signoff["power_mw"]:
             raise Failed(f"at {signoff['corner']} this report gives {ours:.1f} mW and the sign-off "
                          f"{signoff['power_mw']:.1f} mW, more than {AGREEMENT:.0%} apart")
-        write_tables(args.out, corners, signoff, limit, args.run)
+        feeds = tap_currents(args.shares, args.die_height / 2) if args.shares else []
+        write_tables(args.out, corners, signoff, limit, args.run, feeds)
     except (Failed, SessionFailed, OSError, json.JSONDecodeError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"power_table: {error}")
         return 1
