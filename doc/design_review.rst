@@ -248,7 +248,7 @@ found.
      - The fix of E4 holds only while the core reset or the cleared ``done`` reaches the TAP no later than the cleared ``pass`` and ``fail``. With those two delayed by 1 ns in the unit bench, the 1.0 reading came back for falls 0.1 ns or less before the load edge. The constraints bound each crossing by one ``clk`` period but not against each other
      - medium
      - No RTL change. The reset tree drives the TAP's reset synchronizer and the status registers' resets from leaves at the same depth, so a cleared ``pass`` or ``fail`` follows the reset at the TAP by its clear and data delays, less the skew between those leaves. Left unconstrained, so a later layout change must measure it again
-     - ``make eco-reports`` (``eco/status_race_report.tcl``): cleared ``pass`` at the TAP 0.145 ns after the core reset at the fast corner and 0.424 ns at the slow, with 5% derating, on the layout of run signoff-6
+     - ``make eco-reports`` (``eco/status_race_report.tcl``): cleared ``pass`` at the TAP 0.145 ns after the core reset at the fast corner and 0.424 ns at the slow, with 5% derating, on the layout of run signoff-6. ``status-race-check`` now judges it on each release's final layout against the 0.100 ns of the specification, section 11.2, in ``make signoff`` from release 1.2 on (E17)
    * - E13
      - The ECO's new wires raised the load of a release 1.0 clock leaf, and its far register read 150.14 ps of slew at the typical corner against the sign-off's 150 ps (run signoff-5). The flow times only the slow and fast corners
      - medium
@@ -257,5 +257,76 @@ found.
    * - E14
      - With the sign-off's sources at the fingers' ends on the die edge, the static drop reads 1.55% on VSS, at the new ``clk`` port buffer on the west edge (1.06% in release 1.0 with sources on the lines). At 1.25 times the workload that is 1.94% at the typical corner, which leaves the chip's grid 0.06% of the 2% per rail that the two levels share
      - medium
-     - None in release 1.1. The integration notes, section 3.2, give each rail's share left for the chip, so the chip's grid up to the taps must be analysed with it
-     - Run signoff-6 (ir); power table of the integration notes
+     - None in release 1.1. The integration notes, section 3.2, give each rail's share left for the chip, so the chip's grid up to the taps must be analysed with it. Release 1.2 widens the grid's top metals to hold each rail to 1.00% (F7)
+     - Run signoff-6 (ir); power table of the integration notes; for release 1.2, run signoff-7 (ir)
+
+4. Release 1.2 grid ECO
+=======================
+
+Release 1.1's layout was read for what its static drop and its grid leave
+to the chip, and the plan of the grid ECO that mends them was reviewed
+against the kit's technology LEF, process specification and DRC deck. The
+building of the ECO found further faults. The following table gives them
+all: F7 and F8 are the faults of the 1.1 hand-off, G1 to G5 the plan
+review's findings, and E15 to E17 what the ECO's building and its checks
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F7
+     - Run signoff-6 reads 1.37% on VDD and 1.55% on VSS at the workload's power with the sources at the fingers' ends. At 1.25 times VSS reads 1.94% at the typical corner, which leaves the chip's grid 0.06% of the 2% per rail, and about 2.7% at the slow corner with the metal at 125 C, over the 2% with the block alone. The top metals held 15.5 of VSS's 18.6 mV
+     - high
+     - TopMetal1 lines of 15 um, TopMetal2 lines of 10 um, edge buses of 18 to 29 um, fingers of 11.8 um and via arrays at every crossing of a net's own shapes, with a target of 1.00% per rail at the workload's power (specification, section 12)
+     - Run signoff-7 (ir) against the 1.00% target; ``make drop-shares`` before and after at signoff-6's instance power; power table of the integration notes
+   * - F8
+     - TopMetal1 covers 19.66% and TopMetal2 19.47% of the die, under the kit's 25% minimum (TM1.c, TM2.c) and the 25% in every 200 um window of the technology LEF. No run judged density
+     - medium
+     - The grid itself covers 25% to 70% of the die and of every window on both layers
+     - ``top-metal-density`` on the 1.2 GDS (TopMetal1 59.32%, TopMetal2 41.11%, every window within 25% to 70%), which fails on the 1.1 GDS (``top-metal-density-bad``); run signoff-7
+   * - G1
+     - The plan scaled the typical drop to the slow corner by current and supply only (1.50% x 1.03 = 1.55%). At 125 C the kit's first-order coefficients (3,800 ppm/K TopMetal2, 3,700 TopMetal1, 3,500 Metal1 to Metal5, from 300 K) make the metal about 1.37 times the technology LEF's resistance, which the sign-off reads: 2.12% at the plan's first target of 1.20%, and 2.74% for release 1.1's VSS
+     - high
+     - Target 1.00% per rail at the typical corner, about 1.77% at the slow corner's estimate with hot metal. The power table scales the slow corner's drop by 1.37 and gives the fast corner no credit for cold metal, and the integration notes give the chip's share at each corner with the scaling stated
+     - Run signoff-7 (ir), each rail against 1.00%; power table of the integration notes, section 3.2
+   * - G2
+     - Release 1.1's TopMetal1 (93 lines of 5 um) and TopMetal2 (116 lines of 5 um) each cover about 19.7% of the die, under TM1.c and TM2.c. Widening only TopMetal1, the edge lines and the fingers leaves TopMetal2 near 21%
+     - medium
+     - TopMetal2 lines are widened to 10 um as well, TopMetal1 lines to 15 um, and the kit's density rules are run on the block's GDS
+     - As F8
+   * - G3
+     - With the technology LEF's 0.0145 and 0.021 ohm/sq the edge lines take about 11 mV and TopMetal1 about 8 mV, the fingers 4 to 5 mV, and each outer-line piece is fed from one end over 710 to 740 um. The 6.6 mV that the plan gave to the stacks and Metal1 would have justified stack changes that displace signal wire
+     - medium
+     - The drop is split by part of the supply path at the worst points (``grid/drop_share.py``, Tellegen's theorem) before any change. The stacks and Metal1 held about 2.1 mV of VSS's 18.6, so only the top metals change
+     - ``make drop-shares`` on releases 1.1 and 1.2; the split before and after in the record of run signoff-7; run signoff-7 (frozen), every wire and via from Metal1 to Via4 unchanged
+   * - G4
+     - TM2.bR leaves room for a south bus up to 41 um and a north one up to 33 um, but Slt.c allows at most 30 um of TopMetal2 without slits and Slt.i asks slits in a plate over 35 x 35 um. The sign-off runs no extra rules at this size
+     - medium
+     - Every TopMetal1 and TopMetal2 shape is at most 29 um wide, and the grid stage stops on a wider one
+     - ``top-metal-check`` on the 1.2 GDS (widest 15.00 um on TopMetal1 and 29.00 um on TopMetal2), which fails on a 31 um box (``top-metal-bad``); run signoff-7
+   * - G5
+     - The closest pair of taps (north-west, 26.8 um apart) allows fingers of about 21.8 um, and about 11.8 um with 1.1's gaps kept. Rerunning 1.1's tap script with 15 um fingers would move the north inner tap from 422.1 to 472.1 um, a pin move. A bus wider than 5 um makes TM2.bR ask 5 um, not 2, of the chip's own TopMetal2 beside it
+     - limit
+     - Fingers of 11.8 um about release 1.1's tap centres, which stay, so the LEF's supply pins change width only. The integration notes, section 3.1, give the chip's spacing to the buses and the 5 um between the outer bus and the die edge
+     - ``check-power-sources`` (the sign-off's sources against the grid stage's feed points); the LEF's VDD and VSS pins at release 1.1's centres; run signoff-7 (ir)
+   * - E15
+     - The first version of the grid stage let a TopVia1 array at a TopMetal1 line's end push its TopMetal1 enclosure past the line, which left a notch of 1.76 um, shown by the project's width and space check
+     - medium
+     - TopVia1 rows keep 0.42 um inside the line and 0.10 um inside the strap
+     - ``top-metal-check`` on the 1.2 GDS (TopMetal1 narrowest 15.00 um, closest 10.00 um); run signoff-7 (drc)
+   * - E16
+     - The router's own drop solver read 1.74% on VDD and 1.82% on VSS on the layout of run signoff-6, where the sign-off reads 1.37% and 1.55%, because it joins the SRAMs' supply pin metal that no wire reaches to the nearest metal inside the macro. A grid sized on its figures, or a split of its network, would not match the sign-off
+     - medium
+     - The drop network is written by OpenROAD, which reproduces the sign-off's figure exactly, and ``grid/drop_share.py`` fails where its worst drop differs from the solver's by more than 1%
+     - ``make drop-shares`` (worst VSS drop of the signoff-6 layout 18.637 mV, as the sign-off reads it); run signoff-7 (ir)
+   * - E17
+     - ``status-race-check`` derated the part of the ``tck`` tree that the synchronizer's and the result register's clock paths share twice, late for one and early for the other, and read 0.101 ns at the fast corner on release 1.1, 0.001 ns above its 0.100 ns margin, a pessimism that no real edge has
+     - low
+     - The late less the early arrival at the last shared pin is added back, as in clock reconvergence pessimism removal, so release 1.1 reads 0.136 ns at the fast corner (specification, section 11.2)
+     - ``status-race-check`` on each release's final layout (on the 1.2 layout 0.1356 ns fast at ``u_tap.result_pass`` and 0.4211 ns slow), which fails with 1.0 ns added to the core reset's wire (``status-race-bad``); run signoff-7

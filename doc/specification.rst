@@ -823,6 +823,34 @@ Target                       Judged                            Limit            
                              and fast corners with 5%
                              derating, counting the shared
                              part of the ``tck`` tree once
+``grid-route-check``         The 1.2 final DEF, DRC report     As ``route-check``        As ``route-check``, which runs the
+                             and corners table                                           same script
+``top-metal-check``          TopMetal1 and TopMetal2 of the    No shape wider than       The 1.2 GDS with a TopMetal2 box of 31
+                             final GDS, merged over both       30 um (Slt.c), TM1.a,     x 100 um across the line nearest the
+                             nets: the widest shape, the       TM1.b, TM2.a and TM2.b,   die centre (``make top-metal-bad``).
+                             narrowest width and the smallest  and no TM2.bR marker      The box was reported 31.000 um wide,
+                             space, with the kit's values      (section 12.2)            with two TM2.bR markers 4.50 um from
+                             read from its rule files, and                               the line's neighbours. Exited with 1.
+                             TM2.bR through the check of
+                             ``layout-check-topmetal2``
+``top-metal-density``        Coverage of TopMetal1 and         25% to 70% on each        Release 1.1's GDS
+                             TopMetal2 in the final GDS        layer, over the die and   (``top-metal-density-bad``). The kit's
+                             (drawing and filler less slits),  in every window (section  deck gave one TM1.c and one TM2.c
+                             by the kit's density deck cut     12.2)                     marker (19.66% and 19.47%), and all
+                             down to TM1.c, TM1.d, TM2.c and                             667 windows of each layer were under
+                             TM2.d and by the check's own                                25%. Exited with 1.
+                             count, which must agree with it,
+                             and in every window of the
+                             technology LEF (200 um at a
+                             100 um step)
+``drop-shares``              Each rail's static drop network   A power run for each      Not recorded
+                             of the 1.1 and 1.2 final          layout, and the worst
+                             layouts, as the sign-off's drop   drop at a cell pin
+                             check builds it from a sign-off   within 1% of the
+                             run's instance power, solved      solver's own
+                             again and split by part of the
+                             supply path at chosen points
+                             (section 12.3)
 ===========================  ================================  ========================  ======================================
 
 The target ``status-reset-bad`` runs the bench's status run on the release
@@ -835,6 +863,15 @@ netlist, and ``ring_rst_n`` never asserted. The target ``status-race-bad``
 runs the measurement of ``status-race-check`` with 1.0 ns assigned in
 addition to the wire delay of the core reset into the TAP's synchronizer,
 and passes only when both corners fail with the cleared result first.
+The target ``top-metal-bad`` runs ``top-metal-check`` on a copy of the
+GDS with the 31 um box of the table added, and passes only when the check
+fails on the box's width. The target ``top-metal-density-bad`` runs
+``top-metal-density`` on release 1.1's GDS, whose grid is under the density
+minimum, and passes only when it fails. ``make signoff`` runs
+``grid-route-check``, ``top-metal-check``, ``top-metal-density`` and
+``status-race-check`` on the release 1.2 layout. ``drop-shares`` is not
+part of it, because it reads the instance power of a finished sign-off run,
+and it is run for the run record.
 
 9. Floorplan
 ============
@@ -901,17 +938,30 @@ the south edge. Signals use Metal1 to Metal5.
 --------------
 
 The grid uses followpins on Metal1, straps on Metal5, TopMetal1
-(north-south) and TopMetal2 (east-west). Each rail is fed by three TopMetal2
-taps on the north edge and three on the south edge. Upright macros turn
-their Metal4 supply bars east-west, parallel to Metal5, so each macro grid
-places full-width Metal5 straps over a subset of those bars, found by
-query, and leaves most of Metal5 over the macros to signals. ``VDDARRAY!``
-joins ``VDD``. TopMetal2 lines wider than 5 um that run side by side for
-over 50 um are kept 5 um apart.
+(north-south) and TopMetal2 (east-west). Upright macros turn their Metal4
+supply bars east-west, parallel to Metal5, so each macro grid places
+full-width Metal5 straps over a subset of those bars, found by query, and
+leaves most of Metal5 over the macros to signals. ``VDDARRAY!`` joins
+``VDD``. Via stacks join the Metal1 rails to TopMetal1.
+
+The top metals carry the grid alone. Their lines run VDD and VSS in turn at
+a pitch of 50 um for each net, and release 1.2 widens them. Along each of
+the north and south edges TopMetal2 forms two buses, one for each rail.
+Each rail is fed by three TopMetal2 taps on the north edge and three on the
+south edge, each the end of a finger at the die edge, and the inner rail's
+fingers cross the outer rail's bus through gaps in it. TopVia2 arrays fill
+every crossing of a net's TopMetal1 and TopMetal2 shapes, and TopVia1
+arrays every crossing of a TopMetal1 line with a macro strap of its net.
+TopMetal2 shapes wider than 5 um that run side by side for over 50 um are
+kept 5 um apart, and no TopMetal1 or TopMetal2 shape is wider than 30 um.
+Section 12.2 gives the shapes and the derivation of their sizes.
 
 The static drop limit is 2% per rail at 1.25 times the eight-iteration
 decoding power, the heaviest draw. Static drop scales with current, so the
 limit at the workload's own power is 2 / 1.25 = 1.6%, or 19 mV of 1.2 V.
+The block and the chip's grid up to the taps share the 2%, and release 1.2
+sets the block a target of 1.00% per rail at the workload's power
+(section 12.3).
 
 10. Budgets
 ===========
@@ -1106,11 +1156,13 @@ for what the measurement does not model, mainly coupling on those short
 wires and the error of the extraction.
 
 ``make status-race-check`` measures the margin of every bit with
-``eco/status_race_report.tcl`` on the final layout and fails where the
-smallest is below 0.100 ns (section 8.2). The following table gives the
-smallest margin of the release 1.1 layout, which is at the result register
+``eco/status_race_report.tcl`` on the final layout of each release and
+fails where the smallest is below 0.100 ns (section 8.2). ``make signoff``
+runs it from release 1.2 on. The following table gives the smallest margin
+of the release 1.1 layout (run signoff-6), which is at the result register
 of ``pass`` at both corners, without and with the ``tck`` arrivals, and the
-derating added back for the shared part of the tree.
+derating added back for the shared part of the tree. The record of each
+later release's sign-off run gives that release's margins.
 
 ======  ===============  ============  ===========
 Corner  Without ``tck``  With ``tck``  Shared part
@@ -1152,7 +1204,9 @@ fingers in the final GDS. Every piece of a cut line keeps at least seven
 TopVia2 cuts to TopMetal1. The stage ``eco/power_taps.tcl`` finds the lines
 by their net and place, writes the new ``power_sources.json``, and stops if
 a piece of line is left without a TopVia2 or another net comes within 5 um
-of a finger. The integration notes give the taps.
+of a finger. The integration notes give the taps. Release 1.2 widens the
+fingers about the same tap centres and turns the lines into buses
+(section 12.2).
 
 11.5 Reset trees and clock port
 -------------------------------
@@ -1180,3 +1234,240 @@ by the slew it gives at both corners, which drives the port's former loads,
 the roots of the register and macro trees. The pin then carries about
 18 fF, so a chip driver of ``sg13g2_buf_4`` strength gives it an input slew
 of about 0.05 ns at the slow corner.
+
+12. Release 1.2
+===============
+
+Release 1.2 is the layout of release 1.1 with its supply grid changed on
+TopMetal1 and TopMetal2 alone. Its cells, signal wires, pins, pin order and
+outline are those of release 1.1. It mends two faults of the 1.1 hand-off,
+which the following table gives. The design review lists them with their
+failing cases and the runs that cover them.
+
+==============================  ==================================================================
+Fault of release 1.1            Change in release 1.2
+==============================  ==================================================================
+Static drop share               Run signoff-6 reads 1.37% on VDD and 1.55% on VSS at the
+                                workload's power, under the 1.6% limit. At 1.25 times VSS reads
+                                1.94% at the typical corner, and about 2.7% at the slow corner
+                                with the metal at 125 C, so the block alone can break the 2% per
+                                rail that it shares with the chip. The top metals are widened, and
+                                each rail is held to 1.00% (sections 12.2 and 12.3).
+Top metal density               TopMetal1 covers 19.66% and TopMetal2 19.47% of the die, under the
+                                kit's 25% minimum (TM1.c, TM2.c) and the 25% in every 200 um
+                                window that the technology LEF states. No run judged it. The grid
+                                itself now covers 25% to 70% of the die and of every window on
+                                both layers, and ``make signoff`` checks it (section 12.2).
+==============================  ==================================================================
+
+12.1 Build
+----------
+
+The grid stage starts from release 1.1's final layout in ``build/eco``,
+which make rebuilds as section 11.1 gives. That final DEF must equal the
+one of run signoff-6, which make checks by its SHA-256 before the grid
+stage runs. The stages of the following table then build release 1.2 in
+``build/grid``, and its GDS is written from the final DEF as before.
+
+==================  ==============================================================================
+Stage               Change
+==================  ==============================================================================
+``g1_grid``         ``grid/supply_grid.tcl`` finds the supply shapes of TopMetal1 and TopMetal2 by
+                    net, direction and place, and replaces them, their TopVia2 arrays and the
+                    TopVia1 arrays on the macros' straps with the grid of section 12.2. The
+                    stacks' vias stay. It writes the feed points at the centres of the finger
+                    ends, and stops where a shape is wider than 29 um, two TopMetal1 lines come
+                    closer than TM1.b, or TopMetal2 shapes of the two nets break TM2.b or TM2.bR.
+``final``           Checks, netlist and parasitics, as in release 1.0. No signal wire changes, so
+                    it reads the grid stage's DEF in place of the last timing round's.
+==================  ==============================================================================
+
+The sign-off configuration names release 1.1's final DEF under
+``[frozen]`` and keeps its netlist, placement, base layers, pins, pin order
+and outline, and every wire and via from Metal1 to Via4, with no
+exception. Metal5 is not on that list because the TopVia1 arrays enclose
+their cuts on Metal5 inside the macros' straps, and those enclosures count
+as Metal5 shapes. Release 1.1's list of exceptions to its own ``[frozen]``
+stays in ``eco/frozen_release_1_1.toml``, which ``frozen-except-check``
+still compares. Releases 1.0 and 1.1 stay buildable from their commits.
+
+Every budget of release 1.1 must hold for release 1.2, and
+``status-race-check`` measures the TAP status race of section 11.2 on the
+1.2 layout.
+
+12.2 Grid
+---------
+
+The shapes of the release 1.2 grid are given in the following table, in R0
+with y measured from the south die edge. Widths are in um.
+
+======================  ==========  =======  =======================================================
+Shape                   Net         Width    Place
+======================  ==========  =======  =======================================================
+TopMetal1 lines (93)    VDD, VSS    15       Release 1.0's centres, 25 um apart, so 10 um between
+                                             lines. Each reaches across its own net's buses at both
+                                             edges.
+TopMetal2 lines (112)   VDD, VSS    10       Release 1.0's centres, 25 um apart, so 15 um between
+                                             lines
+South outer bus         VDD         18       y 5 to 23 um, cut by three gaps of 21.8 um
+South inner bus         VSS         29       y 28 to 57 um
+North inner bus         VDD         27.54    y 2858.84 to 2886.38 um
+North outer bus         VSS         18       y 2891.38 to 2909.38 um, cut by three gaps of 21.8 um
+Outer rail's fingers    VDD south,  11.8     Release 1.1's tap centres, from the die edge to the
+                        VSS north            outer bus, 5 um long
+Inner rail's fingers    VSS south,  11.8     Release 1.1's tap centres, from the die edge through a
+                        VDD north            gap to the inner bus, 28 um long
+======================  ==========  =======  =======================================================
+
+TopVia2 arrays fill every crossing of a net's TopMetal1 and TopMetal2
+shapes, 5,397 arrays of 196,137 cuts. The cuts are 0.90 um at a space of
+1.06 um, and each array keeps 0.55 um inside its crossing, so that the
+arrays of two abutting shapes keep the cut space between them. TopVia1
+arrays fill every crossing of a TopMetal1 line with a macro's Metal5 strap
+of the same net, 1,732 arrays of 120,601 cuts of 0.42 um at 0.42 um. Their
+rows keep 0.42 um inside the line and 0.10 um inside the strap. An array at
+a line's end would otherwise put its TopMetal1 enclosure past the line and
+leave a notch. The stacks from Metal1 to TopMetal1 are those of release
+1.1.
+
+Every shape keeps the kit's rules on the top metals. The following table
+gives them with the figures that ``top-metal-check`` and
+``top-metal-density`` read on the release 1.2 GDS.
+
+==============  ================================================  ==================================
+Rule            Requirement                                       Release 1.2 GDS
+==============  ================================================  ==================================
+TM1.a, TM1.b    TopMetal1 width and space at least 1.64 um        Width 15.00 um, space 10.00 um
+TM2.a, TM2.b    TopMetal2 width and space at least 2.00 um        Width 10.00 um, space 5.00 um
+TM2.bR          5 um beside a TopMetal2 shape wider than 5 um     No marker
+                over a parallel run of more than 50 um
+Slt.c, Slt.i    No shape wider than 30 um, above which, and in a  Widest 15.00 um on TopMetal1,
+                plate over 35 x 35 um, the kit asks for slits     29.00 um on TopMetal2
+TM1.c, TM1.d    TopMetal1 coverage of the die 25% to 70%          59.32%
+TM2.c, TM2.d    TopMetal2 coverage of the die 25% to 70%          41.11%
+LEF windows     Coverage of each layer 25% to 70% in every        TopMetal1 55.05% to 60.00%,
+                200 um window at a 100 um step                    TopMetal2 36.08% to 52.92%
+==============  ================================================  ==================================
+
+The sizes were chosen from the split of release 1.1's drop (section 12.3)
+and from these rules. At the worst point of VSS the top metals held 15.5
+of the 18.6 mV, and the stacks and the Metal1 rails about 2.1 mV. The
+1.00% target is 12 mV, so the top metals alone can meet it, and the
+stacks, which cross the signal layers, stay as they are.
+
+TopMetal1 carries the current from the edges toward the middle of the die
+and held 4.5 mV. With lines 25 um apart, the density maximum of 70% allows
+lines of up to 17.5 um. Lines of 15 um cover 15 / 25 = 60%, which keeps
+every window under the maximum, and they give the layer three times the
+conductance of release 1.1's. A crossing of a TopMetal1 and a TopMetal2
+line now holds 35 TopVia2 cuts where release 1.1's held 4, and TopVia2 had
+held 3.4 mV.
+
+The other TopMetal2 lines held only 0.45 mV, because the taps lie on the
+north and south edges and the current leaves the edges on TopMetal1. Their
+width is therefore set by the density minimum. With lines 25 um apart, 25%
+needs lines of more than 6.25 um, and lines of 10 um keep every window
+above 36%. A trial with 15 um lines lowered the VSS drop by only 0.01% of
+the supply, so 10 um was kept.
+
+The fingers and the edge lines held 7.1 mV. The outer bus lies 5 um inside
+the die edge, and the inner bus keeps the 5 um of TM2.bR from the outer bus
+and from the next line. No shape is wider than 29 um, 1 um under the slit
+limit. At the north edge the two buses share 45.54 um, from 5 um inside the
+die edge to 5 um short of the next line and less the 5 um between them. The
+outer bus takes 18 um there and at the south edge, which keeps the inner
+rail's fingers, which cross it, 28 um long, and the north inner bus takes
+the rest, 27.54 um. At the south edge the room is larger, so the
+inner bus takes the full 29 um and ends 11.84 um short of the next line.
+
+The fingers keep release 1.1's tap centres, so the chip's connection points
+and the centres of the LEF's supply pins do not move. The closest pair of
+taps bounds their width. It is on the north edge, the VSS tap at
+x = 395.275 um and the VDD tap at 422.1 um, 26.8 um apart, and it must hold
+half of each finger, the 5 um between the VDD finger and the cut end of the
+VSS bus, and the VSS bus between the two::
+
+    26.8 = 11.8 / 2 + 10 + 5 + 11.8 / 2 um
+
+Fingers of 11.8 um leave 10 um of bus there, and fingers of 21.8 um would
+leave none. Each gap is the finger and 5 um on either side, 21.8 um wide.
+The outer rail's fingers are 5 um long, from the die edge to their bus. The
+inner rail's are 28 um long, across the 5 um at the edge, the 18 um outer
+bus and the 5 um beside it. A finger runs beside the cut ends of the outer
+bus for 18 um, under the 50 um of TM2.bR, and the gaps keep 5 um all the
+same.
+
+12.3 Static drop
+----------------
+
+The sign-off's drop check solves each rail with the workload's power per
+instance at the typical corner, the technology LEF's resistances and ideal
+supplies at the centres of the finger ends. Its limit stays 1.6% at the
+workload's power (section 9.4). The target of release 1.2 is at most
+1.00% per rail in that check, read against the sign-off's printed figure,
+so that the chip keeps a share of the 2% at every corner. The following table gives
+what the target means at 1.25 times the workload's power.
+
+==============================================  ================  ========================
+Case                                            Block, per rail   Left of 2% for the chip
+==============================================  ================  ========================
+1.25 times, typical corner                      1.25%             0.75%
+1.25 times, slow corner, metal at 125 C         about 1.77%       about 0.23%
+==============================================  ================  ========================
+
+At the slow corner the drop in % of its 1.08 V supply is about 1.03 times
+the typical figure, the ratio of the currents over the ratio of the
+supplies. The sign-off takes the metal's resistance at the kit's 300 K
+figure. At 125 C TopMetal2, whose first-order coefficient of 3,800 ppm/K
+is the highest of the layers, is 1.37 times as resistive, and that factor
+is applied to the whole drop::
+
+    1.00% x 1.25 x 1.03 x 1.37 = 1.77%
+
+The fast corner is given no credit for cold metal. The integration notes
+give each rail's measured share for the chip at each corner in the same way.
+
+``make drop-shares`` splits the drop by part of the supply path.
+``grid/drop_network.tcl`` writes each rail's network in OpenROAD as the
+sign-off's drop check builds it, from a sign-off run's instance power and
+the layout's feed points, and OpenROAD's solution reproduces the sign-off's
+figure. ``grid/drop_share.py`` solves the network again. Let d be the drops
+for the workload's currents and u those for a unit current drawn at a
+chosen point. A resistor R between nodes i and j then holds the share
+(d\ :sub:`i` - d\ :sub:`j`)(u\ :sub:`i` - u\ :sub:`j`) / R of the drop at
+that point, and by Tellegen's theorem the shares of all resistors add up
+to that drop exactly. Each resistor belongs to a part by its layers and by
+the TopMetal2 shape or macro that holds it. The points are each rail's
+worst cell pin, the worst in the middle band (y from 1357.19 to
+1557.19 um), the ``clk`` port buffer on VSS and the buffer ``fanout4014``
+on VDD. The script fails where its worst drop at a cell pin differs from
+the solver's by more than 1%, and ``grid/drop_map.py`` draws each rail of
+the two layouts on one scale, red at the 1.6% limit.
+
+The split of release 1.1's VSS drop at its worst point, the ``clk`` port
+buffer on the west edge, is given in the following table, from the layout
+and the instance power of run signoff-6. It chose the changes of
+section 12.2.
+
+==========================  ==========  ========
+Part                        Drop (mV)   Share
+==========================  ==========  ========
+Fingers                     3.140       16.8%
+Edge lines                  3.954       21.2%
+Other TopMetal2             0.450       2.4%
+TopVia2                     3.390       18.2%
+TopMetal1                   4.542       24.4%
+TopVia1                     0.370       2.0%
+Stacks, Metal1 to Metal5    1.365       7.3%
+Macro straps and pins       0.731       3.9%
+Metal1 rails                0.694       3.7%
+Cell pins                   0.001       0.0%
+Total                       18.637
+==========================  ==========  ========
+
+The drop of release 1.2 per rail and its split before and after, at the
+same instance power, are in the record of run signoff-7, the release run.
+No project check fails on the 1.00% target, so that record compares the
+sign-off's figure with it. The checks of the grid are ``top-metal-check``
+and ``top-metal-density``, seen to fail by ``top-metal-bad`` and
+``top-metal-density-bad``, and ``drop-shares`` (section 8.2).
