@@ -71,8 +71,26 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
-# Feed points: each is a 5 um square at the die edge, on the net's own
-# finger. The net's pins become plain wires, and the feed points its pins.
+# Feed points: each is a square of its finger's narrower side at the die
+# edge, kept inside the finger, as the sign-off's drop check feeds the grid
+# there. The net's pins become plain wires, and the feed points its pins.
+proc feed_box {net layer x y} {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                set side [expr {min([$box getDX], [$box getDY])}]
+                set x0 [expr {min(max($x - $side / 2, [$box xMin]), [$box xMax] - $side)}]
+                set y0 [expr {min(max($y - $side / 2, [$box yMin]), [$box yMax] - $side)}]
+                return [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]
+            }
+        }
+    }
+    error "drop network: no $layer wire of [$net getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
 set feeds {}
 set handle [open $::env(DROP_SOURCES)]
 while {[gets $handle line] >= 0} {
@@ -81,9 +99,18 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
-set side [ord::microns_to_dbu 5.0]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    set boxes {}
+    foreach feed $feeds {
+        lassign $feed feed_net layer x y
+        if {$feed_net eq $net_name} {
+            lappend boxes [list $layer {*}[feed_box $net $layer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]]
+        }
+    }
+    if {![llength $boxes]} {
+        error "drop network: no feed point of $net_name"
+    }
     set wire [odb::dbSWire_create $net ROUTED]
     foreach port [$net getBTerms] {
         foreach pin [$port getBPins] {
@@ -99,23 +126,13 @@ foreach net_name {VDD VSS} {
         set port [odb::dbBTerm_create $net ${net_name}_feed]
     }
     set pin [odb::dbBPin_create $port]
-    set count 0
-    foreach feed $feeds {
-        lassign $feed feed_net layer x y
-        if {$feed_net ne $net_name} {
-            continue
-        }
-        set x0 [expr {[ord::microns_to_dbu $x] - $side / 2}]
-        set y0 [ord::microns_to_dbu $y]
-        set y0 [expr {$y0 >= [$die yMax] ? $y0 - $side : $y0}]
-        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
-        incr count
-    }
-    if {$count == 0} {
-        error "drop network: no feed point of $net_name"
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        puts [format "drop network: %s fed on %s at (%.3f %.3f) to (%.3f %.3f) um" $net_name $layer \
+            [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
     }
     $pin setPlacementStatus FIRM
-    puts "drop network: $net_name fed at $count points"
 }
 
 # The solver's own figure, and its network for the shares

@@ -167,7 +167,7 @@ def main():
         values.append(-conductance[both])
     matrix = coo_matrix((np.concatenate(values), (np.concatenate(rows), np.concatenate(cols))),
                         shape=(len(free), len(free))).tocsc()
-    factor = splu(matrix, permc_spec="MMD_AT_PLUS_A")
+    factor = splu(matrix, permc_spec="COLAMD")
 
     current = np.zeros(len(free))
     for index, amps in sinks.items():
