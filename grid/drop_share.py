@@ -254,7 +254,7 @@ def main():
 
     with open(args.out, "w") as report:
         report.write(f"net {args.net}: {len(ohms)} resistors, {count} nodes, "
-                     f"{sum(sinks.values()) * 1e3:.2f} mA, {len(feeds)} feed points\n")
+                     f"{sum(sinks.values()) * 1e3:.2f} mA, {len(feeds)} feed nodes\n")
         report.write(f"worst drop at a cell pin: {worst_here * 1e3:.3f} mV here, "
                      f"{worst_file * 1e3:.3f} mV in the solver's voltage file\n")
         report.write(f"largest current residual: {residual:.2e} A\n")
@@ -266,9 +266,17 @@ def main():
         inflow = np.zeros(count)
         np.add.at(inflow, ends_a, np.where(fixed[ends_a], drop[ends_b] * conductance, 0.0))
         np.add.at(inflow, ends_b, np.where(fixed[ends_b], drop[ends_a] * conductance, 0.0))
-        report.write(f"\n  {'feed point (um)':<26}{'mA':>9}\n")
-        for index in sorted(feeds, key=lambda index: (y[index], x[index])):
-            report.write(f"  ({x[index] / 1000:8.2f}, {y[index] / 1000:8.2f}){'':5}{inflow[index] * 1e3:9.2f}\n")
+        # A tap's feed square can hold several of the solver's nodes: they
+        # count as one tap, named by its centre line and edge.
+        middle = (shapes["die"][1] + shapes["die"][3]) / 2
+        taps = {}
+        for index in feeds:
+            key = (y[index] > middle, x[index])
+            taps.setdefault(key, []).append(index)
+        report.write(f"\n  {'tap (um)':<26}{'mA':>9}\n")
+        for (north, tap_x), nodes in sorted(taps.items()):
+            edge_y = shapes["die"][3] if north else shapes["die"][1]
+            report.write(f"  ({tap_x / 1000:8.2f}, {edge_y / 1000:8.2f}){'':5}{inflow[nodes].sum() * 1e3:9.2f}\n")
         report.write(f"  {'total':<26}{inflow[feeds].sum() * 1e3:9.2f}\n")
         for label, index in points:
             unit = np.zeros(len(free))
