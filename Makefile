@@ -210,10 +210,10 @@ scan-picture: $(FLOW_PLACED_DEF)
 
 # Pictures of the release layout, whole and small, for runs/
 .PHONY: release-pictures
-release-pictures: $(ECO_FINAL_DEF)
+release-pictures: $(GRID_FINAL_DEF)
 	for width in 700 320; do \
-	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(ECO_FINAL_DEF) \
-	      PICTURE_PNG=$(CURDIR)/$(ECO_BUILD)/layout_$$width.png PICTURE_WIDTH=$$width \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(GRID_FINAL_DEF) \
+	      PICTURE_PNG=$(CURDIR)/$(GRID_BUILD)/layout_$$width.png PICTURE_WIDTH=$$width \
 	      $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	      > $(ECO_BUILD)/picture_$$width.log 2>&1 || { tail -30 $(ECO_BUILD)/picture_$$width.log; exit 1; }; \
+	      > $(GRID_BUILD)/picture_$$width.log 2>&1 || { tail -30 $(GRID_BUILD)/picture_$$width.log; exit 1; }; \
 	done
