@@ -184,3 +184,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (kit's deck)
      - 2.57
      - release_1_1.rst
+   * - signoff-7
+     - 3ffce85 (grid ECO on the layout of b812362)
+     - GDS, sign-off passed
+     - 90,599
+     - +0.536 (sign-off, worst mode)
+     - 0
+     - +0.0714 (sign-off)
+     - --
+     - 0 (router), 0 (kit's deck)
+     - 2.57
+     - signoff_7.rst
