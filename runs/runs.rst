@@ -195,3 +195,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 0 (kit's deck)
      - 2.57
      - signoff_7.rst
+   * - release-1.2
+     - 6dfb386 (layout of 3ffce85)
+     - release run, passed
+     - 90,599
+     - +0.536 (sign-off, worst mode)
+     - 0
+     - +0.0714 (sign-off)
+     - --
+     - 0 (kit's deck)
+     - 2.57
+     - release_1_2.rst
