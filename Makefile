@@ -68,36 +68,37 @@ include fill/fill.mk
 include fill/fill_checks.mk
 
 # Release 1.3 is handed off and checked; its logic and constraints are
-# release 1.1's.
-HANDOFF_BUILD       := $(FILL_BUILD)
-HANDOFF_DEF         := $(FILL_FINAL_DEF)
+# release 1.1's, and its database is release 1.2's final one. Only its GDS
+# is the fill stage's.
+HANDOFF_BUILD       := $(GRID_BUILD)
+HANDOFF_DEF         := $(GRID_FINAL_DEF)
 HANDOFF_GDS         := $(FILL_FINAL_GDS)
 handoff_sdc          = $(call eco_sdc,$(1))
 layout_sdc           = $(call eco_sdc,$(1))
-SCAN_NETLIST        := $(FILL_BUILD)/final.v
-SCAN_REPORT         := $(FILL_BUILD)/scan_chains.rpt
+SCAN_NETLIST        := $(GRID_BUILD)/final.v
+SCAN_REPORT         := $(GRID_BUILD)/scan_chains.rpt
 FOUR_STATE_NETLISTS := $(ECO_SYNTH_NETLIST) $(SCAN_NETLIST)
-SCAN_CHAIN_DEF      := $(FILL_FINAL_DEF)
-SCAN_CHAIN_TCL      := $(FILL_BUILD)/scan_chains.tcl
-LAYOUT_DEF          := $(FILL_FINAL_DEF)
+SCAN_CHAIN_DEF      := $(GRID_FINAL_DEF)
+SCAN_CHAIN_TCL      := $(GRID_BUILD)/scan_chains.tcl
+LAYOUT_DEF          := $(GRID_FINAL_DEF)
 LAYOUT_GDS          := $(FILL_FINAL_GDS)
-LAYOUT_WIRE         := $(FILL_BUILD)/final.wire
+LAYOUT_WIRE         := $(GRID_BUILD)/final.wire
 LAYOUT_STAGES       := tree=$(FLOW_BUILD)/7_cts.def func=$(FLOW_BUILD)/9_eco.def \
                        capture=$(FLOW_BUILD)/10_eco_capture.def shift=$(FLOW_BUILD)/11_eco_shift.def \
                        eco=$(ECO_BUILD)/e5_route.def eco_func=$(ECO_BUILD)/9_eco.def \
                        eco_capture=$(ECO_BUILD)/10_eco_capture.def
-LAYOUT_SPEF         := slow=$(FILL_BUILD)/final_slow.spef typical=$(FILL_BUILD)/final.spef \
-                       fast=$(FILL_BUILD)/final_fast.spef
+LAYOUT_SPEF         := slow=$(GRID_BUILD)/final_slow.spef typical=$(GRID_BUILD)/final.spef \
+                       fast=$(GRID_BUILD)/final_fast.spef
 LAYOUT_SYNTH        := $(ECO_SYNTH_NETLIST)
 LAYOUT_FUNC_SDC     := $(ECO_FUNC_SDC)
-INTEGRATION_DEF     := $(FILL_FINAL_DEF)
+INTEGRATION_DEF     := $(GRID_FINAL_DEF)
 INTEGRATION_SPEF    := $(LAYOUT_SPEF)
 INTEGRATION_FUNC    := $(ECO_FUNC_SDC)
 INTEGRATION_SHIFT   := $(ECO_SHIFT_SDC)
 INTEGRATION_PORTS   := eco/constraints/rhone_ldpc.sdc
 INTEGRATION_SHARES  := $(BUILD)/drop/release_1_2
-FLOW_POWER_SOURCES  := $(FILL_BUILD)/power_sources.json
-SIGNOFF_INPUTS      += $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(FILL_FINAL_DEF) $(FILL_FINAL_GDS)
+FLOW_POWER_SOURCES  := $(GRID_BUILD)/power_sources.json
+SIGNOFF_INPUTS      += $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(GRID_FINAL_DEF) $(FILL_FINAL_GDS)
 
 -include flow/handoff.mk
 include scripts/checks.mk
@@ -117,14 +118,14 @@ check-power-sources: $(FLOW_POWER_SOURCES)
 # ----------------------------------------------------------------------------
 EQUIV_DIR := $(BUILD)/equiv
 
-# The release 1.3 layout's netlist against the 1.1 RTL
-$(STAMPS)/equiv.hash: $(FILL_BUILD)/final.v $(ECO_SYNTH_NETLIST) FORCE
-	$(call stamp,$(FILL_BUILD)/final.v $(ECO_DESIGN) $(STAMPS)/eco_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
+# The release 1.3 layout's netlist (release 1.2's) against the 1.1 RTL
+$(STAMPS)/equiv.hash: $(GRID_BUILD)/final.v $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(GRID_BUILD)/final.v $(ECO_DESIGN) $(STAMPS)/eco_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/proved: $(STAMPS)/equiv.hash
 	rm -f $@
-	$(call equiv_run,$(EQUIV_DIR),$(FILL_BUILD)/final.v,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
-	echo $(FILL_BUILD)/final.v > $@
+	$(call equiv_run,$(EQUIV_DIR),$(GRID_BUILD)/final.v,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
+	echo $(GRID_BUILD)/final.v > $@
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/proved
@@ -155,10 +156,11 @@ SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-sources: $(ECO_DESIGN)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j 8 --only $(SOURCE_CHECKS) --out $(BUILD)/signoff_sources
 
-# Constraints and taps of every mode on the fill stage's layout
+# Constraints and taps of every mode on the grid stage's layout (release
+# 1.3 changes no database)
 .PHONY: signoff-early
-signoff-early: $(FILL_BUILD)/f1_fill.def
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(FILL_BUILD)/f1_fill.def --out $(BUILD)/signoff_early
+signoff-early: $(GRID_BUILD)/g1_grid.def
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(GRID_BUILD)/g1_grid.def --out $(BUILD)/signoff_early
 
 # Constraints of every mode on the synthesized netlist
 .PHONY: signoff-early-synth
@@ -167,7 +169,7 @@ signoff-early-synth: $(ECO_SYNTH_NETLIST)
 
 # The whole sign-off, on a layout built to the end, and the project's own
 # checks of what the command does not measure
-SIGNOFF_SCRIPTS += floorplan-check eco-route-check grid-route-check fill-route-check fill-frozen-check \
+SIGNOFF_SCRIPTS += floorplan-check eco-route-check grid-route-check fill-frozen-check \
                    fill-bound-check scan-chain-file status-reset-bad frozen-except-check status-race-check
 
 .PHONY: signoff
@@ -181,7 +183,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # Every step runs, even after one fails, and the summary line counts them
 TEST_STEPS = check-tools signoff-sources model-check unit-benches status-reset-bad frontend-check synth \
              $(FLOW_TEST_TARGETS) eco-base eco-gds eco-route-check frozen-except-check grid-gds grid-route-check \
-             fill-gds fill-route-check fill-frozen-check fill-frozen-bad fill-bound-check fill-bound-bad \
+             fill-gds fill-frozen-check fill-frozen-bad fill-bound-check fill-bound-bad \
              status-race-check status-race-bad \
              layout-checks scan-shift scan-shift-bad four-state four-state-bad check-power-sources equiv signoff-early
 
@@ -213,9 +215,9 @@ scan-picture: $(FLOW_PLACED_DEF)
 
 # Pictures of the release layout, whole and small, for runs/
 .PHONY: release-pictures
-release-pictures: $(FILL_FINAL_DEF)
+release-pictures: $(GRID_FINAL_DEF) $(FILL_BUILD)/base.ok
 	for width in 700 320; do \
-	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(FILL_FINAL_DEF) \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(GRID_FINAL_DEF) \
 	      PICTURE_PNG=$(CURDIR)/$(FILL_BUILD)/layout_$$width.png PICTURE_WIDTH=$$width \
 	      $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	      > $(FILL_BUILD)/picture_$$width.log 2>&1 || { tail -30 $(FILL_BUILD)/picture_$$width.log; exit 1; }; \

@@ -354,8 +354,8 @@ checks found.
    * - H1
      - The sign-off's frozen check judges wires, vias and fill on each layer that it keeps. Release 1.2 keeps Metal1 to Via4, so the first Metal1 fill shape in the database fails ``frozen``; dropping those layers leaves their signal wires unchecked, and ``except`` takes names only
      - high
-     - ``[frozen]`` starts at the 1.2 final DEF and keeps netlist, placement, base layers, pins, pin order, outline, the via layers and the top metals. ``fill/compare_def.py`` holds the 1.2 and 1.3 final DEFs equal line for line without their ``FILLS`` sections (specification, section 13.1)
-     - ``fill-frozen-check`` in ``make signoff`` and the test, which fails on a copy with one Metal2 wire moved by a track (``fill-frozen-bad``); the release 1.3 sign-off run (frozen)
+     - The metal fill lies in the GDS alone (E22), so the database is release 1.2's and ``[frozen]`` keeps netlist, placement, base layers, pins, pin order, outline and every metal and via layer with no exception. ``fill/compare_gds.py`` holds the 1.3 GDS equal to the 1.2 GDS but for the fill stage's rectangles in the top cell (specification, section 13.1)
+     - The release 1.3 sign-off run (frozen); ``fill-frozen-check`` in ``make signoff`` and the test, which fails on a copy of the GDS with one Metal2 wire moved by a track (``fill-frozen-bad``)
    * - H2
      - The tech LEF has no Activ layer and the GDS map gives a fill datatype to Metal1 to TopMetal2 only, so front-end fill cannot go into the database; the rows are full of filler cells, over which the sign-off allows no front-end fill; the kit's filler scripts fill only inside a seal ring
      - medium
@@ -382,15 +382,15 @@ checks found.
      - No front-end fill; the specification's density table gives the measured figures before any fill was drawn
      - ``make fill-density``; the release 1.3 sign-off run (drc, AFil.g to AFil.g3, GFil.g)
    * - E19
-     - Metal2 cannot reach M2.j's 35%: the 23 SRAMs cover about a third of the die with the kit's own Metal2 (tiles over them read about 24% with their channels filled), and fill may not enter their outlines on Metal1 to Metal4. With fill down to MFil.c from every wire the logic reads 34 to 42% and the die 32.71%
+     - Metal2 cannot reach M2.j's 35%. Inside the 23 SRAMs' outlines (32.05% of the die) it is the kit's own, 40.18%, and fill may not enter them on Metal1 to Metal4. Outside them, with fill down to MFil.c from every wire, it reads 29.18% (9.42% before fill): the standard-cell area's routed Metal2 leaves few gaps of 1.84 um, the least that takes a 1 um fill shape with MFil.c on each side, and its 100 um tiles mostly read 22 to 26%. The die reads 32.71%. An earlier reading that put the SRAMs at about 24% and the logic at 34 to 42% came from 200 um tiles that mixed both, and was wrong
      - medium
      - Metal2 is filled as far as the rules allow and stands in the pending list with its figure, so the verdict is SIGNOFF OPEN on M2.j; the integration notes tell the chip that the block's outline reads 32.71% on Metal2
      - The release 1.3 sign-off run (drc, rule/M2.j); ``make fill-density``
    * - E20
-     - The GDS stream puts the database's fill into a cell of its own (``rhone_ldpc_DEF_FILL``) under the top cell, where the sign-off takes fill only in the design's top cell
+     - With the fill in the database, the GDS stream put it into a cell of its own (``rhone_ldpc_DEF_FILL``) under the top cell, where the sign-off takes fill only in the design's top cell
      - low
-     - ``fill/gds_fill.py`` moves the fill shapes into the top cell and removes the cell, and fails unless that cell is placed once, unrotated, with shapes on the filler datatype only
-     - The ``fill-gds`` step of the test; the release 1.3 sign-off run (drc, gds/cells and gds/wires)
+     - First mended by moving those shapes into the top cell; since E22 the fill stage writes the rectangles straight into the top cell of release 1.2's GDS (``fill/gds_fill.py``), which fails if the top cell's filler shapes are not exactly the rectangles given
+     - The ``fill-gds`` step of the test; ``fill-frozen-check`` (filler shapes in the top cell only); the release 1.3 sign-off run (drc, gds/cells and gds/wires)
    * - E21
      - The first fill, squares from 5 to 1 um on one grid at keep-outs of 3.0, 1.5 and 0.8 um, reached only 25.3% on Metal2 and 29.3% on Metal3: the free space between routed wires is strips a few tracks wide that a square grid misses
      - low
@@ -399,5 +399,5 @@ checks found.
    * - E22
      - The first probe of H4 ran in the layout tool alone, whose extraction counts a fill shape as floating metal (74.45 to 76.48 fF), and the fill was put into the database on that reading. The sign-off's extraction is OpenROAD's, which leaves fill out: run signoff-8 read the same wire capacitance as release 1.2 (1,291.79 pF slow) and the same slacks. The plan's case of an extraction that ignores fill held, which puts the fill into the GDS alone with every metal layer frozen
      - medium
-     - The probe runs both extractions. The fill stays in the database (the GDS is streamed from it, and ``fill-frozen-check`` keeps every wire of Metal1 to Metal5), and ``fill-bound-check`` times the grounded copy in ``make signoff`` as the plan asks for this case. Moving the fill into the GDS alone, so that ``[frozen]`` keeps the metal layers itself, is left to a later release
-     - ``make fill-probe`` (both tables in the specification, section 13.3); ``fill-bound-check`` and ``fill-bound-bad``
+     - The probe runs both extractions. As the plan asks for this case, the metal fill now lies in the GDS alone: no stage writes a database, release 1.3's database is release 1.2's final one, ``[frozen]`` keeps every metal layer, and ``fill-bound-check`` in ``make signoff`` times a copy of that database with every fill rectangle a VSS wire
+     - ``make fill-probe`` (both tables in the specification, section 13.3); ``fill-bound-check`` and ``fill-bound-bad``; ``fill-frozen-check``; the release 1.3 sign-off run that follows signoff-8 (frozen, with every metal layer kept)

@@ -1475,16 +1475,17 @@ and ``top-metal-density``, seen to fail by ``top-metal-bad`` and
 13. Release 1.3
 ===============
 
-Release 1.3 is the layout of release 1.2 with metal fill added, and
-nothing else: its cells, pins, signal wires, supply shapes and vias are
-release 1.2's. Release 1.2 was signed off with the kit's main rule set
+Release 1.3 is the layout of release 1.2 with metal fill added to its
+GDS, and nothing else: its database is release 1.2's final one, so its
+cells, pins, signal wires, supply shapes and vias are release 1.2's. Release 1.2 was signed off with the kit's main rule set
 only, held no fill, and left density on all but the top metals, the extra
 rules and the fill's capacitance to the chip (integration notes, section
 6). A hard block is merged into the chip as it is, and the chip's fill run
 would add shapes beside wires that the block's timing never saw, so the
 block is delivered filled and clean to the kit's whole rule deck, and the
 fill's effect on timing is bounded by a project check, since the sign-off's
-extraction leaves fill out (section 13.3).
+extraction leaves fill out (section 13.3). For that reason the metal fill
+lies in the GDS alone, in its top cell, as the sign-off allows.
 
 13.1 Build
 ----------
@@ -1493,7 +1494,9 @@ The fill stage starts from release 1.2's final layout in ``build/grid``,
 which make rebuilds as sections 11.1 and 12.1 give. That final DEF must
 equal the one of run signoff-7, which make checks by its SHA-256 before
 the fill stage runs. The stages of the following table then build release
-1.3 in ``build/fill``.
+1.3's GDS in ``build/fill``. No stage writes a database: the sign-off, the
+hand-off views and the project's checks read release 1.2's final database
+in ``build/grid`` as release 1.3's, and its GDS from ``build/fill``.
 
 ==================  ==============================================================================
 Stage               Change
@@ -1506,23 +1509,23 @@ Stage               Change
                     places rectangles as section 13.2 gives, in tiles of 200 um in parallel, and
                     writes them in database units. The result does not depend on the number of
                     workers. Its settings are in ``fill/fill.toml``.
-``f1_fill``         ``fill/add_fill.tcl`` adds each rectangle to the database as a fill shape
-                    (DEF ``FILLS``). It fails if the start held fill or if any count of cells,
-                    nets, pins or special wires changed.
-``final``           Checks, netlist and parasitics, as in release 1.0, on the filled database.
-``gds``             The GDS is streamed from the final DEF as before; the stream puts the fill on
-                    each layer's filler datatype (22) in a cell of its own, and
-                    ``fill/gds_fill.py`` moves it into the top cell, where the sign-off takes fill.
+``gds``             ``fill/gds_fill.py`` reads release 1.2's GDS, streamed from its final DEF,
+                    and adds each rectangle to the top cell on its layer's filler datatype (22),
+                    where the sign-off takes fill. It fails if the start held a filler shape, if
+                    a line cannot be read, or if the top cell's filler shapes afterwards are not
+                    exactly the rectangles given.
 ==================  ==============================================================================
 
-The sign-off's frozen check counts fill on a kept layer as a change. The
-sign-off configuration therefore names release 1.2's final DEF under
-``[frozen]``, keeps its netlist, placement, base layers, pins, pin order
-and outline, and keeps the via layers and the top metals, which hold no
-fill, with no exception. ``fill-frozen-check`` (``fill/compare_def.py``),
-run by ``make signoff``, stands in for Metal1 to Metal5: the 1.2 and 1.3
-final DEFs must be equal line for line with the ``FILLS`` section taken
-out, and the fill must lie on Metal1 to Metal5 only. It is seen to fail by
+The sign-off configuration names release 1.2's final DEF under
+``[frozen]`` and keeps its netlist, placement, base layers, pins, pin order
+and outline and every metal and via layer, with no exception. Since the
+sign-off's frozen check reads the database, which the fill stage leaves as
+it was, ``fill-frozen-check`` (``fill/compare_gds.py``), run by ``make
+signoff``, holds the GDS: release 1.2's GDS must hold no filler shape; the
+release 1.3 GDS must hold filler shapes only in its top cell, only on
+Metal1 to Metal5 and exactly the fill stage's rectangles; and with those
+taken out, the two GDS files must be equal, cell by cell, instance by
+instance and shape by shape on every layer. It is seen to fail by
 ``fill-frozen-bad`` on a copy with one wire moved by a track. Releases 1.0
 to 1.2 stay buildable from their commits.
 
@@ -1591,11 +1594,17 @@ wherever they lie, and fill keeps MFil.b (0.42 um) from fill. Squares of a
 tile keep half that spacing inside the tile's edges, so that the tiles can
 be filled apart.
 
-Metal2 cannot reach 35% where fill may go. The 23 SRAMs cover about a
-third of the die, their Metal2 stays as the kit drew it, and the tiles
-over them read about 24% with the channels beside them filled; the logic
-reads 34 to 42%. Metal2 reaches 32.71% globally, 2.3 points short of
-M2.j, and stands in the pending list with that figure.
+Metal2 cannot reach 35% where fill may go. Inside the outlines of the 23
+SRAMs, 32.05% of the die, Metal2 is the kit's own and reads 40.18%.
+Outside them it reads 9.42% before fill and 29.18% after, and the 100 um
+tiles of the standard-cell area mostly read 22 to 26%: their routed
+Metal2 leaves few gaps of 1.84 um between wires, the least that takes a
+1 um fill shape (MFil.a1) with MFil.c (0.42 um) on each side, while the
+bands along the die's edges read 50 to 69%. A further pass that cut free
+rectangles of any size from 1 to 5 um out of what the grid passes left
+added 0.4 to 2.5 points on six 200 um tiles; it is not used. Metal2
+reaches 32.71% globally, 2.3 points short of M2.j, and stands in the
+pending list with that figure.
 
 13.3 Timing with fill
 ---------------------
@@ -1615,18 +1624,18 @@ Sign-off (OpenROAD)     76.19       76.19            102.04
 Layout tool             74.45       76.48            97.55
 ======================  ==========  ===============  ==================
 
-The sign-off's extraction leaves fill out, and the sign-off run on the
-filled layout (signoff-8) read the same wire capacitance, 1,291.79 pF at
-the slow corner, as on release 1.2. The first probe was run in the layout
-tool alone, whose extraction counts fill as a floating shape, and the fill
-was put into the database on that reading (design review, E22). The fill
-stays in the database, where it is in the GDS's top cell and the frozen
-figures and ``fill-frozen-check`` hold every other shape; but the sign-off's
-timing does not measure it.
+The sign-off's extraction leaves fill out, and the sign-off run with the
+fill in the database (signoff-8) read the same wire capacitance, 1,291.79
+pF at the slow corner, as on release 1.2. The first probe was run in the
+layout tool alone, whose extraction counts fill as a floating shape, and
+the fill was first put into the database on that reading (design review,
+E22). Since fill in the database adds nothing that the sign-off's timing
+measures, the metal fill now lies in the GDS alone, and the database is
+release 1.2's.
 
 ``fill-bound-check``, run by ``make signoff``, therefore times a copy of
-the final layout in which every fill shape is a box of a VSS wire on its
-layer (``fill/fill_to_vss.tcl``): a grounded shape couples more to a wire
+the final database in which every fill rectangle of the GDS is a box of a
+VSS wire on its layer (``fill/fill_to_vss.tcl``): a grounded shape couples more to a wire
 than a floating one, so the copy bounds the fill's capacitance from above,
 and both extractions see it. The layout tool extracts the copy at the slow
 and fast corners, and ``fill/bound_timing.tcl`` times it in each of the four

@@ -3,16 +3,16 @@
 # ---------------------------------------------------------------------------
 
 # Release 1.2's final layout, rebuilt by grid/grid.mk, is the start. The
-# fill stage adds metal fill shapes to the database and nothing else; the
-# flow's final stage then checks, extracts and times the filled layout in
-# build/fill, and the GDS is streamed from it.
+# sign-off's extraction leaves fill in the database out (specification,
+# section 13.4), so the fill stage changes no database: release 1.3's
+# database is release 1.2's final one, and the fill goes into the GDS alone,
+# in the top cell on each metal's filler datatype.
 FILL_BUILD := $(BUILD)/fill
 
 # SHA-256 of release 1.2's final DEF, the layout of run signoff-7
 GRID_DEF_SHA256 := 44038198010a97a7041d8412be4d16cc91c178e9c6b6069e83089786ff055d9b
 
 FILL_COMMON    := fill/fill.mk $(GRID_COMMON)
-FILL_FINAL_DEF := $(FILL_BUILD)/final.def
 FILL_FINAL_GDS := $(FILL_BUILD)/final.gds
 FILL_WORKERS   ?= 8
 
@@ -56,42 +56,18 @@ $(FILL_BUILD)/fill_boxes.txt: $(STAMPS)/fill_shapes.hash
 	mv $(FILL_BUILD)/fill_boxes.tmp $@
 	grep '%' $(FILL_BUILD)/fill_shapes.log | tail -5
 
-# The shapes into the database
-$(STAMPS)/fill_f1.hash: $(FILL_BUILD)/fill_boxes.txt FORCE
-	$(call stamp,$(GRID_FINAL_DEF) $(FILL_BUILD)/fill_boxes.txt fill/add_fill.tcl $(FILL_COMMON),$(TOOL_VERSIONS))
-
-$(FILL_BUILD)/f1_fill.def: $(STAMPS)/fill_f1.hash
-	$(call fill_run,fill/add_fill.tcl,f1_fill,FILL_INPUT=$(CURDIR)/$(GRID_FINAL_DEF) FILL_BOXES=$(CURDIR)/$(FILL_BUILD)/fill_boxes.txt FILL_STAGE=f1_fill)
-	cat $(FILL_BUILD)/f1_fill.changes
-
-# The flow's final stage reads the last timing round's DEF by name. No
-# wire changes, so the fill stage's DEF stands in for it.
-$(STAMPS)/fill_final.hash: $(FILL_BUILD)/f1_fill.def FORCE
-	$(call stamp,$< flow/final.tcl $(FILL_COMMON),$(TOOL_VERSIONS))
-
-$(FILL_FINAL_DEF) $(FILL_BUILD)/final.v &: $(STAMPS)/fill_final.hash
-	ln -sf f1_fill.def $(FILL_BUILD)/11_eco_shift.def
-	$(call fill_run,flow/final.tcl,final,)
-	cat $(FILL_BUILD)/final.corners
-	test -f $(FILL_BUILD)/final.drc
-	@echo "router violations: $$(grep -c '^violation type' $(FILL_BUILD)/final.drc)"
-
-$(STAMPS)/fill_gds.hash: $(FILL_FINAL_DEF) FORCE
-	$(call stamp,$< flow/gds.py fill/gds_fill.py fill/fill.mk $(GDS_CELLS) $(FLOW_LEF),$(TOOL_VERSIONS))
+# The shapes into release 1.2's GDS, in its top cell
+$(STAMPS)/fill_gds.hash: $(FILL_BUILD)/fill_boxes.txt $(GRID_FINAL_GDS) FORCE
+	$(call stamp,$(GRID_FINAL_GDS) $(FILL_BUILD)/fill_boxes.txt $(FILL_BUILD)/fill_shapes.json \
+	    fill/gds_fill.py $(FILL_COMMON),$(TOOL_VERSIONS))
 
 $(FILL_FINAL_GDS): $(STAMPS)/fill_gds.hash
-	$(GDS_PYTHON) flow/gds.py --def $(FILL_FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	    --lef $(FLOW_LEF) --cells $(GDS_CELLS) --top rhone_ldpc \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(FILL_BUILD)/final.tmp.gds \
-	    > $(FILL_BUILD)/gds.log 2>&1 || { tail -30 $(FILL_BUILD)/gds.log; exit 1; }
-	$(GDS_PYTHON) fill/gds_fill.py $(FILL_BUILD)/final.tmp.gds $(FILL_BUILD)/final.top.gds --top rhone_ldpc \
-	    >> $(FILL_BUILD)/gds.log 2>&1 || { tail -5 $(FILL_BUILD)/gds.log; exit 1; }
-	rm $(FILL_BUILD)/final.tmp.gds
-	mv $(FILL_BUILD)/final.top.gds $@
-	tail -2 $(FILL_BUILD)/gds.log
+	$(GDS_PYTHON) fill/gds_fill.py --gds $(GRID_FINAL_GDS) --boxes $(FILL_BUILD)/fill_boxes.txt \
+	    --report $(FILL_BUILD)/fill_shapes.json --top rhone_ldpc --out $(FILL_BUILD)/final.tmp.gds \
+	    > $(FILL_BUILD)/gds.log 2>&1 || { tail -5 $(FILL_BUILD)/gds.log; exit 1; }
+	mv $(FILL_BUILD)/final.tmp.gds $@
+	tail -1 $(FILL_BUILD)/gds.log
 
-.PHONY: fill-shapes fill-stage fill-final fill-gds
+.PHONY: fill-shapes fill-gds
 fill-shapes: $(FILL_BUILD)/fill_boxes.txt
-fill-stage:  $(FILL_BUILD)/f1_fill.def
-fill-final:  $(FILL_FINAL_DEF)
 fill-gds:    $(FILL_FINAL_GDS)

@@ -5,22 +5,21 @@
 # Kept apart from fill/fill.mk, whose text enters the fill stages' stamps,
 # so that a change here rebuilds no stage.
 
-.PHONY: fill-route-check
-fill-route-check: $(FILL_FINAL_DEF)
-	$(PYTHON) scripts/check_route.py --def $(FILL_FINAL_DEF) --drc $(FILL_BUILD)/final.drc \
-	    --corners $(FILL_BUILD)/final.corners
-
-# The filled layout is release 1.2's but for fill: it stands in for the
-# metal layers that the sign-off's frozen check leaves out once they hold
-# fill. Its bad input is a copy with one wire moved.
+# The release 1.3 GDS is release 1.2's with the fill stage's boxes added to
+# its top cell, and nothing else: the sign-off's frozen check reads the
+# database, which the fill stage leaves as it was, so this check holds the
+# GDS. Its bad input is a copy with one wire moved.
 .PHONY: fill-frozen-check fill-frozen-bad
-fill-frozen-check: $(FILL_FINAL_DEF)
-	$(PYTHON) fill/compare_def.py $(GRID_FINAL_DEF) $(FILL_FINAL_DEF)
+fill-frozen-check: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
+	$(GDS_PYTHON) fill/compare_gds.py $(GRID_FINAL_GDS) $(FILL_FINAL_GDS) \
+	    --boxes $(FILL_BUILD)/fill_boxes.txt --top rhone_ldpc
 
-fill-frozen-bad: $(FILL_FINAL_DEF)
+fill-frozen-bad: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
 	mkdir -p $(FILL_BUILD)/bad
-	$(PYTHON) fill/move_wire.py $(FILL_FINAL_DEF) $(FILL_BUILD)/bad/final.def
-	@$(call finding,$(PYTHON) fill/compare_def.py $(GRID_FINAL_DEF) $(FILL_BUILD)/bad/final.def,$(FILL_BUILD)/bad/compare,one wire moved)
+	$(GDS_PYTHON) fill/move_shape.py $(FILL_FINAL_GDS) $(FILL_BUILD)/bad/final.gds --top rhone_ldpc
+	@$(call finding,$(GDS_PYTHON) fill/compare_gds.py $(GRID_FINAL_GDS) $(FILL_BUILD)/bad/final.gds \
+	    --boxes $(FILL_BUILD)/fill_boxes.txt --top rhone_ldpc,$(FILL_BUILD)/bad/compare,one wire moved)
+	rm -f $(FILL_BUILD)/bad/final.gds
 
 # Density of every layer before and after, for the records and the
 # integration notes
@@ -58,9 +57,9 @@ fill-probe: $(GRID_FINAL_DEF)
 # Extracted capacitance of the nets of the worst setup and hold paths and of
 # the worst clock pins, in a release 1.2 sign-off run (CAP_BEFORE, its
 # folder) and this layout's run (CAP_AFTER), and in the flow's extractions
-# of the 1.2 layout, the filled layout and the grounded-fill copy. The
-# project's worst clock tree pin, from layout-check-clock-slew, is compared
-# as well.
+# of the 1.2 database, which is release 1.3's, and of the grounded-fill
+# copy. The project's worst clock tree pin, from layout-check-clock-slew, is
+# compared as well.
 CAP_BEFORE ?=
 CAP_AFTER  ?= $(BUILD)/signoff/rhone_ldpc
 CAP_PINS   := --pin clkbuf_3_1__f_tck/A slow_1p08V_125C
@@ -69,31 +68,33 @@ CAP_PINS   := --pin clkbuf_3_1__f_tck/A slow_1p08V_125C
 fill-caps: $(FILL_BUILD)/bound.def
 	@test -n "$(CAP_BEFORE)" || { echo "fill-caps: give CAP_BEFORE, a release 1.2 sign-off run's folder"; exit 1; }
 	$(PYTHON) fill/cap_compare.py --before $(CAP_BEFORE) --after $(CAP_AFTER) \
-	    --before-def $(GRID_FINAL_DEF) --after-def $(FILL_FINAL_DEF) $(CAP_PINS) \
-	    --spef flow-1.2 $(GRID_BUILD)/final --spef flow-fill $(FILL_BUILD)/final --spef flow-vss $(FILL_BUILD)/bound
+	    --before-def $(GRID_FINAL_DEF) --after-def $(GRID_FINAL_DEF) $(CAP_PINS) \
+	    --spef flow-1.2 $(GRID_BUILD)/final --spef flow-vss $(FILL_BUILD)/bound
 
 # The reset trees in capture mode, the clk port and the scan enable pins in
-# shift mode on the release layout, with the reports of make eco-reports
-fill_enable = REPORT_CORNER=$(1) REPORT_DEF=$(CURDIR)/$(FILL_FINAL_DEF) \
-              REPORT_SPEF=$(CURDIR)/$(FILL_BUILD)/final_$(1).spef \
+# shift mode on the release database (release 1.2's), with the reports of
+# make eco-reports, written into build/fill
+fill_enable = REPORT_CORNER=$(1) REPORT_DEF=$(CURDIR)/$(GRID_FINAL_DEF) \
+              REPORT_SPEF=$(CURDIR)/$(GRID_BUILD)/final_$(1).spef \
               REPORT_SDC="$(addprefix $(CURDIR)/,$(ECO_SHIFT_SDC))" \
               REPORT_OUT=$(CURDIR)/$(FILL_BUILD)/scan_enable_$(1).rpt
 
 .PHONY: release-reports
-release-reports: $(FILL_FINAL_DEF)
-	$(call fill_run,eco/reset_tree_report.tcl,reset_release,ECO_INPUT=final.def ECO_STAGE=reset_release \
-	    $(call eco_spef,$(FILL_BUILD)) FLOW_SDC="$(addprefix $(CURDIR)/,$(ECO_CAPTURE_SDC))")
-	$(call fill_run,eco/clock_port_report.tcl,clock_release,ECO_INPUT=final.def ECO_STAGE=clock_release \
-	    $(call eco_spef,$(FILL_BUILD)))
+release-reports: $(GRID_FINAL_DEF) $(FILL_BUILD)/base.ok
+	$(call fill_run,eco/reset_tree_report.tcl,reset_release,ECO_INPUT=../grid/final.def ECO_STAGE=reset_release \
+	    $(call eco_spef,$(GRID_BUILD)) FLOW_SDC="$(addprefix $(CURDIR)/,$(ECO_CAPTURE_SDC))")
+	$(call fill_run,eco/clock_port_report.tcl,clock_release,ECO_INPUT=../grid/final.def ECO_STAGE=clock_release \
+	    $(call eco_spef,$(GRID_BUILD)))
 	$(call fill_run,eco/scan_enable_report.tcl,scan_enable_slow,$(call fill_enable,slow))
 	$(call fill_run,eco/scan_enable_report.tcl,scan_enable_fast,$(call fill_enable,fast))
 	cat $(FILL_BUILD)/reset_release.reset $(FILL_BUILD)/clock_release.clock \
 	    $(FILL_BUILD)/scan_enable_slow.rpt $(FILL_BUILD)/scan_enable_fast.rpt
 
 # The sign-off's extraction leaves the database's fill out (run signoff-8:
-# the same wire capacitance as without fill). This check times a copy of
-# the final layout in which every fill shape is a VSS wire, a grounded upper
-# bound that the layout tool's extraction sees, in every mode: setup at the
+# the same wire capacitance as without fill), so the fill lies in the GDS
+# alone. This check times a copy of the final database in which every fill
+# shape of the GDS is a VSS wire, a grounded upper bound that the layout
+# tool's extraction sees, in every mode: setup at the
 # slow corner, hold at the fast corner, clock slew at every tree pin at
 # three corners (0.38 ns) and at the register clock pins at the typical
 # corner (the sign-off's 150 ps). It fails on negative slack or slew over a
@@ -105,8 +106,12 @@ bound_mode = $(call fill_run,fill/bound_timing.tcl,bound_$(1)$(3),BOUND_MODE=$(1
                BOUND_SDC="$(addprefix $(CURDIR)/,$(call eco_sdc,$(1)) $(2))")
 
 .PHONY: fill-bound-check fill-bound-bad
-$(FILL_BUILD)/bound.def: $(FILL_FINAL_DEF) fill/fill_to_vss.tcl
-	$(call fill_run,fill/fill_to_vss.tcl,bound,BOUND_INPUT=$(CURDIR)/$(FILL_FINAL_DEF))
+$(STAMPS)/fill_bound.hash: $(FILL_BUILD)/fill_boxes.txt $(GRID_FINAL_DEF) FORCE
+	$(call stamp,$(GRID_FINAL_DEF) $(FILL_BUILD)/fill_boxes.txt fill/fill_to_vss.tcl $(FILL_COMMON),$(TOOL_VERSIONS))
+
+$(FILL_BUILD)/bound.def: $(STAMPS)/fill_bound.hash
+	$(call fill_run,fill/fill_to_vss.tcl,bound,BOUND_INPUT=$(CURDIR)/$(GRID_FINAL_DEF) \
+	    BOUND_BOXES=$(CURDIR)/$(FILL_BUILD)/fill_boxes.txt)
 
 fill-bound-check: $(FILL_BUILD)/bound.def
 	rm -f $(FILL_BUILD)/bound_*.slack

@@ -14,8 +14,9 @@ RM_IHPSG13_*), the kit's cells with transistors (sg13g2_* but fill) and the die 
 fill shapes on a fixed grid, in passes from the widest keep-out and the
 largest square down, until each layer reaches its target density.
 
-Writes one box a line, 'LAYER X1 Y1 X2 Y2' in database units, sorted, and a
-JSON report of each layer's area before and after, per pass and per tile.
+Writes one box a line, 'LAYER X1 Y1 X2 Y2' in database units (the
+report's "dbu", in um), sorted, and a JSON report of each layer's area
+before and after, per pass and per tile.
 """
 
 import argparse
@@ -283,7 +284,7 @@ def main():
     tile_size = int(round(SETTINGS["tiles"]["size"] / dbu))
     tiles = tiles_of(die, tile_size)
     context = multiprocessing.get_context("fork")
-    report = {"die_um2": die_area * dbu * dbu, "settings": SETTINGS, "layers": {},
+    report = {"die_um2": die_area * dbu * dbu, "dbu": dbu, "settings": SETTINGS, "layers": {},
               "counts": CONTEXT["counts"], "clock_nets": CONTEXT["clock_nets"]}
     all_boxes = []
     with context.Pool(args.workers) as pool:

@@ -4,18 +4,21 @@
 
 include = "signoff/rhone_ldpc.limits.toml"
 
-# Release 1.3: the 1.2 layout with fill added, and the RTL and benches of
-# release 1.1's patched copy that make builds
+# Release 1.3: the 1.2 layout with fill added to its GDS, and the RTL and
+# benches of release 1.1's patched copy that make builds
 design  = "build/eco/design.json"
 
-# The layout's files; a check of the netlist alone can name another DEF
+# The layout's files; a check of the netlist alone can name another DEF.
+# Release 1.3's database is release 1.2's final one: the sign-off's
+# extraction leaves fill in a database out, so the fill stage puts the metal
+# fill into the GDS alone, in the top cell (specification, section 13.4).
 [vars]
-layout = "build/fill/final"
+layout = "build/grid/final"
 
 [files]
 synth = "build/eco/synth/rhone_ldpc.v"
 def   = "$layout.def"
-gds   = "$layout.gds"
+gds   = "build/fill/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -79,16 +82,16 @@ sources.VSS = [["TopMetal2", 447.1, 0.0], ["TopMetal2", 1197.1, 0.0], ["TopMetal
 # Release 1.3
 # ---------------------------------------------------------------------------
 
-# The fill stage adds only fill shapes on Metal1 to Metal5, which the frozen
-# check would count as changes of those layers. It keeps the via layers and
-# the top metals, which hold no fill; fill/compare_def.py, run by make
-# signoff, holds the 1.2 and 1.3 final DEFs equal with the fill taken out,
-# which keeps every wire on Metal1 to Metal5.
+# The fill stage changes no database, so every layer of the release 1.2
+# final database is kept, with no exception. The fill lies in the GDS
+# alone; fill/compare_gds.py, run by make signoff, holds the release 1.3 GDS
+# equal to release 1.2's but for the fill in its top cell.
 [frozen]
 start  = "build/grid/final.def"
 keep   = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 adds only fill on Metal1 to Metal5 to the release 1.2 layout"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 adds only fill to the release 1.2 layout, in its GDS alone"
 
 # Release 1.2's drop target of 1.00% of the supply on each rail. The
 # sign-off's figure is the worse rail's drop, so this bounds both.
