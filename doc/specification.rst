@@ -1600,11 +1600,11 @@ Outside them it reads 9.42% before fill and 29.18% after, and the 100 um
 tiles of the standard-cell area mostly read 22 to 26%: their routed
 Metal2 leaves few gaps of 1.84 um between wires, the least that takes a
 1 um fill shape (MFil.a1) with MFil.c (0.42 um) on each side, while the
-bands along the die's edges read 50 to 69%. A further pass that cut free
-rectangles of any size from 1 to 5 um out of what the grid passes left
-added 0.4 to 2.5 points on six 200 um tiles; it is not used. Metal2
-reaches 32.71% globally, 2.3 points short of M2.j, and stands in the
-pending list with that figure.
+bands along the die's edges read 50 to 69%. A trial pass that cut free
+rectangles of any size from 1 to 5 um out of all that the grid passes
+left raised Metal2 to 34.15% of the die, still short of 35%, so it is not
+used. Metal2 reaches 32.71% globally, 2.3 points short of M2.j, and stands
+in the pending list with that figure.
 
 13.3 Timing with fill
 ---------------------

@@ -30,6 +30,19 @@ fill-density: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
 	$(GDS_PYTHON) fill/density_table.py $(FILL_FINAL_GDS) --top rhone_ldpc \
 	    --json $(FILL_BUILD)/density_release_1_3.json --workers 4
 
+# A trial of Metal2 alone with the remnant pass, which cuts free rectangles
+# out of all that the grid passes leave: how far Metal2 could go towards
+# M2.j (specification, section 13.2). Its shapes are not used.
+.PHONY: fill-trial-m2
+fill-trial-m2: $(FILL_BUILD)/base.ok
+	mkdir -p $(FILL_BUILD)/trial
+	$(GDS_PYTHON) fill/fill_shapes.py --def $(GRID_FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(FLOW_LEF) --cells $(GDS_CELLS) --top rhone_ldpc --settings fill/fill.toml \
+	    --only Metal2 --remnant --boxes $(FILL_BUILD)/trial/m2_boxes.txt \
+	    --report $(FILL_BUILD)/trial/m2_report.json --workers $(FILL_WORKERS) \
+	    > $(FILL_BUILD)/trial/m2.log 2>&1 || { tail -30 $(FILL_BUILD)/trial/m2.log; exit 1; }
+	grep '%' $(FILL_BUILD)/trial/m2.log | tail -3
+
 # Does the extraction see fill? One clock wire extracted alone, beside a
 # fill shape, and beside the same box as a VSS wire, by OpenROAD as the
 # sign-off extracts, and by the layout tool as the flow's final stage does

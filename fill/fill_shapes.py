@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 """Usage: fill_shapes.py --def FINAL.def --tech PLATFORM.lyt --lef LEF... --cells GDS...
                       --top NAME --settings fill/fill.toml --boxes OUT.txt --report OUT.json
-                      [--workers N]
+                      [--workers N] [--only LAYER...] [--remnant]
 
 Reads the final layout as the GDS stream does (the DEF through the layer
 map, with the kit's cell and macro layouts), with each routed shape carrying
@@ -12,7 +12,9 @@ its net's name. Finds by query the shapes that fill keeps away from: every
 shape on the layer, clock nets (USE CLOCK in the DEF), macros (cells named
 RM_IHPSG13_*), the kit's cells with transistors (sg13g2_* but fill) and the die edge. Then places square
 fill shapes on a fixed grid, in passes from the widest keep-out and the
-largest square down, until each layer reaches its target density.
+largest square down, until each layer reaches its target density. A last
+remnant pass, off in the settings and taken only in a trial (--remnant),
+cuts free rectangles out of what the grid passes left.
 
 Writes one box a line, 'LAYER X1 Y1 X2 Y2' in database units (the
 report's "dbu", in um), sorted, and a JSON report of each layer's area
@@ -35,6 +37,8 @@ import klayout.db as db
 METAL_GDS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
              "TopMetal1": 126, "TopMetal2": 134}
 TRANS_GDS = 26
+# Manufacturing grid, in um
+GRID_UM = 0.005
 MACRO_PREFIX = "RM_IHPSG13_"
 CELL_PREFIX = "sg13g2_"
 # Cells without transistors: Metal1 fill may lie over them
@@ -182,6 +186,76 @@ def grid_offsets(width, height, space, step):
     return [(x, y) for y in ys for x in xs]
 
 
+def split_span(low, high, largest, space, grid):
+    """Cuts [low, high] into equal pieces of at most largest, with space
+    between them, each on the manufacturing grid: a list of (low, high)."""
+    count = max(1, -(-(high - low + space) // (largest + space)))
+    size = (high - low - (count - 1) * space) // count
+    spans = []
+    for index in range(count):
+        start = low + index * (size + space)
+        first = -(-start // grid) * grid
+        last = ((start + size) // grid) * grid
+        spans.append((first, last))
+    return spans
+
+
+def remnant_boxes(free, vertical, smallest, largest, space, grid):
+    """Rectangles for what the grid passes left: the free region, without
+    parts narrower than the smallest fill, is cut into strips along the
+    routing direction (a trapezoid decomposition whose cuts run across it);
+    each strip is cut into pieces of at most the largest fill with the fill
+    spacing between them, pieces under the smallest fill are dropped, and
+    the rest are taken largest first, each only if it keeps the fill
+    spacing from every piece taken before. Every piece lies inside the free
+    region, on the manufacturing grid."""
+    half = smallest // 2 - 1
+    opened = free.sized(-half).sized(half) & free
+    # The decomposition cuts along x; for a vertical layer the region is
+    # mirrored at the diagonal first, so that the strips run vertically.
+    flip = db.Trans(db.Trans.M45)
+    if vertical:
+        opened = opened.transformed(flip)
+    candidates = []
+    for strip in opened.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
+        if vertical:
+            strip = strip.transformed(flip)
+        if not strip.is_box():
+            continue
+        box = strip.bbox()
+        for x1, x2 in split_span(box.left, box.right, largest, space, grid):
+            for y1, y2 in split_span(box.bottom, box.top, largest, space, grid):
+                if x2 - x1 >= smallest and y2 - y1 >= smallest:
+                    candidates.append((x1, y1, x2, y2))
+    candidates.sort(key=lambda b: (-(b[2] - b[0]) * (b[3] - b[1]), b))
+    bucket = 10 * largest
+    taken, grid_of = [], {}
+    for box in candidates:
+        keys = [(i, j) for i in range((box[0] - space) // bucket, (box[2] + space) // bucket + 1)
+                for j in range((box[1] - space) // bucket, (box[3] + space) // bucket + 1)]
+        clash = False
+        for key in keys:
+            for other in grid_of.get(key, ()):
+                if (max(other[0] - box[2], box[0] - other[2]) < space
+                        and max(other[1] - box[3], box[1] - other[3]) < space):
+                    clash = True
+                    break
+            if clash:
+                break
+        if clash:
+            continue
+        taken.append(box)
+        for key in keys:
+            grid_of.setdefault(key, []).append(box)
+    # Every piece must lie inside the free region
+    region = db.Region()
+    for box in taken:
+        region.insert(db.Box(*box))
+    if not (region - free).is_empty():
+        raise RuntimeError("a remnant piece leaves the free region")
+    return sorted(taken)
+
+
 def fill_tile(job):
     """Every pass on one tile of one layer, from the widest keep-out and the
     largest square down. Squares lie on a grid fixed to the die's origin and
@@ -241,6 +315,13 @@ def fill_tile(job):
                 if not found.is_empty():
                     free = (free - found.sized(space)).merged()
             passes.append(sorted(chosen))
+    # Last, what the grid passes left at the narrowest keep-out
+    if SETTINGS["shape"].get("remnant", False):
+        free = (allowed - obstacles.sized(keepouts[-1]) - placed.sized(space)).merged()
+        rectangles = SETTINGS["shape"]["rectangles"]
+        smallest = um(min(min(shape) for shape in rectangles))
+        largest = um(max(max(shape) for shape in rectangles))
+        passes.append(remnant_boxes(free, vertical, smallest, largest, space, um(GRID_UM)))
     return name, (tile.left, tile.bottom), existing, passes
 
 
@@ -256,11 +337,18 @@ def main():
     parser.add_argument("--boxes", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--workers", type=int, default=8)
+    parser.add_argument("--only", nargs="+", help="a trial: fill these layers alone")
+    parser.add_argument("--remnant", action="store_true",
+                        help="a trial: add the remnant pass, which the settings leave out")
     args = parser.parse_args()
 
     start = time.monotonic()
     with open(args.settings, "rb") as handle:
         SETTINGS = tomllib.load(handle)
+    if args.only:
+        SETTINGS["layers"] = args.only
+    if args.remnant:
+        SETTINGS["shape"]["remnant"] = True
     for name in SETTINGS["layers"]:
         if name not in METAL_GDS or name.startswith("Top"):
             print(f"fill_shapes: no fill rule for layer {name}", file=sys.stderr)
@@ -297,6 +385,8 @@ def main():
         print(f"fill_shapes: tiles filled ({time.monotonic() - start:.0f} s)", flush=True)
         steps = [(keep, tuple(shape)) for keep in SETTINGS["keepout"]["signal"]
                  for shape in SETTINGS["shape"]["rectangles"]]
+        if SETTINGS["shape"].get("remnant", False):
+            steps.append((SETTINGS["keepout"]["signal"][-1], "remnant"))
         for name in SETTINGS["layers"]:
             area = sum(before[name].values())
             target = SETTINGS["target"] * die_area
@@ -314,7 +404,8 @@ def main():
                 layer_report["passes"].append({
                     "keepout_um": keep_um, "shape_um": shape_um, "shapes": len(found),
                     "added_um2": added * dbu * dbu, "after_pct": 100.0 * area / die_area})
-                print(f"fill_shapes: {name} keep-out {keep_um} shape {shape_um[0]} x {shape_um[1]}: {len(found)} shapes, "
+                shape_text = shape_um if shape_um == "remnant" else f"{shape_um[0]} x {shape_um[1]}"
+                print(f"fill_shapes: {name} keep-out {keep_um} shape {shape_text}: {len(found)} shapes, "
                       f"{100.0 * area / die_area:.2f}%", flush=True)
             layer_report["after_pct"] = 100.0 * area / die_area
             layer_report["shapes"] = len(placed)
