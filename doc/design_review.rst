@@ -339,8 +339,8 @@ on all but the top metals, the extra rules and the fill's capacitance), and
 the plan of the fill ECO was reviewed against the kit's density, filler and
 slit rule decks, its tech LEF, GDS map and SRAM layout. The building of the
 ECO found further cases. The following table gives them all: H1 to H5 are
-the plan review's findings, E18 to E22 what the ECO's building and its
-checks found.
+the plan review's findings, E18 to E23 what the ECO's building and its
+checks and runs found.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ checks found.
    * - H1
      - The sign-off's frozen check judges wires, vias and fill on each layer that it keeps. Release 1.2 keeps Metal1 to Via4, so the first Metal1 fill shape in the database fails ``frozen``; dropping those layers leaves their signal wires unchecked, and ``except`` takes names only
      - high
-     - The metal fill lies in the GDS alone (E22), so the database is release 1.2's and ``[frozen]`` keeps netlist, placement, base layers, pins, pin order, outline and every metal and via layer with no exception. ``fill/compare_gds.py`` holds the 1.3 GDS equal to the 1.2 GDS but for the fill stage's rectangles in the top cell (specification, section 13.1)
+     - The metal fill lies in the GDS alone (E22), so the database is release 1.2's, which make checks by SHA-256, and ``fill/compare_gds.py`` holds the 1.3 GDS equal to the 1.2 GDS but for the fill stage's rectangles in the top cell. ``[frozen]`` starts at release 1.1's final DEF with release 1.2's list (E23) (specification, section 13.1)
      - The release 1.3 sign-off run (frozen); ``fill-frozen-check`` in ``make signoff`` and the test, which fails on a copy of the GDS with one Metal2 wire moved by a track (``fill-frozen-bad``)
    * - H2
      - The tech LEF has no Activ layer and the GDS map gives a fill datatype to Metal1 to TopMetal2 only, so front-end fill cannot go into the database; the rows are full of filler cells, over which the sign-off allows no front-end fill; the kit's filler scripts fill only inside a seal ring
@@ -399,5 +399,10 @@ checks found.
    * - E22
      - The first probe of H4 ran in the layout tool alone, whose extraction counts a fill shape as floating metal (74.45 to 76.48 fF), and the fill was put into the database on that reading. The sign-off's extraction is OpenROAD's, which leaves fill out: run signoff-8 read the same wire capacitance as release 1.2 (1,291.79 pF slow) and the same slacks. The plan's case of an extraction that ignores fill held, which puts the fill into the GDS alone with every metal layer frozen
      - medium
-     - The probe runs both extractions. As the plan asks for this case, the metal fill now lies in the GDS alone: no stage writes a database, release 1.3's database is release 1.2's final one, ``[frozen]`` keeps every metal layer, and ``fill-bound-check`` in ``make signoff`` times a copy of that database with every fill rectangle a VSS wire
-     - ``make fill-probe`` (both tables in the specification, section 13.3); ``fill-bound-check`` and ``fill-bound-bad``; ``fill-frozen-check``; the release 1.3 sign-off run that follows signoff-8 (frozen, with every metal layer kept)
+     - The probe runs both extractions. As the plan asks for this case, the metal fill now lies in the GDS alone: no stage writes a database, release 1.3's database is release 1.2's final one, and ``fill-bound-check`` in ``make signoff`` times a copy of that database with every fill rectangle a VSS wire
+     - ``make fill-probe`` (both tables in the specification, section 13.3); ``fill-bound-check`` and ``fill-bound-bad``; ``fill-frozen-check``; the release 1.3 sign-off run that follows signoff-8
+   * - E23
+     - With the fill in the GDS alone, ``[frozen]`` at release 1.2's final DEF has a start equal to the layout, and the sign-off refuses it: run signoff-9 failed frozen with "frozen.start is the final layout itself", and a copy of the DEF under another name drew the same error, so the check compares content. No ``[frozen]`` can then keep the metal layers against release 1.2
+     - low
+     - ``[frozen]`` starts where the database last changed, at release 1.1's final DEF, with release 1.2's list (netlist, placement, base layers, pins, pin order, outline, Metal1 to Via4). That release 1.3's database is release 1.2's is held by make's SHA-256 check of the 1.2 final DEF, which the sign-off reads as release 1.3's, and its GDS by ``fill-frozen-check``
+     - The release 1.3 sign-off run after signoff-9 (frozen); ``fill-frozen-check`` and ``fill-frozen-bad``

@@ -1477,8 +1477,8 @@ and ``top-metal-density``, seen to fail by ``top-metal-bad`` and
 
 Release 1.3 is the layout of release 1.2 with metal fill added to its
 GDS, and nothing else: its database is release 1.2's final one, so its
-cells, pins, signal wires, supply shapes and vias are release 1.2's. Release 1.2 was signed off with the kit's main rule set
-only, held no fill, and left density on all but the top metals, the extra
+cells, pins, signal wires, supply shapes and vias are release 1.2's.
+Release 1.2 was signed off with the kit's main rule set only, held no fill, and left density on all but the top metals, the extra
 rules and the fill's capacitance to the chip (integration notes, section
 6). A hard block is merged into the chip as it is, and the chip's fill run
 would add shapes beside wires that the block's timing never saw, so the
@@ -1516,12 +1516,16 @@ Stage               Change
                     exactly the rectangles given.
 ==================  ==============================================================================
 
-The sign-off configuration names release 1.2's final DEF under
-``[frozen]`` and keeps its netlist, placement, base layers, pins, pin order
-and outline and every metal and via layer, with no exception. Since the
-sign-off's frozen check reads the database, which the fill stage leaves as
-it was, ``fill-frozen-check`` (``fill/compare_gds.py``), run by ``make
-signoff``, holds the GDS: release 1.2's GDS must hold no filler shape; the
+Release 1.3's DEF is release 1.2's final DEF, which make checks by its
+SHA-256 before the fill stage runs. The sign-off's frozen check will not
+take a start whose layout equals the final one, so ``[frozen]`` starts
+where the database last changed, at release 1.1's final DEF, and keeps
+what release 1.2 kept: netlist, placement, base layers, pins, pin order,
+outline and Metal1 to Via4, with no exception (the grid stage changed only
+supply shapes and vias on the top metals, and its TopVia1 arrays enclose
+their cuts on Metal5). Since the frozen check reads the database, which
+the fill stage leaves as it was, ``fill-frozen-check``
+(``fill/compare_gds.py``), run by ``make signoff``, holds the GDS: release 1.2's GDS must hold no filler shape; the
 release 1.3 GDS must hold filler shapes only in its top cell, only on
 Metal1 to Metal5 and exactly the fill stage's rectangles; and with those
 taken out, the two GDS files must be equal, cell by cell, instance by

@@ -4,7 +4,7 @@
 
 # Release 1.2's final layout, rebuilt by grid/grid.mk, is the start. The
 # sign-off's extraction leaves fill in the database out (specification,
-# section 13.4), so the fill stage changes no database: release 1.3's
+# section 13.3), so the fill stage changes no database: release 1.3's
 # database is release 1.2's final one, and the fill goes into the GDS alone,
 # in the top cell on each metal's filler datatype.
 FILL_BUILD := $(BUILD)/fill

@@ -6,7 +6,7 @@
                    --top NAME --out OUT.gds
 
 The sign-off's extraction leaves fill in the database out (specification,
-section 13.4), so the metal fill goes into the GDS alone, in the design's
+section 13.3), so the metal fill goes into the GDS alone, in the design's
 top cell, on each metal's filler datatype (22). This reads release 1.2's
 GDS, adds every box of fill/fill_shapes.py ('LAYER X1 Y1 X2 Y2' in the
 database units that its JSON report names) to the top cell, and writes the

@@ -11,7 +11,7 @@ design  = "build/eco/design.json"
 # The layout's files; a check of the netlist alone can name another DEF.
 # Release 1.3's database is release 1.2's final one: the sign-off's
 # extraction leaves fill in a database out, so the fill stage puts the metal
-# fill into the GDS alone, in the top cell (specification, section 13.4).
+# fill into the GDS alone, in the top cell (specification, section 13.3).
 [vars]
 layout = "build/grid/final"
 
@@ -82,16 +82,20 @@ sources.VSS = [["TopMetal2", 447.1, 0.0], ["TopMetal2", 1197.1, 0.0], ["TopMetal
 # Release 1.3
 # ---------------------------------------------------------------------------
 
-# The fill stage changes no database, so every layer of the release 1.2
-# final database is kept, with no exception. The fill lies in the GDS
-# alone; fill/compare_gds.py, run by make signoff, holds the release 1.3 GDS
-# equal to release 1.2's but for the fill in its top cell.
+# The fill stage changes no database: release 1.3's DEF is release 1.2's
+# final DEF, which make checks by SHA-256. The frozen check will not take a
+# start whose layout equals the final one ("frozen.start is the final layout
+# itself"), so it starts where the database last changed, at release 1.1's
+# final DEF, and keeps what release 1.2 kept: the grid stage changed only
+# supply shapes and vias on the top metals, and its TopVia1 arrays enclose
+# their cuts on Metal5. The fill lies in the GDS alone; fill/compare_gds.py,
+# run by make signoff, holds the release 1.3 GDS equal to release 1.2's but
+# for the fill in its top cell.
 [frozen]
-start  = "build/grid/final.def"
+start  = "build/eco/final.def"
 keep   = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 adds only fill to the release 1.2 layout, in its GDS alone"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"]
+reason = "release 1.3's database is release 1.2's, a metal-only change of release 1.1's supply grid on the top metals; its fill lies in the GDS alone"
 
 # Release 1.2's drop target of 1.00% of the supply on each rail. The
 # sign-off's figure is the worse rail's drop, so this bounds both.
