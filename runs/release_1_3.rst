@@ -35,3 +35,12 @@ and left out the kit's extra rules, as it does above 10,000 cells; the
 extra rules passed in signoff-8. The lock had no locked copy beside the
 clone to compare with. The scan wire share, a project target, stays in
 ``signoff/pending`` at 3.25%.
+
+Release 1.3 then moved its metal fill into the GDS alone (design review,
+E22), built from commit 02a9dc1 and judged in run signoff-10. That GDS
+equals the one of this run by KLayout's LayoutDiff, and its database is
+release 1.2's final one, which this run read with the fill added. The
+release run was not repeated on 02a9dc1's layout: signoff-9 failed on
+the frozen configuration and the whole sign-off had to run again, which
+left no time for a release run in the same session. Its drc reads the
+same GDS, so M2.j is expected to fail it again.

@@ -228,3 +228,25 @@ not reach. The records named in the last column give cause and fix.
      - 1 (kit's main deck and density: M2.j)
      - 2.57
      - release_1_3.rst
+   * - signoff-9
+     - 0323faf (fill in the GDS of 3ffce85's layout)
+     - GDS, sign-off failed on frozen (start equal to the layout), open on M2.j
+     - 90,599
+     - +0.536 (sign-off, worst mode)
+     - 0
+     - +0.0714 (sign-off)
+     - --
+     - 0 (router), 1 (kit's whole deck: M2.j, pending)
+     - 2.57
+     - signoff_10.rst
+   * - signoff-10
+     - 02a9dc1 (fill in the GDS of 3ffce85's layout)
+     - GDS, sign-off open on M2.j
+     - 90,599
+     - +0.536 (sign-off, worst mode; +0.243 with the fill grounded)
+     - 0
+     - +0.0714 (sign-off; +0.0707 with the fill grounded)
+     - --
+     - 0 (router), 1 (kit's whole deck: M2.j, pending)
+     - 2.57
+     - signoff_10.rst
