@@ -60,45 +60,54 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # The flow's include sets FLOW_PLACED_DEF, FLOW_NETLIST and the layout targets
 # of release 1.0, which is the base of release 1.1. Release 1.2 changes the
-# 1.1 layout's supply grid, and release 1.3 adds fill to the 1.2 layout.
+# 1.1 layout's supply grid, release 1.4 adds the test reset's synchronizer
+# to the 1.2 database (release 1.3's), and the fill goes into the 1.4 GDS.
 -include flow/flow.mk
 include eco/eco.mk
 include grid/grid.mk
+include eco/resync/resync.mk
 include fill/fill.mk
 include fill/fill_checks.mk
 
-# Release 1.3 is handed off and checked; its logic and constraints are
-# release 1.1's, and its database is release 1.2's final one. Only its GDS
-# is the fill stage's.
-HANDOFF_BUILD       := $(GRID_BUILD)
-HANDOFF_DEF         := $(GRID_FINAL_DEF)
+# Release 1.4 is handed off and checked: its logic and constraints are the
+# resync stage's, its database is that stage's final one, and its GDS is the
+# fill stage's.
+HANDOFF_BUILD       := $(RESYNC_BUILD)
+HANDOFF_DEF         := $(RESYNC_FINAL_DEF)
 HANDOFF_GDS         := $(FILL_FINAL_GDS)
-handoff_sdc          = $(call eco_sdc,$(1))
-layout_sdc           = $(call eco_sdc,$(1))
-SCAN_NETLIST        := $(GRID_BUILD)/final.v
-SCAN_REPORT         := $(GRID_BUILD)/scan_chains.rpt
-FOUR_STATE_NETLISTS := $(ECO_SYNTH_NETLIST) $(SCAN_NETLIST)
-SCAN_CHAIN_DEF      := $(GRID_FINAL_DEF)
-SCAN_CHAIN_TCL      := $(GRID_BUILD)/scan_chains.tcl
-LAYOUT_DEF          := $(GRID_FINAL_DEF)
+handoff_sdc          = $(call resync_sdc,$(1))
+layout_sdc           = $(call resync_sdc,$(1))
+SCAN_NETLIST        := $(RESYNC_FINAL_V)
+SCAN_REPORT         := $(RESYNC_BUILD)/scan_chains.rpt
+FOUR_STATE_NETLISTS := $(RESYNC_SYNTH_NETLIST) $(SCAN_NETLIST)
+SCAN_CHAIN_DEF      := $(RESYNC_FINAL_DEF)
+SCAN_CHAIN_TCL      := $(RESYNC_BUILD)/scan_chains.tcl
+LAYOUT_DEF          := $(RESYNC_FINAL_DEF)
 LAYOUT_GDS          := $(FILL_FINAL_GDS)
-LAYOUT_WIRE         := $(GRID_BUILD)/final.wire
+LAYOUT_WIRE         := $(RESYNC_BUILD)/final.wire
 LAYOUT_STAGES       := tree=$(FLOW_BUILD)/7_cts.def func=$(FLOW_BUILD)/9_eco.def \
                        capture=$(FLOW_BUILD)/10_eco_capture.def shift=$(FLOW_BUILD)/11_eco_shift.def \
                        eco=$(ECO_BUILD)/e5_route.def eco_func=$(ECO_BUILD)/9_eco.def \
-                       eco_capture=$(ECO_BUILD)/10_eco_capture.def
-LAYOUT_SPEF         := slow=$(GRID_BUILD)/final_slow.spef typical=$(GRID_BUILD)/final.spef \
-                       fast=$(GRID_BUILD)/final_fast.spef
-LAYOUT_SYNTH        := $(ECO_SYNTH_NETLIST)
-LAYOUT_FUNC_SDC     := $(ECO_FUNC_SDC)
-INTEGRATION_DEF     := $(GRID_FINAL_DEF)
+                       eco_capture=$(ECO_BUILD)/10_eco_capture.def resync=$(RESYNC_BUILD)/r2_route.def \
+                       resync_func=$(RESYNC_BUILD)/9_eco.def resync_capture=$(RESYNC_BUILD)/10_eco_capture.def
+LAYOUT_SPEF         := slow=$(RESYNC_BUILD)/final_slow.spef typical=$(RESYNC_BUILD)/final.spef \
+                       fast=$(RESYNC_BUILD)/final_fast.spef
+LAYOUT_SYNTH        := $(RESYNC_SYNTH_NETLIST)
+LAYOUT_FUNC_SDC     := $(RESYNC_FUNC_SDC)
+INTEGRATION_DEF     := $(RESYNC_FINAL_DEF)
 INTEGRATION_SPEF    := $(LAYOUT_SPEF)
-INTEGRATION_FUNC    := $(ECO_FUNC_SDC)
-INTEGRATION_SHIFT   := $(ECO_SHIFT_SDC)
-INTEGRATION_PORTS   := eco/constraints/rhone_ldpc.sdc
+INTEGRATION_FUNC    := $(RESYNC_FUNC_SDC)
+INTEGRATION_SHIFT   := $(RESYNC_SHIFT_SDC)
+INTEGRATION_PORTS   := eco/resync/constraints/rhone_ldpc.sdc
 INTEGRATION_SHARES  := $(BUILD)/drop/release_1_2
-FLOW_POWER_SOURCES  := $(GRID_BUILD)/power_sources.json
-SIGNOFF_INPUTS      += $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(GRID_FINAL_DEF) $(FILL_FINAL_GDS)
+FLOW_POWER_SOURCES  := $(RESYNC_BUILD)/power_sources.json
+SIGNOFF_INPUTS      += $(RESYNC_DESIGN) $(RESYNC_SYNTH_NETLIST) $(RESYNC_FINAL_DEF) $(FILL_FINAL_GDS)
+
+# The status race at the TAP on the release layout
+RACE_DEF       := $(RESYNC_FINAL_DEF)
+RACE_SPEF_slow := $(RESYNC_BUILD)/final_slow.spef
+RACE_SPEF_fast := $(RESYNC_BUILD)/final_fast.spef
+include grid/status_race.mk
 
 -include flow/handoff.mk
 include scripts/checks.mk
@@ -118,14 +127,14 @@ check-power-sources: $(FLOW_POWER_SOURCES)
 # ----------------------------------------------------------------------------
 EQUIV_DIR := $(BUILD)/equiv
 
-# The release 1.3 layout's netlist (release 1.2's) against the 1.1 RTL
-$(STAMPS)/equiv.hash: $(GRID_BUILD)/final.v $(ECO_SYNTH_NETLIST) FORCE
-	$(call stamp,$(GRID_BUILD)/final.v $(ECO_DESIGN) $(STAMPS)/eco_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
+# The release 1.4 layout's netlist against the 1.4 RTL
+$(STAMPS)/equiv.hash: $(RESYNC_FINAL_V) $(RESYNC_SYNTH_NETLIST) FORCE
+	$(call stamp,$(RESYNC_FINAL_V) $(RESYNC_DESIGN) $(STAMPS)/resync_src.hash $(EQUIV_TOOL_FILES),$(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/proved: $(STAMPS)/equiv.hash
 	rm -f $@
-	$(call equiv_run,$(EQUIV_DIR),$(GRID_BUILD)/final.v,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
-	echo $(GRID_BUILD)/final.v > $@
+	$(call equiv_run,$(EQUIV_DIR),$(RESYNC_FINAL_V),$(RESYNC_SYNTH_DIR)/stages,,$(RESYNC_RTL))
+	echo $(RESYNC_FINAL_V) > $@
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/proved
@@ -138,39 +147,39 @@ model-check:
 	$(PYTHON) model/selftest.py
 
 # Control units' benches: TAP, BIST entry, ring transfer and output drain, on
-# the 1.1 sources
+# the 1.4 sources
 .PHONY: unit-benches
-unit-benches: $(ECO_DESIGN)
-	BUILD=$(CURDIR)/$(ECO_BUILD)/units $(ECO_SRC)/tests/unit/run_units.sh
+unit-benches: $(RESYNC_DESIGN)
+	BUILD=$(CURDIR)/$(RESYNC_BUILD)/units $(RESYNC_SRC)/tests/unit/run_units.sh
 
 # Front-end LLRs, variances, memory ports and latency against the model
 .PHONY: frontend-check
-frontend-check: $(ECO_DESIGN)
-	$(PYTHON) $(ECO_SRC)/tests/frontend_latency.py --threads 3 --build $(CURDIR)/$(BUILD)/frontend_check
+frontend-check: $(RESYNC_DESIGN)
+	$(PYTHON) $(RESYNC_SRC)/tests/frontend_latency.py --threads 3 --build $(CURDIR)/$(BUILD)/frontend_check
 
 # Sources, bench, coverage and mutants, and the lock, as the landing's check
 # runs them
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-sources
-signoff-sources: $(ECO_DESIGN)
+signoff-sources: $(RESYNC_DESIGN)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j 8 --only $(SOURCE_CHECKS) --out $(BUILD)/signoff_sources
 
-# Constraints and taps of every mode on the grid stage's layout (release
-# 1.3 changes no database)
+# Constraints and taps of every mode on the resync stage's placed layout
 .PHONY: signoff-early
-signoff-early: $(GRID_BUILD)/g1_grid.def
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(GRID_BUILD)/g1_grid.def --out $(BUILD)/signoff_early
+signoff-early: $(RESYNC_BUILD)/r1_netlist.def
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(RESYNC_BUILD)/r1_netlist.def --out $(BUILD)/signoff_early
 
 # Constraints of every mode on the synthesized netlist
 .PHONY: signoff-early-synth
-signoff-early-synth: $(ECO_SYNTH_NETLIST)
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
+signoff-early-synth: $(RESYNC_SYNTH_NETLIST)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(RESYNC_SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
 # The whole sign-off, on a layout built to the end, and the project's own
 # checks of what the command does not measure
-SIGNOFF_SCRIPTS += floorplan-check eco-route-check grid-route-check fill-frozen-check \
-                   fill-bound-check scan-chain-file status-reset-bad frozen-except-check status-race-check
+SIGNOFF_SCRIPTS += floorplan-check eco-route-check grid-route-check resync-route-check fill-frozen-check \
+                   fill-bound-check scan-chain-file status-reset-bad frozen-except-check status-race-check \
+                   reset-data-check tap-reset-race-check
 
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
@@ -183,6 +192,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
 # Every step runs, even after one fails, and the summary line counts them
 TEST_STEPS = check-tools signoff-sources model-check unit-benches status-reset-bad frontend-check synth \
              $(FLOW_TEST_TARGETS) eco-base eco-gds eco-route-check frozen-except-check grid-gds grid-route-check \
+             resync-gds resync-route-check reset-data-check reset-data-bad tap-reset-race-check tap-reset-race-bad \
              fill-gds fill-frozen-check fill-frozen-bad fill-bound-check fill-bound-bad \
              status-race-check status-race-bad \
              layout-checks scan-shift scan-shift-bad four-state four-state-bad check-power-sources equiv signoff-early
@@ -215,9 +225,9 @@ scan-picture: $(FLOW_PLACED_DEF)
 
 # Pictures of the release layout, whole and small, for runs/
 .PHONY: release-pictures
-release-pictures: $(GRID_FINAL_DEF) $(FILL_BUILD)/base.ok
+release-pictures: $(RESYNC_FINAL_DEF) $(FILL_BUILD)/base.ok
 	for width in 700 320; do \
-	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(GRID_FINAL_DEF) \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(CURDIR)/$(RESYNC_FINAL_DEF) \
 	      PICTURE_PNG=$(CURDIR)/$(FILL_BUILD)/layout_$$width.png PICTURE_WIDTH=$$width \
 	      $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
 	      > $(FILL_BUILD)/picture_$$width.log 2>&1 || { tail -30 $(FILL_BUILD)/picture_$$width.log; exit 1; }; \

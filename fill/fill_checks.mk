@@ -1,34 +1,34 @@
 # ---------------------------------------------------------------------------
-# fill_checks.mk   Release 1.3: checks and reports of the filled layout
+# fill_checks.mk   Checks and reports of the filled layout
 # ---------------------------------------------------------------------------
 
 # Kept apart from fill/fill.mk, whose text enters the fill stages' stamps,
 # so that a change here rebuilds no stage.
 
-# The release 1.3 GDS is release 1.2's with the fill stage's boxes added to
+# The release GDS is the start layout's with the fill stage's boxes added to
 # its top cell, and nothing else: the sign-off's frozen check reads the
 # database, which the fill stage leaves as it was, so this check holds the
 # GDS. Its bad input is a copy with one wire moved.
 .PHONY: fill-frozen-check fill-frozen-bad
-fill-frozen-check: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
-	$(GDS_PYTHON) fill/compare_gds.py $(GRID_FINAL_GDS) $(FILL_FINAL_GDS) \
+fill-frozen-check: $(FILL_FINAL_GDS) $(FILL_START_GDS)
+	$(GDS_PYTHON) fill/compare_gds.py $(FILL_START_GDS) $(FILL_FINAL_GDS) \
 	    --boxes $(FILL_BUILD)/fill_boxes.txt --top rhone_ldpc
 
-fill-frozen-bad: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
+fill-frozen-bad: $(FILL_FINAL_GDS) $(FILL_START_GDS)
 	mkdir -p $(FILL_BUILD)/bad
 	$(GDS_PYTHON) fill/move_shape.py $(FILL_FINAL_GDS) $(FILL_BUILD)/bad/final.gds --top rhone_ldpc
-	@$(call finding,$(GDS_PYTHON) fill/compare_gds.py $(GRID_FINAL_GDS) $(FILL_BUILD)/bad/final.gds \
+	@$(call finding,$(GDS_PYTHON) fill/compare_gds.py $(FILL_START_GDS) $(FILL_BUILD)/bad/final.gds \
 	    --boxes $(FILL_BUILD)/fill_boxes.txt --top rhone_ldpc,$(FILL_BUILD)/bad/compare,one wire moved)
 	rm -f $(FILL_BUILD)/bad/final.gds
 
 # Density of every layer before and after, for the records and the
 # integration notes
 .PHONY: fill-density
-fill-density: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
-	$(GDS_PYTHON) fill/density_table.py $(GRID_FINAL_GDS) --top rhone_ldpc \
-	    --json $(FILL_BUILD)/density_release_1_2.json --workers 4
+fill-density: $(FILL_FINAL_GDS) $(FILL_START_GDS)
+	$(GDS_PYTHON) fill/density_table.py $(FILL_START_GDS) --top rhone_ldpc \
+	    --json $(FILL_BUILD)/density_unfilled.json --workers 4
 	$(GDS_PYTHON) fill/density_table.py $(FILL_FINAL_GDS) --top rhone_ldpc \
-	    --json $(FILL_BUILD)/density_release_1_3.json --workers 4
+	    --json $(FILL_BUILD)/density_filled.json --workers 4
 
 # A trial of Metal2 alone with the remnant pass, which cuts free rectangles
 # out of all that the grid passes leave: how far Metal2 could go towards
@@ -36,7 +36,7 @@ fill-density: $(FILL_FINAL_GDS) $(GRID_FINAL_GDS)
 .PHONY: fill-trial-m2
 fill-trial-m2: $(FILL_BUILD)/base.ok
 	mkdir -p $(FILL_BUILD)/trial
-	$(GDS_PYTHON) fill/fill_shapes.py --def $(GRID_FINAL_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	$(GDS_PYTHON) fill/fill_shapes.py --def $(FILL_START_DEF) --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	    --lef $(FLOW_LEF) --cells $(GDS_CELLS) --top rhone_ldpc --settings fill/fill.toml \
 	    --only Metal2 --remnant --boxes $(FILL_BUILD)/trial/m2_boxes.txt \
 	    --report $(FILL_BUILD)/trial/m2_report.json --workers $(FILL_WORKERS) \
@@ -52,13 +52,13 @@ PROBE_BOX   := 1368.86 500 1369.06 900
 PROBE_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 .PHONY: fill-probe
-fill-probe: $(GRID_FINAL_DEF)
+fill-probe: $(FILL_START_DEF)
 	mkdir -p $(FILL_BUILD)/probe
 	for tool in signoff layout; do \
 	  if [ $$tool = signoff ]; then command="$(OPENROAD) -no_init -no_splash -exit -threads 2"; \
 	  else command="$(PNR) $(PNR_FLAGS)"; fi; \
 	  for case in none fill vss; do \
-	    $(FLOW_ENV) FLOW_BUILD=$(CURDIR)/$(FILL_BUILD) PROBE_CASE=$$case PROBE_DEF=$(CURDIR)/$(GRID_FINAL_DEF) \
+	    $(FLOW_ENV) FLOW_BUILD=$(CURDIR)/$(FILL_BUILD) PROBE_CASE=$$case PROBE_DEF=$(CURDIR)/$(FILL_START_DEF) \
 	        PROBE_NET=$(PROBE_NET) PROBE_LAYER=$(PROBE_LAYER) PROBE_BOX="$(PROBE_BOX)" PROBE_RULES=$(PROBE_RULES) \
 	        PROBE_OUT=$(CURDIR)/$(FILL_BUILD)/probe/$${tool}_$$case \
 	        $$command fill/probe_extraction.tcl > $(FILL_BUILD)/probe/$${tool}_$$case.log 2>&1 \
@@ -68,10 +68,9 @@ fill-probe: $(GRID_FINAL_DEF)
 	done
 
 # Extracted capacitance of the nets of the worst setup and hold paths and of
-# the worst clock pins, in a release 1.2 sign-off run (CAP_BEFORE, its
-# folder) and this layout's run (CAP_AFTER), and in the flow's extractions
-# of the 1.2 database, which is release 1.3's, and of the grounded-fill
-# copy. The project's worst clock tree pin, from layout-check-clock-slew, is
+# the worst clock pins, in an earlier sign-off run (CAP_BEFORE, its folder)
+# and this layout's run (CAP_AFTER), and in the flow's extractions of the
+# start database and of the grounded-fill copy. The project's worst clock tree pin, from layout-check-clock-slew, is
 # compared as well.
 CAP_BEFORE ?=
 CAP_AFTER  ?= $(BUILD)/signoff/rhone_ldpc
@@ -79,25 +78,25 @@ CAP_PINS   := --pin clkbuf_3_1__f_tck/A slow_1p08V_125C
 
 .PHONY: fill-caps
 fill-caps: $(FILL_BUILD)/bound.def
-	@test -n "$(CAP_BEFORE)" || { echo "fill-caps: give CAP_BEFORE, a release 1.2 sign-off run's folder"; exit 1; }
+	@test -n "$(CAP_BEFORE)" || { echo "fill-caps: give CAP_BEFORE, an earlier sign-off run's folder"; exit 1; }
 	$(PYTHON) fill/cap_compare.py --before $(CAP_BEFORE) --after $(CAP_AFTER) \
-	    --before-def $(GRID_FINAL_DEF) --after-def $(GRID_FINAL_DEF) $(CAP_PINS) \
-	    --spef flow-1.2 $(GRID_BUILD)/final --spef flow-vss $(FILL_BUILD)/bound
+	    --before-def $(FILL_START_DEF) --after-def $(FILL_START_DEF) $(CAP_PINS) \
+	    --spef flow-start $(FILL_START_BUILD)/final --spef flow-vss $(FILL_BUILD)/bound
 
 # The reset trees in capture mode, the clk port and the scan enable pins in
-# shift mode on the release database (release 1.2's), with the reports of
+# shift mode on the release database, with the reports of
 # make eco-reports, written into build/fill
-fill_enable = REPORT_CORNER=$(1) REPORT_DEF=$(CURDIR)/$(GRID_FINAL_DEF) \
-              REPORT_SPEF=$(CURDIR)/$(GRID_BUILD)/final_$(1).spef \
-              REPORT_SDC="$(addprefix $(CURDIR)/,$(ECO_SHIFT_SDC))" \
+fill_enable = REPORT_CORNER=$(1) REPORT_DEF=$(CURDIR)/$(FILL_START_DEF) \
+              REPORT_SPEF=$(CURDIR)/$(FILL_START_BUILD)/final_$(1).spef \
+              REPORT_SDC="$(addprefix $(CURDIR)/,$(RESYNC_SHIFT_SDC))" \
               REPORT_OUT=$(CURDIR)/$(FILL_BUILD)/scan_enable_$(1).rpt
 
 .PHONY: release-reports
-release-reports: $(GRID_FINAL_DEF) $(FILL_BUILD)/base.ok
-	$(call fill_run,eco/reset_tree_report.tcl,reset_release,ECO_INPUT=../grid/final.def ECO_STAGE=reset_release \
-	    $(call eco_spef,$(GRID_BUILD)) FLOW_SDC="$(addprefix $(CURDIR)/,$(ECO_CAPTURE_SDC))")
-	$(call fill_run,eco/clock_port_report.tcl,clock_release,ECO_INPUT=../grid/final.def ECO_STAGE=clock_release \
-	    $(call eco_spef,$(GRID_BUILD)))
+release-reports: $(FILL_START_DEF) $(FILL_BUILD)/base.ok
+	$(call fill_run,eco/reset_tree_report.tcl,reset_release,ECO_INPUT=../resync/final.def ECO_STAGE=reset_release \
+	    $(call eco_spef,$(FILL_START_BUILD)) FLOW_SDC="$(addprefix $(CURDIR)/,$(RESYNC_CAPTURE_SDC))")
+	$(call fill_run,eco/clock_port_report.tcl,clock_release,ECO_INPUT=../resync/final.def ECO_STAGE=clock_release \
+	    $(call eco_spef,$(FILL_START_BUILD)))
 	$(call fill_run,eco/scan_enable_report.tcl,scan_enable_slow,$(call fill_enable,slow))
 	$(call fill_run,eco/scan_enable_report.tcl,scan_enable_fast,$(call fill_enable,fast))
 	cat $(FILL_BUILD)/reset_release.reset $(FILL_BUILD)/clock_release.clock \
@@ -116,14 +115,14 @@ release-reports: $(GRID_FINAL_DEF) $(FILL_BUILD)/base.ok
 BOUND_BAD_SDC := fill/bound_bad.sdc
 
 bound_mode = $(call fill_run,fill/bound_timing.tcl,bound_$(1)$(3),BOUND_MODE=$(1)$(3) \
-               BOUND_SDC="$(addprefix $(CURDIR)/,$(call eco_sdc,$(1)) $(2))")
+               BOUND_SDC="$(addprefix $(CURDIR)/,$(call resync_sdc,$(1)) $(2))")
 
 .PHONY: fill-bound-check fill-bound-bad
-$(STAMPS)/fill_bound.hash: $(FILL_BUILD)/fill_boxes.txt $(GRID_FINAL_DEF) FORCE
-	$(call stamp,$(GRID_FINAL_DEF) $(FILL_BUILD)/fill_boxes.txt fill/fill_to_vss.tcl $(FILL_COMMON),$(TOOL_VERSIONS))
+$(STAMPS)/fill_bound.hash: $(FILL_BUILD)/fill_boxes.txt $(FILL_START_DEF) FORCE
+	$(call stamp,$(FILL_START_DEF) $(FILL_BUILD)/fill_boxes.txt fill/fill_to_vss.tcl $(FILL_COMMON),$(TOOL_VERSIONS))
 
 $(FILL_BUILD)/bound.def: $(STAMPS)/fill_bound.hash
-	$(call fill_run,fill/fill_to_vss.tcl,bound,BOUND_INPUT=$(CURDIR)/$(GRID_FINAL_DEF) \
+	$(call fill_run,fill/fill_to_vss.tcl,bound,BOUND_INPUT=$(CURDIR)/$(FILL_START_DEF) \
 	    BOUND_BOXES=$(CURDIR)/$(FILL_BUILD)/fill_boxes.txt)
 
 fill-bound-check: $(FILL_BUILD)/bound.def

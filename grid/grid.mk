@@ -88,11 +88,7 @@ grid-route-check: $(GRID_FINAL_DEF)
 # Top metals of the 1.2 layout; release 1.1's grid is under the density
 # minimum, which makes it the density check's bad input.
 TOP_METAL_GDS := $(GRID_FINAL_GDS)
-RACE_DEF       := $(GRID_FINAL_DEF)
-RACE_SPEF_slow := $(GRID_BUILD)/final_slow.spef
-RACE_SPEF_fast := $(GRID_BUILD)/final_fast.spef
 include grid/top_metal.mk
-include grid/status_race.mk
 
 .PHONY: top-metal-density-bad
 top-metal-density-bad: $(ECO_FINAL_GDS)

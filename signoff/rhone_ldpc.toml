@@ -4,19 +4,20 @@
 
 include = "signoff/rhone_ldpc.limits.toml"
 
-# Release 1.3: the 1.2 layout with fill added to its GDS, and the RTL and
-# benches of release 1.1's patched copy that make builds
-design  = "build/eco/design.json"
+# Release 1.4: the test reset's synchronizer in the BIST controller, an ECO
+# on release 1.3's database, with the RTL and benches of the patched copy
+# that make builds
+design  = "build/resync/design.json"
 
 # The layout's files; a check of the netlist alone can name another DEF.
-# Release 1.3's database is release 1.2's final one: the sign-off's
-# extraction leaves fill in a database out, so the fill stage puts the metal
-# fill into the GDS alone, in the top cell (specification, section 13.3).
+# The sign-off's extraction leaves fill in a database out, so the fill stage
+# puts the metal fill into the GDS alone, in the top cell (specification,
+# section 13.3).
 [vars]
-layout = "build/grid/final"
+layout = "build/resync/final"
 
 [files]
-synth = "build/eco/synth/rhone_ldpc.v"
+synth = "build/resync/synth/rhone_ldpc.v"
 def   = "$layout.def"
 gds   = "build/fill/final.gds"
 
@@ -26,19 +27,19 @@ gds   = "build/fill/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc", "eco/constraints/rhone_ldpc.sdc"]
+sdc  = ["constraints/func.sdc", "eco/resync/constraints/rhone_ldpc.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["eco/constraints/shift.sdc", "eco/constraints/rhone_ldpc.sdc"]
+sdc  = ["eco/constraints/shift.sdc", "eco/resync/constraints/rhone_ldpc.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc", "eco/constraints/rhone_ldpc.sdc"]
+sdc  = ["constraints/capture.sdc", "eco/resync/constraints/rhone_ldpc.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/bist.sdc", "eco/constraints/rhone_ldpc.sdc"]
+sdc  = ["constraints/bist.sdc", "eco/resync/constraints/rhone_ldpc.sdc"]
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -79,23 +80,18 @@ sources.VSS = [["TopMetal2", 447.1, 0.0], ["TopMetal2", 1197.1, 0.0], ["TopMetal
                ["TopMetal2", 395.275, 2914.38], ["TopMetal2", 1166.4, 2914.38], ["TopMetal2", 1937.525, 2914.38]]
 
 # ---------------------------------------------------------------------------
-# Release 1.3
+# Release 1.4
 # ---------------------------------------------------------------------------
 
-# The fill stage changes no database: release 1.3's DEF is release 1.2's
-# final DEF, which make checks by SHA-256. The frozen check will not take a
-# start whose layout equals the final one ("frozen.start is the final layout
-# itself"), so it starts where the database last changed, at release 1.1's
-# final DEF, and keeps what release 1.2 kept: the grid stage changed only
-# supply shapes and vias on the top metals, and its TopVia1 arrays enclose
-# their cuts on Metal5. The fill lies in the GDS alone; fill/compare_gds.py,
-# run by make signoff, holds the release 1.3 GDS equal to release 1.2's but
-# for the fill in its top cell.
+# The ECO adds three registers to the BIST controller and connects them, and
+# the router draws their nets and the nets whose pins changed again on
+# Metal1 to Metal5. No start cell moves or goes, and the top metals with
+# their vias are release 1.2's supply grid.
 [frozen]
-start  = "build/eco/final.def"
-keep   = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"]
-reason = "release 1.3's database is release 1.2's, a metal-only change of release 1.1's supply grid on the top metals; its fill lies in the GDS alone"
+start  = "build/grid/final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4 is an ECO on release 1.3's database, release 1.2's final one: the test reset's synchronizer and the start path's third register are added in the BIST controller, placed in free sites, and routed with the timing rounds' repairs on Metal1 to Metal5"
 
 # Release 1.2's drop target of 1.00% of the supply on each rail. The
 # sign-off's figure is the worse rail's drop, so this bounds both.
@@ -126,7 +122,7 @@ reason = "the IEEE 1149.1 test reset, straight to the TAP's registers; tms is he
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
 modes  = ["func", "bist"]
-reason = "outside pins, asserted asynchronously and released through a two-stage reset synchronizer in each domain"
+reason = "outside pins, asserted asynchronously and released through a two-stage reset synchronizer in each domain; the BIST controller takes the test reset's copy in the clk domain, assertion and release, through a two-stage synchronizer of its own, so no register takes an asynchronous assertion as data but a synchronizer's first stage"
 
 [[crossing]]
 scheme = "synchroniser"
