@@ -406,3 +406,30 @@ checks and runs found.
      - low
      - ``[frozen]`` starts where the database last changed, at release 1.1's final DEF, with release 1.2's list (netlist, placement, base layers, pins, pin order, outline, Metal1 to Via4). That release 1.3's database is release 1.2's is held by make's SHA-256 check of the 1.2 final DEF, which the sign-off reads as release 1.3's, and its GDS by ``fill-frozen-check``
      - The release 1.3 sign-off run after signoff-9 (frozen); ``fill-frozen-check`` and ``fill-frozen-bad``
+
+6. Release 1.4 ECO
+==================
+
+Release 1.3's RTL was read for registers that take an asynchronously
+asserted reset as data. The following table gives the finding and what the
+ECO's building found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 34 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E24
+     - The BIST controller took the test reset's copy in the ``clk`` domain, which ``trst_n`` clears at any time against ``clk``, as data of 39 register inputs (state, guard count, arming, abort, memory enable, busy and the result load). A fall inside the setup and hold window of the edge that loads the result could set ``done`` while ``pass`` and some ``fail`` bits kept the last run's values, which the TAP then showed after ``trst_n`` as a pass of a failing macro. A fall during the march could leave the state register in IDLE, SETTLE, ENTER or an unused code, and from IDLE the BIST enables fell without FLUSH and EXIT. RTL simulation resolves the fall at one instant, so no simulation showed it
+     - high
+     - Release 1.4: a two-stage synchronizer in the controller (``u_tap_sync``) gives every decision one edge of the copy, and a third register on the start path keeps the compare gated before the toggle's fall under ``trst_n`` reaches it (specification, sections 7.2 and 14)
+     - ``reset-data-check`` and ``reset-data-bad``; ``tap-reset-race-check`` and ``tap-reset-race-bad``
+   * - E25
+     - Synthesis merged the test reset synchronizer's scan bypass into an inverting gate of the controller, whose net carried the copy's inverse. The first ECO took that net as the copy, which would have kept the inverse in the new registers and set ``tap_run`` to 1 under the core reset. The start synchronizer's clock and reset leaves also held 8 loads each, and three more on them broke the fanout limit, which the functional timing round mended by splitting the reset net and downsizing a reset tree buffer
+     - medium
+     - The ECO script reads the copy gate's sense and adds an inverter on each side where it inverts. The new registers get a clock leaf of their own on the same branch, and a reset buffer under the full leaf
+     - The equivalence check of the 1.4 netlist against the 1.4 RTL; ``reset-data-check`` on the final netlist; the sign-off's electrical check

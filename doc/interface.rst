@@ -109,9 +109,8 @@ while ``ring_rst_n`` is asserted, and ``ring_sdo`` is low. The TAP ignores
 
 The first transfer may be presented in the first ``clk`` cycle after
 ``rst_n`` rises. It is held off by ``sym_ready`` until the block is ready.
-Likewise the ring accepts a shift in the first ``ring_clk`` cycle after
-``ring_rst_n`` is released internally, which is the second rising edge of
-``ring_clk`` after ``ring_rst_n`` rises; an earlier shift is ignored. The TAP
+The ring takes a shift first at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, and ignores one at the first and second. The TAP
 takes ``tms`` at the first rising edge of ``tck`` after ``trst_n`` rises.
 
 2.1 Stopped ring and test clocks
@@ -261,8 +260,14 @@ progress, in the cycle after each acceptance, and in these cases:
 - A codeword's first symbol waits until an engine has a free codeword buffer
   for it. Codewords are given to the engines in turn (engine 0, 1, 0, 1 and so
   on), so the wait ends when that engine's buffer is free.
+- A ``sym_first`` that ends a burst inside a codeword is accepted at once, and
+  the symbol after it waits for the new codeword's buffer.
+- Once a burst's count is reached, the next symbol waits for a free buffer
+  too, because it can carry ``sym_first``.
 - After a burst of fewer than 64 symbols ends, ``sym_ready`` stays low until
-  that burst's flush has ended, which takes 64 slots of two cycles.
+  that burst's flush has ended. That hold ends at most 144 cycles after the
+  burst ends, that is, after its ``sym_last`` or the next ``sym_first`` is
+  accepted.
 
 With two engines at eight iterations and ``dec_ready`` high, a sustained
 stream of 8PSK codewords is never throttled.
@@ -302,11 +307,11 @@ engines wait, then the input waits through ``sym_ready``.
 5.2 Status word
 ---------------
 
-=======  ================  ===================================================================
+=======  ================  ============================================================================================
 Bits     Field             Meaning
-=======  ================  ===================================================================
+=======  ================  ============================================================================================
 0        ``crc_ok``        The CRC-16 over the decoded information bits is zero
-1        ``converged``     Early termination stopped the decoding (section 6 of the specification)
+1        ``converged``     A clean iteration ended the decoding with ``early_term`` set, the ``iter_limit``-th included
 5:2      ``iterations``    Iterations run, 1 to 15, or 0 in a cut status word (section 7.4)
 6        ``code``          The descriptor's ``code``
 7        ``mod``           The descriptor's ``mod``
@@ -316,7 +321,7 @@ Bits     Field             Meaning
 14:11    ``index``         Codeword index within its burst, 0 to 15
 24:15    ``tag``           The descriptor's ``tag``
 31:25    ``erasures``      Symbols of the codeword marked as erased, saturated at 127
-=======  ================  ===================================================================
+=======  ================  ============================================================================================
 
 Erasures count padded symbols as well as impulse-flagged ones.
 
@@ -388,10 +393,12 @@ transfer ends, so the core always ends with the last value updated. The
 core then holds the held value at most 12 ``ring_clk`` cycles and 4 ``clk``
 cycles after the edge that took the first update. The ring also starts a
 transfer after its own reset, and whenever the core asks for one, which it
-does when ``rst_n`` ends. Until that transfer has arrived, ``sym_ready``
-stays low, so a core reset never leaves the core on values that the ring
-does not show. A transfer still open when ``rst_n`` ends, with its request
-high, counts as that transfer.
+does from the fall of ``rst_n`` until a value has arrived. Until that
+transfer has arrived, ``sym_ready`` stays low, so a core reset never leaves
+the core on values that the ring does not show. A transfer still open when
+``rst_n`` ends, with its request high, counts as that transfer. With
+``ring_clk`` running, the resend has arrived within 4 ``clk`` cycles after
+the fifth rising edge of ``ring_clk`` after ``rst_n`` rises.
 
 7. Test access port
 ===================
@@ -429,7 +436,9 @@ Bits      Field          Meaning
 ========  =============  ===============================================================
 
 ``busy`` reads 0 after ``trst_n`` unless ``BIST_START`` has been updated
-since.
+since. ``trst_n`` clears ``done``, ``pass`` and ``fail``, and the last run's
+result is shown again to captures from the sixth rising edge of ``tck`` after
+``trst_n`` rises, unless a run has started since.
 
 The TAP samples ``busy`` and ``done`` from the core through two-stage
 synchronizers on ``tck``. At the first rising edge of ``tck`` with the
@@ -498,8 +507,8 @@ the rising edge of ``tck`` at which the TAP leaves Update-DR with
 ``BIST_START`` selected.
 
 1. ``BIST_START`` is updated with 1. The TAP toggles its request, which
-   reaches the core after at most 3 cycles.
-2. ``sym_ready`` is low after the fifth cycle. Every symbol, LLR and
+   reaches the core's start compare after at most 4 cycles.
+2. ``sym_ready`` is low after the sixth cycle. Every symbol, LLR and
    codeword in the block is discarded, symbols accepted since the request
    included, and no further word is read from the output buffer.
 3. A decoded word that is already offered stays offered, unchanged, until it
@@ -510,14 +519,16 @@ the rising edge of ``tck`` at which the TAP leaves Update-DR with
    marks it, because a decoded codeword always runs 1 to 15. Both words come
    from registers, so they are offered during the run and after it.
 4. The datapath is cleared and held clear. The BIST enables rise at most
-   14 cycles after the tck edge, whatever ``dec_ready`` does. The functional
+   15 cycles after the tck edge, whatever ``dec_ready`` does. The functional
    memory enables are low in the cycle before and after every change of a
    macro's BIST enable.
 5. The march runs for 10,240 cycles, and the result is held in the status
    register. ``done`` is set at most 10,270 cycles after the tck edge.
 6. The BIST enables fall, the datapath leaves its clear state with an empty
-   output buffer, and traffic resumes. The core keeps its configuration. A
-   word still untaken stays offered, and new codewords follow it.
+   output buffer, and traffic resumes. The run holds ``sym_ready`` low until
+   at most 10,290 cycles after the tck edge. The core keeps its
+   configuration. A word still untaken stays offered, and new codewords
+   follow it.
 
 The outcome of each case is given in the following table.
 
@@ -528,15 +539,20 @@ Case                                         Outcome
                                              starting with ``sym_first``. Symbols before it are dropped.
 ``BIST_START`` with ``dec_ready`` held low   The run starts and ends on time. The offered word, and the cut
                                              status word if step 3 calls for one, wait for ``dec_ready``.
-``BIST_START`` while a run is in progress    Ignored
+``BIST_START`` while a run is in progress    Ignored, and captures show that run's result. A request updated
+                                             within 20 cycles of ``clk`` after ``done`` is set is either ignored
+                                             or starts a new run.
 ``trst_n`` during a run                      The run is aborted: the BIST enables fall with the memory enables
-                                             low around them, the datapath is cleared and traffic resumes.
-                                             ``done`` stays 0. The decoded stream behaves as in step 3.
+                                             low around them, the datapath is cleared and the run's hold of
+                                             ``sym_ready`` ends within 30 cycles of ``clk`` after ``trst_n``
+                                             falls. ``done`` stays 0. A fall within 3 cycles before ``done``
+                                             would be set can come too late, and the run then ends with its
+                                             result. The decoded stream behaves as in step 3.
 ``rst_n`` during a run                       The run stops at once with the core reset, and ``dec_valid``
                                              falls. After the reset no run starts until ``BIST_START`` is
                                              updated again.
-``BIST_START`` during ``rst_n``              Ignored, and also when updated up to 8 cycles of ``clk`` after
-                                             ``rst_n`` rises, with ``busy`` at 0.
+``BIST_START`` during ``rst_n``              Ignored, with ``busy`` at 0. A request updated up to 8 cycles of
+                                             ``clk`` after ``rst_n`` rises is either ignored or runs whole.
 A reset of any domain                        Never starts a run, whatever number of runs came before
 ===========================================  ===============================================================
 

@@ -336,7 +336,9 @@ and the output buffer idle, offers its first decoded word exactly::
 
     T = 144 + 49 + 2 + D + 1 + (w + 13) = D + w + 209
 
-cycles after its symbol is accepted, whatever ``dec_ready`` does. Here ``w``
+cycles after its symbol is accepted, counted in rising edges of ``clk`` from
+the one that accepts the symbol to the first at which ``dec_valid`` is high,
+whatever ``dec_ready`` does. Here ``w``
 is the number of information words (24 or 36). The symbol's LLRs leave the
 front end after 144 cycles (the 64 flush slots and the pipeline), the
 codeword is padded with zero LLRs and its 48 words are loaded in 49 more,
@@ -429,8 +431,9 @@ high, are loaded into result registers of the TAP once the synchronized
 ``done`` is high. The core reset reaches the TAP through a synchronizer of
 its own (section 11.2). ``rst_n`` and
 ``ring_rst_n`` are released through ``reset_sync`` in their own domains, and
-``trst_n`` through one in the ``clk`` domain, where it aborts a BIST run. No
-other signal crosses.
+``trst_n`` through one in the ``clk`` domain (``u_tap_reset``) and a second
+synchronizer in the BIST controller, where it aborts a run. No other signal
+crosses.
 
 The configuration handshake has four phases, so a ring reset can only lower
 the request, and the core takes a value only on a rising request. The
@@ -456,34 +459,49 @@ low) or is a stage of the status synchronizer. Its removal therefore needs
 no timing. Its recovery is held by the bound of one ``tck`` period on
 ``trst_n``, which matters for the first edge at which ``tms`` is 0.
 
-The BIST start detector compares the synchronized toggle with its own copy.
-After either reset it copies the synchronized level for 4 cycles before it
-compares, and the copy of ``trst_n`` in the ``clk`` domain gates the compare.
-No reset can therefore look like a request, in any of the orderings below.
-They are given with the toggle and its copy at 1 after an odd number of
-runs, and hold after an even number too.
+The test reset's copy in the ``clk`` domain falls with ``trst_n`` and rises
+two cycles after it. The BIST controller takes it through a two-stage
+synchronizer (``u_tap_sync``), whose output ``tap_run`` is cleared by the
+core reset. Every decision of the controller (arming, the start compare, the
+abort, the memory enable and the result load) therefore sees one ``clk``
+edge of it. ``tap_run`` falls 2 or 3 cycles after ``trst_n`` falls, and is
+0 during the core reset and for 2 cycles after its release in the ``clk``
+domain.
 
-- ``rst_n`` alone. The synchronizer, its copy and the acknowledge clear to 0
-  while the toggle stays at 1. The synchronizer holds 1 two cycles after the
-  release, the copy takes it in the third, and the compare starts in the
-  fifth, so no change is seen. The TAP does not count the toggle as pending
-  from the time it sees the reset until the acknowledge agrees with it
-  again, so ``busy`` does not read 1 meanwhile.
+The BIST start detector compares the synchronized toggle with its own copy.
+The toggle passes a third register (``start_late``) after its two-stage
+synchronizer, and the compare takes that register. The toggle's fall under
+``trst_n`` therefore reaches the compare no earlier than the fall of
+``tap_run``, whichever stage of the two synchronizers resolves first, and
+one cycle after it when both resolve alike. While ``tap_run`` is low, and
+for 4 cycles after it rises, the detector copies the toggle's level without
+comparing. No reset can therefore look like a request, in any of the
+orderings below. They are given with the toggle and its copy at 1 after an
+odd number of runs, and hold after an even number too.
+
+- ``rst_n`` alone. The synchronizer, the third register, the copy, the
+  acknowledge and ``tap_run`` clear to 0 while the toggle stays at 1.
+  Counted from the core reset's release in the ``clk`` domain, the
+  synchronizer holds 1 in the second cycle, the third register in the third
+  and the copy in the fourth. ``tap_run`` rises in the second cycle and the
+  compare starts in the seventh, so no change is seen. The TAP does not
+  count the toggle as pending from the time it sees the reset until the
+  acknowledge agrees with it again, so ``busy`` does not read 1 meanwhile.
 - ``trst_n`` alone, at its minimum of 4 ``tck`` cycles (200 ns, 31 ``clk``
-  cycles). The toggle falls at once and reaches the copy within 4 cycles,
-  while the compare is gated for the whole pulse and for 6 cycles after it.
+  cycles). The toggle falls at once and reaches the copy within 5 cycles,
+  while the compare is gated for the whole pulse and for 8 cycles after it.
   The acknowledge has followed the toggle to 0 long before the TAP's own
   synchronizer is released, so ``busy`` reads 0 right after the reset.
-- ``trst_n`` during a run. The run aborts within 18 cycles, inside the
+- ``trst_n`` during a run. The run aborts within 21 cycles, inside the
   minimum pulse, and the toggle falls as above, so nothing starts afterwards.
 - Both resets, overlapping in either order. The compare waits for the later
-  of the two releases, and by then the toggle, the synchronizer and the copy
-  agree.
+  of the two releases, and by then the toggle and every register that
+  copies it agree.
 
 A real request needs at least 16 ``tck`` edges after ``trst_n`` rises (an
-instruction scan and a data scan), far beyond the 6-cycle arming, so none
-is lost to it. A request updated during ``rst_n``, or within about
-8 ``clk`` cycles after it, can be lost, as the interface states.
+instruction scan and a data scan), far beyond the 8 cycles of gating, so
+none is lost to it. A request updated during ``rst_n``, or up to 5 ``clk``
+cycles after it, can be ignored, as the interface states.
 
 7.3 Modes
 ---------
@@ -1490,13 +1508,13 @@ lies in the GDS alone, in its top cell, as the sign-off allows.
 13.1 Build
 ----------
 
-The fill stage starts from release 1.2's final layout in ``build/grid``,
-which make rebuilds as sections 11.1 and 12.1 give. That final DEF must
-equal the one of run signoff-7, which make checks by its SHA-256 before
-the fill stage runs. The stages of the following table then build release
-1.3's GDS in ``build/fill``. No stage writes a database: the sign-off, the
-hand-off views and the project's checks read release 1.2's final database
-in ``build/grid`` as release 1.3's, and its GDS from ``build/fill``.
+For release 1.3 the fill stage started from release 1.2's final layout in
+``build/grid``, whose DEF make checks by its SHA-256 against the one of run
+signoff-7. It now starts from release 1.4's final layout in
+``build/resync`` (section 14), and the stages of the following table build
+the release GDS in ``build/fill``. No stage writes a database: the
+sign-off, the hand-off views and the project's checks read the start's
+final database, and the GDS from ``build/fill``.
 
 ==================  ==============================================================================
 Stage               Change
@@ -1650,3 +1668,88 @@ and the register clock pins at the typical corner against the sign-off's
 (``fill/bound_judge.py``), and is seen to fail by ``fill-bound-bad``, which
 adds 5 pF to a net of the worst setup path. A miss would stand in the
 pending list under a project key; none is listed.
+
+14. Release 1.4
+===============
+
+Release 1.4 is release 1.3's database changed by an ECO in the BIST
+controller. Its floorplan, pins, pin order, outline and supply grid are
+those of release 1.3, and no cell of release 1.3 moves or goes. It mends
+one fault, which the following table gives.
+
+==============================  ==================================================================
+Fault of release 1.3            Change in release 1.4
+==============================  ==================================================================
+Test reset as data in the BIST  The controller took the test reset's copy in the ``clk`` domain,
+controller                      which falls at any time against ``clk``, as data of many registers
+                                at once. A fall near an edge could load ``done`` without ``pass``
+                                and ``fail`` (a stale pass for a failing macro), or leave the state
+                                register in a state that no edge decided. The copy now passes a
+                                two-stage synchronizer in the controller, and the start toggle a
+                                third register (section 7.2).
+==============================  ==================================================================
+
+14.1 Build
+----------
+
+The RTL change is a patch in ``eco/resync/patches``, which make applies to
+a copy of release 1.1's patched sources in ``build/resync/src``. The 1.4
+constraints are ``eco/resync/constraints/rhone_ldpc.sdc``, which differs
+from release 1.1's in the reasons given for ``trst_n``. The 1.4 RTL is
+synthesized as the earlier releases were, for the equivalence check and the
+sign-off's netlist checks. The ECO starts from release 1.2's final DEF,
+which is release 1.3's database, and make checks it by its SHA-256. The
+stages of the following table then change it in ``build/resync``.
+
+==================  ==============================================================================
+Stage               Change
+==================  ==============================================================================
+``r1_netlist``      ``eco/resync/netlist.tcl`` adds ``start_late`` and the two stages of
+                    ``u_tap_sync`` as scan registers like their neighbours, and connects them as
+                    the 1.4 RTL does. Synthesis merged ``u_tap_reset``'s scan bypass into an
+                    inverting gate of the controller, so an inverter takes that gate's output to
+                    the first stage and another gives the second stage's inverse to the gate's
+                    former loads. The start synchronizer's clock leaf and reset leaf hold 8 loads
+                    each, the fanout limit. The new registers get a leaf buffer of their own on
+                    the same branch, and a reset buffer under the full reset leaf takes the
+                    controller's four registers of that leaf with the new ones. The three
+                    registers join chain 3 after ``u_start_sync.q`` in the order of the data path
+                    (``eco/resync/scan_plan.py`` writes the 1.4 chain plan and report). New cells
+                    start at the mean place of their neighbours, and only they move in
+                    legalization.
+``r2_route``        The router routes the changed nets, as in release 1.1.
+``9_eco`` to        The timing rounds of release 1.0, with the 1.4 constraints of the functional,
+``11_eco_shift``    capture and shift modes.
+``final``           Checks, netlist and parasitics, as in release 1.0.
+==================  ==============================================================================
+
+The fill stage (section 13.1) then fills the 1.4 layout, and the fill lies
+in the GDS alone. ``[frozen]`` starts at release 1.2's final DEF and keeps
+placement, pins, pin order, outline, TopMetal1, TopMetal2 and their vias.
+
+14.2 Checks
+-----------
+
+``reset-data-check`` reads the 1.4 synthesis and the final netlist with the
+cells' Liberty views, with ``scan_mode`` and ``scan_en`` at 0. A reset is a
+net on a register's clear or preset pin, traced back through buffers,
+inverters and gates that the constants make transparent, and the output of
+a register that such a reset clears with a constant or a like register at
+its data (a reset synchronizer's stages). It fails where a reset reaches a
+register's data, enable, scan or macro input other than straight into the
+``D`` of a register whose output goes only to other registers' data pins (a
+synchronizer's first stage). ``reset-data-bad`` runs it on release 1.1's
+synthesis, the logic of releases 1.1 to 1.3, where it finds the test
+reset's copy at 39 data pins of the controller.
+
+``tap-reset-race-check`` bounds the order of the two synchronizers. When
+``trst_n`` falls, the copy falls into ``u_tap_sync`` and the TAP's toggle
+into the start synchronizer. The compare is gated before the toggle's fall
+reaches it as long as the copy's first stage takes the fall no later than
+one edge after the toggle's first stage. The check takes the copy's fall at
+its first stage late (reset tree, clear arc and data path) and the toggle's
+early, each less its register's clock arrival, from the final DEF and SPEF
+at the slow and fast corners with 5% derating. It fails if the copy's lag
+exceeds one period less the first stages' setup and hold, and is seen to
+fail by ``tap-reset-race-bad``, which adds 7 ns to the copy's wire.
+
