@@ -250,3 +250,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 1 (kit's whole deck: M2.j, pending)
      - 2.57
      - signoff_10.rst
+   * - resync-4
+     - c7dce9a (release 1.4 ECO on release 1.3's database)
+     - final, flow's own report
+     - 71 added to release 1.3's layout
+     - +0.441 (flow, slow)
+     - 0
+     - +0.072 (flow, fast)
+     - --
+     - 0 (router)
+     - 2.57
+     - resync_1.rst
