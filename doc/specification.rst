@@ -473,7 +473,10 @@ The toggle passes a third register (``start_late``) after its two-stage
 synchronizer, and the compare takes that register. The toggle's fall under
 ``trst_n`` therefore reaches the compare no earlier than the fall of
 ``tap_run``, whichever stage of the two synchronizers resolves first, and
-one cycle after it when both resolve alike. While ``tap_run`` is low, and
+one cycle after it when both resolve alike. This holds while the copy's
+fall reaches its first stage less than a period, less setup and hold,
+after the toggle's reaches the start synchronizer, which
+``tap-reset-race-check`` bounds (section 14.2). While ``tap_run`` is low, and
 for 4 cycles after it rises, the detector copies the toggle's level without
 comparing. No reset can therefore look like a request, in any of the
 orderings below. They are given with the toggle and its copy at 1 after an
@@ -861,6 +864,20 @@ Target                       Judged                            Limit            
                              and in every window of the
                              technology LEF (200 um at a
                              100 um step)
+``resync-route-check``       The 1.4 final DEF, DRC report     As ``route-check``        As ``route-check``, which runs the
+                             and corners table                                           same script
+``reset-data-check``         Asynchronously asserted resets    Only synchronizer first   Release 1.1's synthesis
+                             at register data, enable, scan    stages (section 14.2)     (``reset-data-bad``). The test
+                             and macro inputs in the 1.4                                 reset's copy was found at 39 data
+                             synthesis and final netlist                                 pins of the BIST controller. Exited
+                                                                                         with 1.
+``tap-reset-race-check``     The test reset copy's fall at     Lag under one period      The 1.4 layout with 7 ns added to
+                             ``u_tap_sync``'s first stage      less the first stages'    the copy's wire
+                             (late) against the start          setup and hold (section   (``tap-reset-race-bad``): 2.017 ns
+                             toggle's at the start             14.2)                     too late at the slow corner and
+                             synchronizer's (early), each                                1.323 ns at the fast. Exited with 1.
+                             less its clock arrival, at the
+                             slow and fast corners
 ``drop-shares``              Each rail's static drop network   A power run for each      Not recorded
                              of the 1.1 and 1.2 final          layout, and the worst
                              layouts, as the sign-off's drop   drop at a cell pin

@@ -123,7 +123,7 @@ A pattern is applied as follows.
 1. With the settings of the shift column, ``trst_n`` is pulsed low for
    200 ns once before the first pattern and then held high.
 2. Every chain is shifted by as many rising edges of ``clk`` and
-   ``ring_clk`` as the longest chain has registers (1744 in the table). The
+   ``ring_clk`` as the longest chain has registers (1747 in the table). The
    bit for the last position goes in first. On a shorter chain the first
    bits are padding, which leaves before the load ends.
 3. With both clocks low, ``scan_en`` falls, and one 40 ns period passes
@@ -151,7 +151,7 @@ unload, ``scan_out[i]`` shows the captured bit of the chain's last
 position ``N``. After shift edge ``k`` it shows position ``N - k``, so the
 captured bits leave from edge 0 to edge ``N - 1``, and a bit applied before
 the first shift edge reaches ``scan_out`` after edge ``N``. A load of
-1744 edges takes 69.76 us at 25 MHz.
+1747 edges takes 69.88 us at 25 MHz.
 
 2. Memory BIST
 ==============
@@ -280,7 +280,7 @@ port A of the odd ones), and its completed run must find exactly the 23
 The chain table of section 1.1 and the hand-off chain file were traced
 from the final DEF, and they agree with the stitched order, with the scan
 stage's report and with the floorplan check, which found 16 chains of 1743
-to 1744 registers on the same DEF. The trace was seen to fail on a copy of
+to 1747 registers on the same DEF. The trace was seen to fail on a copy of
 that DEF with the scan data nets of two registers in chains 3 and 9
 swapped, where each chain ended at the other's ``scan_out``, and on a copy
 with a lockup latch removed. The scan shift simulation (``make scan-shift``)
