@@ -99,9 +99,16 @@ INTEGRATION_SPEF    := $(LAYOUT_SPEF)
 INTEGRATION_FUNC    := $(RESYNC_FUNC_SDC)
 INTEGRATION_SHIFT   := $(RESYNC_SHIFT_SDC)
 INTEGRATION_PORTS   := eco/resync/constraints/rhone_ldpc.sdc
-INTEGRATION_SHARES  := $(BUILD)/drop/release_1_2
+INTEGRATION_SHARES  := $(BUILD)/drop/release_1_4
 FLOW_POWER_SOURCES  := $(RESYNC_BUILD)/power_sources.json
 SIGNOFF_INPUTS      += $(RESYNC_DESIGN) $(RESYNC_SYNTH_NETLIST) $(RESYNC_FINAL_DEF) $(FILL_FINAL_GDS)
+
+# The sign-off's drop network of the 1.4 layout, solved again and split as
+# make drop-shares does, for the integration notes' tap currents
+.PHONY: drop-release
+drop-release: $(RESYNC_FINAL_DEF)
+	@test -f $(DROP_POWER) || { echo "drop-release: no power run at $(DROP_POWER)"; exit 1; }
+	$(call drop_split,release_1_4,$(RESYNC_FINAL_DEF),$(RESYNC_BUILD)/power_sources.json,$(DROP_POWER))
 
 # The status race at the TAP on the release layout
 RACE_DEF       := $(RESYNC_FINAL_DEF)
