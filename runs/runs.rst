@@ -261,3 +261,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router)
      - 2.57
      - resync_1.rst
+   * - signoff-11
+     - 7931ad0 (release 1.4, fill in the GDS)
+     - GDS, sign-off open on M2.j
+     - 90,800
+     - +0.536 (sign-off, worst mode; +0.243 with the fill grounded)
+     - 0
+     - +0.0714 (sign-off; +0.0707 with the fill grounded)
+     - --
+     - 0 (router), 1 (kit's whole deck: M2.j, pending)
+     - 2.57
+     - signoff_11.rst
