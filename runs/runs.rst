@@ -272,3 +272,14 @@ not reach. The records named in the last column give cause and fix.
      - 0 (router), 1 (kit's whole deck: M2.j, pending)
      - 2.57
      - signoff_11.rst
+   * - release-1.4
+     - 7931ad0
+     - release run, failed on M2.j (pending)
+     - 90,800
+     - +0.536 (sign-off, worst mode)
+     - 0
+     - +0.0714 (sign-off)
+     - --
+     - 1 (kit's main deck and density: M2.j)
+     - 2.57
+     - release_1_4.rst
