@@ -30,6 +30,26 @@ fill-density: $(FILL_FINAL_GDS) $(FILL_START_GDS)
 	$(GDS_PYTHON) fill/density_table.py $(FILL_FINAL_GDS) --top rhone_ldpc \
 	    --json $(FILL_BUILD)/density_filled.json --workers 4
 
+# Metal2 inside and outside the SRAMs' outlines, before and after fill, and
+# its 100 um tiles outside them: why fill cannot bring Metal2 to M2.j's 35%
+# (specification, section 13.2). Its bad input is a GDS of one Metal2 box
+# and no SRAM, which the measurement refuses.
+.PHONY: fill-m2-split fill-m2-split-bad
+fill-m2-split: $(FILL_FINAL_GDS) $(FILL_START_GDS)
+	$(GDS_PYTHON) fill/macro_split.py $(FILL_START_GDS) --top rhone_ldpc \
+	    --json $(FILL_BUILD)/m2_split_unfilled.json
+	$(GDS_PYTHON) fill/macro_split.py $(FILL_FINAL_GDS) --top rhone_ldpc \
+	    --json $(FILL_BUILD)/m2_split_filled.json
+
+fill-m2-split-bad:
+	mkdir -p $(FILL_BUILD)/bad
+	$(GDS_PYTHON) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('rhone_ldpc'); \
+	    top.shapes(layout.layer(10, 0)).insert(db.Box(0, 0, 200000, 200000)); layout.write('$(FILL_BUILD)/bad/no_sram.gds')"
+	@if $(GDS_PYTHON) fill/macro_split.py $(FILL_BUILD)/bad/no_sram.gds --top rhone_ldpc \
+	    --json $(FILL_BUILD)/bad/m2_split.json; then \
+	  echo "fill-m2-split-bad: a layout without SRAMs was measured"; exit 1; \
+	else echo "fill-m2-split-bad: refused, as it should be"; fi
+
 # A trial of Metal2 alone with the remnant pass, which cuts free rectangles
 # out of all that the grid passes leave: how far Metal2 could go towards
 # M2.j (specification, section 13.2). Its shapes are not used.
