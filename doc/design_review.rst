@@ -382,10 +382,10 @@ checks and runs found.
      - No front-end fill; the specification's density table gives the measured figures before any fill was drawn
      - ``make fill-density``; the release 1.3 sign-off run (drc, AFil.g to AFil.g3, GFil.g)
    * - E19
-     - Metal2 cannot reach M2.j's 35%. Inside the 23 SRAMs' outlines (32.05% of the die) it is the kit's own, 40.18%, and fill may not enter them on Metal1 to Metal4. Outside them, with fill down to MFil.c from every wire, it reads 29.18% (9.42% before fill): the standard-cell area's routed Metal2 leaves few gaps of 1.84 um, the least that takes a 1 um fill shape with MFil.c on each side, and its 100 um tiles mostly read 22 to 26%. The die reads 32.71%. An earlier reading that put the SRAMs at about 24% and the logic at 34 to 42% came from 200 um tiles that mixed both, and was wrong
+     - Metal2 cannot reach M2.j's 35%. Inside the 23 SRAMs' outlines it is the kit's own, and fill may not enter them on Metal1 to Metal4. Outside them, with fill down to MFil.c from every wire, the standard-cell area's routed Metal2 leaves few gaps of 1.84 um, the least that takes a 1 um fill shape with MFil.c on each side. The specification, section 13.2, gives the figures. An earlier reading that put the SRAMs at about 24% and the logic at 34 to 42% came from 200 um tiles that mixed both, and was wrong
      - medium
-     - Metal2 is filled as far as the rules allow and stands in the pending list with its figure, so the verdict is SIGNOFF OPEN on M2.j; the integration notes tell the chip that the block's outline reads 32.71% on Metal2
-     - The release 1.3 sign-off run (drc, rule/M2.j); ``make fill-density``
+     - Metal2 is filled as far as the rules allow and stands in the pending list with its figure, so the verdict is SIGNOFF OPEN on M2.j; the integration notes give the chip the block's Metal2 density
+     - The sign-off runs of releases 1.3 and 1.4 (drc, rule/M2.j); ``make fill-density``, ``make fill-m2-split`` and ``make fill-trial-m2`` on the 1.4 GDS
    * - E20
      - With the fill in the database, the GDS stream put it into a cell of its own (``rhone_ldpc_DEF_FILL``) under the top cell, where the sign-off takes fill only in the design's top cell
      - low

@@ -1635,15 +1635,18 @@ be filled apart.
 
 Metal2 cannot reach 35% where fill may go. Inside the outlines of the 23
 SRAMs, 32.05% of the die, Metal2 is the kit's own and reads 40.18%.
-Outside them it reads 9.42% before fill and 29.18% after, and the 100 um
-tiles of the standard-cell area mostly read 22 to 26%: their routed
-Metal2 leaves few gaps of 1.84 um between wires, the least that takes a
-1 um fill shape (MFil.a1) with MFil.c (0.42 um) on each side, while the
-bands along the die's edges read 50 to 69%. A trial pass that cut free
-rectangles of any size from 1 to 5 um out of all that the grid passes
-left raised Metal2 to 34.15% of the die, still short of 35%, so it is not
-used. Metal2 reaches 32.71% globally, 2.3 points short of M2.j, and stands
-in the pending list with that figure.
+Outside them it reads 9.43% before fill and 29.18% after, and half of the
+297 tiles of 100 um that lie wholly in the standard-cell area, away from
+the die's edge, read 23.18 to 25.95%: their routed Metal2 leaves few gaps
+of 1.84 um between wires, the least that takes a 1 um fill shape
+(MFil.a1) with MFil.c (0.42 um) on each side (``make fill-m2-split``).
+Before fill, half of them read 9.07 to 11.22%. A trial pass that cuts
+free rectangles of any size from 1 to 5 um out of all that the grid
+passes leave raises Metal2 to 34.15% of the die, still short of 35%
+(``make fill-trial-m2``), so it is not used. Metal2 reaches 32.71%
+globally, 2.3 points short of M2.j, and stands in the pending list with
+that figure. These figures are those of release 1.4's GDS (run record of
+release 1.4).
 
 13.3 Timing with fill
 ---------------------

@@ -105,8 +105,8 @@ Every project check of ``make signoff`` passed:
 Not run or not judged
 =====================
 
-The sign-off found no ``../shared/lock`` in the clean clone, so its lock
-check was not applicable; the lock check of ``make signoff-sources`` on the
+The sign-off found no locked copy of the limits beside the clean clone, so
+its lock check was not applicable; the lock check of ``make signoff-sources`` on the
 main tree passed. The fill lies in the GDS alone, which the sign-off's
 timing does not read; ``fill-bound-check`` bounds it. The order of the two
 synchronizers rests on ``tap-reset-race-check``, which is the project's.
